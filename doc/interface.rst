@@ -1,0 +1,340 @@
+HLU interface
+=============
+
+The HLU is the exact-match lookup engine of one packet pipe. It holds up to
+16,384 entries, each a 46-bit key with a 16-bit result, in a four-way d-left
+hash table, accepts up to two lookup keys per core cycle and returns hit and
+result in the order the keys were accepted. A remote table manager inserts and
+deletes entries through the update port, and software sets the hash seeds,
+enables the engine and reads counters through the register port.
+
+Every port except the register port is synchronous to ``clk``. The register
+port is synchronous to ``reg_clk``, which is asynchronous to ``clk``. All
+signals are active high unless the name ends in ``_n``.
+
+Ports
+-----
+
+Clocks, resets and scan
+~~~~~~~~~~~~~~~~~~~~~~~
+
+=============== ===== ===== ==========================================================
+Port            Dir   Width Description
+=============== ===== ===== ==========================================================
+``clk``         in    1     Core clock, 900 MHz in functional mode
+``rst_n``       in    1     Core reset, asserted low asynchronously
+``reg_clk``     in    1     Register port clock, 250 MHz in functional mode
+``reg_rst_n``   in    1     Register port reset, asserted low asynchronously
+``scan_en``     in    1     Scan shift enable; also enables every clock gate
+``scan_mode``   in    1     Held at 1 during scan test; bypasses the reset synchronizers
+``scan_in``     in    8     Scan chain inputs
+``scan_out``    out   8     Scan chain outputs
+=============== ===== ===== ==========================================================
+
+In functional operation ``scan_en`` and ``scan_mode`` are held at 0 and
+``scan_in`` is ignored. Before scan insertion ``scan_out`` is driven to 0.
+
+Lookup lanes
+~~~~~~~~~~~~
+
+=============== ===== ===== ==========================================================
+Port            Dir   Width Description
+=============== ===== ===== ==========================================================
+``lk0_valid``   in    1     Lane 0 key offered
+``lk0_ready``   out   1     Lane 0 can accept a key
+``lk0_key``     in    46    Lane 0 key
+``lk1_valid``   in    1     Lane 1 key offered
+``lk1_ready``   out   1     Lane 1 can accept a key
+``lk1_key``     in    46    Lane 1 key
+=============== ===== ===== ==========================================================
+
+A key is accepted at a rising edge of ``clk`` where its lane's valid and ready
+are both 1. ``lk0_ready`` and ``lk1_ready`` are always equal. The two lanes are
+refilled independently, and a key offered on one lane can be accepted while the
+other lane is idle. When both lanes transfer at the same edge, the lane 0 key
+is the older. A source may change or withdraw a key that has not been
+accepted.
+
+The readies come straight from registers. They are 1 only while all of the
+following hold: the core is out of reset, ``CTRL.ENABLE`` is 1, no table clear
+is pending or running, the probe window and the reorder buffer each have room
+for two more keys, and the engine is not taking an update key in this cycle.
+
+Results
+~~~~~~~
+
+=============== ===== ===== ==========================================================
+Port            Dir   Width Description
+=============== ===== ===== ==========================================================
+``res0_valid``  out   1     Result on lane 0
+``res0_hit``    out   1     The key was found
+``res0_result`` out   16    Stored result of the key, 0 on a miss
+``res1_valid``  out   1     Result on lane 1
+``res1_hit``    out   1     The key was found
+``res1_result`` out   16    Stored result of the key, 0 on a miss
+=============== ===== ===== ==========================================================
+
+The result side has no ready and must accept a result at every edge where a
+valid is 1. Results leave in the order the keys were accepted. ``res1_valid``
+is 1 only in a cycle where ``res0_valid`` is 1, and the lane 0 result is then
+the older of the two. Result lane numbers are unrelated to the lane on which
+the key arrived.
+
+Latency is counted in ``clk`` edges from the edge at which a key is accepted to
+the edge at which its result is sampled. It is 8 for a key that meets no bank
+conflict and is never more than 10 in that case. A key deferred by bank
+conflicts waits at most ``WINDOW_DEPTH`` extra cycles.
+
+Update port
+~~~~~~~~~~~
+
+=============== ===== ===== ==========================================================
+Port            Dir   Width Description
+=============== ===== ===== ==========================================================
+``upd_valid``   in    1     Update offered
+``upd_ready``   out   1     An update can be accepted
+``upd_op``      in    2     Operation (table below)
+``upd_key``     in    46    Key
+``upd_result``  in    16    Result to store (insert only)
+``upd_done``    out   1     One-cycle pulse: the update has finished
+``upd_status``  out   3     Outcome, valid while ``upd_done`` is 1, otherwise 0
+=============== ===== ===== ==========================================================
+
+An update is accepted at a rising edge of ``clk`` where ``upd_valid`` and
+``upd_ready`` are both 1. Only one update is in progress at a time:
+``upd_ready`` falls after an acceptance and stays 0 at least until ``upd_done``
+has been 1. The table manager must accept ``upd_done`` at any edge. Like the
+lookup readies, ``upd_ready`` is 0 in reset, while ``CTRL.ENABLE`` is 0 and
+while a table clear is pending or running.
+
+======== ============ ==============================================================
+``op``   Name         Action
+======== ============ ==============================================================
+``00``   ``INSERT``   Store the key with ``upd_result``, or replace the result of the key if present
+``01``   ``DELETE``   Remove the key
+``10``   (reserved)   Nothing is changed; the status is ``BAD_OP``
+``11``   (reserved)   Nothing is changed; the status is ``BAD_OP``
+======== ============ ==============================================================
+
+========== ============== ==========================================================
+Status     Name           Meaning
+========== ============== ==========================================================
+``0``      ``INSERTED``   The key was absent and is now stored
+``1``      ``REPLACED``   The key was present and its result was replaced
+``2``      ``DELETED``    The key was present and has been removed
+``3``      ``NOT_FOUND``  Delete of a key that is absent; nothing changed
+``4``      ``FULL``       Insert of an absent key whose four candidate buckets are full; nothing changed
+``5``      ``BAD_OP``     Reserved operation; nothing changed
+``6, 7``   (unused)       Never returned
+========== ============== ==========================================================
+
+``upd_done`` rises only after the bucket write has reached the macro, so every
+lookup accepted at or after the edge at which ``upd_done`` is sampled sees the
+new table contents.
+
+Register port
+~~~~~~~~~~~~~
+
+=============== ===== ===== ==========================================================
+Port            Dir   Width Description
+=============== ===== ===== ==========================================================
+``reg_req``     in    1     Access request
+``reg_write``   in    1     1 for a write, 0 for a read
+``reg_addr``    in    12    Byte address; bits [1:0] are ignored
+``reg_wdata``   in    32    Write data
+``reg_ack``     out   1     Access finished
+``reg_rdata``   out   32    Read data, valid while ``reg_ack`` is 1 after a read
+=============== ===== ===== ==========================================================
+
+The register port uses a four-phase handshake on ``reg_clk``. The master
+raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable
+and holds them until it samples ``reg_ack`` at 1. It then lowers ``reg_req``,
+and the HLU lowers ``reg_ack`` after it has seen ``reg_req`` low. A new
+request may be raised only after ``reg_ack`` has been sampled at 0. An access
+takes about five ``reg_clk`` cycles, because the request and the acknowledge
+each cross into the other clock domain. ``reg_ack`` is 0 while the register
+port is in reset.
+
+Table organisation
+------------------
+
+The table has four subtables, s = 0 to 3. Subtable s maps a key to a 10-bit
+bucket index with its own H3 hash. Bit j of the index is the XOR, over every key
+bit k that is 1, of bit j of seed row ``SEED[s][k]``. Index bits [1:0] select
+one of four banks and bits [9:2] the row. Each bank is one 256-word by 256-bit
+SRAM macro, and one macro word is a bucket of four 64-bit slots:
+
+=========== ============================================================
+Bits        Slot n field (bits relative to 64n)
+=========== ============================================================
+[45:0]      Key
+[61:46]     Result
+[62]        Valid
+[63]        Parity, even over the 64 bits of the slot
+=========== ============================================================
+
+An all-zero slot is empty and correct. A slot whose 64 bits have odd parity is
+in error. A slot in error never matches a key, counts as free, and is counted
+in ``PARITY`` each time a probe reads it.
+
+Lookup
+  A key matches a slot that is valid, not in error and holds the key. The
+  result returned is that slot's result. A key can be stored at most once,
+  so at most one slot matches; if stored errors make several slots match, the
+  lowest subtable and then the lowest slot wins.
+
+Insert
+  If the key matches a slot, that slot's result is replaced (``REPLACED``).
+  Otherwise the four candidate buckets are compared by occupancy, the number
+  of slots that are valid and not in error. The key goes to the least
+  occupied bucket, and to the lowest subtable among equals, in the lowest
+  free slot (``INSERTED``). If all four buckets hold four occupied slots,
+  nothing is written (``FULL``).
+
+Delete
+  If the key matches a slot, that slot is written to all zeros
+  (``DELETED``), otherwise nothing changes (``NOT_FOUND``).
+
+A write stores the whole bucket. Only the written slot gets new parity. The
+other three slots are written back exactly as they were read, so an error in
+them stays visible.
+
+Registers
+---------
+
+Registers are 32 bits wide at word-aligned byte addresses. Unused bits read 0
+and ignore writes. An unmapped address reads 0 and ignores writes. No register
+changes when it is read.
+
+=========== ============== ====== ===============================================
+Address     Name           Access Description
+=========== ============== ====== ===============================================
+``0x000``   ``ID``         RO     Constant ``0x484C5501``
+``0x004``   ``CTRL``       RW     Bit 0 ``ENABLE``; reset value 0
+``0x008``   ``STATUS``     RO     Engine state (below)
+``0x00C``   ``CLEAR``      WO     Writing 1 to bit 0 requests a table clear
+``0x010``   ``ERRINJ``     RW     Parity error injection (below)
+``0x020``   ``LOOKUPS``    RO     Lookup results returned
+``0x024``   ``HITS``       RO     Lookup results returned with hit
+``0x028``   ``UPDATES``    RO     Updates finished (``upd_done`` pulses)
+``0x02C``   ``FULL``       RO     Updates finished with status ``FULL``
+``0x030``   ``PARITY``     RO     Slots in error read by lookup and update probes
+``0x034``   ``DEFERRALS``  RO     Cycles in which a pending key was held back by a bank conflict
+``0x400``   ``SEED[0][0]`` RW     Seed row: bits [9:0]; reset value 0
+...         ...            RW     ``SEED[s][k]`` at ``0x400 + 0x100*s + 4*k``, k = 0 to 45
+``0x7B4``   ``SEED[3][45]`` RW    Last seed row
+=========== ============== ====== ===============================================
+
+``STATUS`` bits:
+
+===== ================ ===========================================================
+Bit   Name             Meaning
+===== ================ ===========================================================
+0     ``CLEAR_BUSY``   A table clear is pending or running
+1     ``IDLE``         No key or update is in the window, pipeline or reorder buffer
+2     ``OPEN``         The lookup and update ports are open (readies may be 1)
+===== ================ ===========================================================
+
+``ERRINJ`` holds ``ARM`` in bit 8 and ``BIT`` in bits [7:0]. While ``ARM`` is 1,
+the next bucket write by an update inverts bit ``BIT`` of the 256-bit bucket
+after parity has been computed, and ``ARM`` then returns to 0. The inverted bit
+can lie in any slot of the bucket.
+
+The counters are 32 bits wide, wrap at the top, and are cleared only by the
+core reset. A read returns the count at the core cycle in which the access
+is carried out.
+
+Enable, seeds and table clear
+-----------------------------
+
+The engine leaves reset with ``CTRL.ENABLE`` at 0 and starts a clear of the
+whole table, which writes zero to all 256 rows of all sixteen banks in
+parallel and takes 256 core cycles. Software writes the seeds and then sets
+``ENABLE``. The readies rise once ``ENABLE`` is 1 and no clear is pending or
+running.
+
+A seed write is carried out only while ``ENABLE`` is 0; a seed write while
+``ENABLE`` is 1 is ignored. Every seed write that is carried out requests a
+table clear, so no entry is ever stored under other seeds than the ones that
+will look it up. A write of 1 to ``CLEAR`` bit 0 while ``ENABLE`` is 0 also
+requests a clear; while ``ENABLE`` is 1 it is ignored. A requested clear waits
+until the engine is idle (``STATUS.IDLE``), so keys and an update that were
+accepted before ``ENABLE`` fell finish normally, with their results and status
+delivered. Further seed or clear writes while a clear is pending or running
+restart it from row 0.
+
+Where requests meet
+-------------------
+
+Lookups and an update on the same bucket
+  A lookup accepted at or after the edge at which ``upd_done`` is sampled sees
+  the table after the update. A lookup whose result is sampled at or before
+  the edge at which the update is accepted sees the table before it. For any
+  other lookup the order is free: it sees the bucket either before or after
+  the update, never a mix, because a bucket is written in one macro access and
+  a key never moves between slots.
+
+Two keys on one bank
+  Two keys whose buckets lie in the same bank of a subtable at different rows
+  are never issued in the same cycle; the younger is deferred and issued later.
+  Two keys with the same bucket in a subtable share one read. Neither changes
+  any result or the result order; only throughput is affected.
+
+An update's write and lookups on the same bank
+  No lookup reads a bank in the cycle that an update writes it. The lookup is
+  deferred.
+
+Register accesses against the engine
+  A register write takes effect at one core cycle. A seed write while
+  ``ENABLE`` is 1 and a ``CLEAR`` write while ``ENABLE`` is 1 are ignored.
+  Clearing ``ENABLE`` closes the lookup and update ports at the next edge;
+  keys and an update already accepted finish.
+
+Resets
+------
+
+``rst_n`` resets the core: the lookup, result and update ports, the window,
+pipeline, reorder buffer and update unit, ``CTRL``, ``ERRINJ``, the counters
+and the seeds. ``reg_rst_n`` resets only the register port's handshake on the
+``reg_clk`` side. Each reset is asserted asynchronously and released through
+a two-stage synchronizer in its own domain.
+
+========================= ======================= ==========================
+Reset                     Minimum assertion       Clocks that must run
+========================= ======================= ==========================
+``rst_n``                 16 ``clk`` cycles       ``clk``
+``reg_rst_n``             8 ``reg_clk`` cycles    ``reg_clk`` and ``clk``
+========================= ======================= ==========================
+
+At the edge after either reset asserts, no ready of the ports in that domain
+is 1, and the outputs ``res0_valid``, ``res1_valid``, ``upd_done`` (core) or
+``reg_ack`` (register port) are 0 as soon as the reset asserts, before any
+clock edge. No port accepts a transfer while the logic behind it is in reset.
+
+Core reset
+  Keys accepted and not yet returned are dropped without a result, and an
+  update in progress is dropped without ``upd_done``; a bucket write that
+  was not finished leaves the bucket as it was before or after it. The
+  engine then clears the table, so its contents are lost in any case. The
+  ports reopen only after ``ENABLE`` has been set again.
+
+Register port reset alone
+  The core is not affected. A register access in progress is carried out once
+  or not at all, and the master must repeat it after the reset if it has not
+  seen ``reg_ack``.
+
+Core reset alone during a register access
+  The access is carried out after the core leaves reset if the core had not
+  finished it; a read or a plain write may then be carried out twice. A
+  target register cleared by the core reset holds either its reset value or
+  the written value. ``reg_ack`` follows the handshake as usual, and a read
+  returns a value read before or after the reset.
+
+Both resets together
+  Both sides return to idle; an access in progress is not carried out, or
+  carried out once before the reset.
+
+In every case an access is carried out whole or not at all. The address,
+write data, write flag and read data held for the crossing have no reset and
+are loaded only while request and acknowledge are both low, so a reset of one
+side never changes them while the other side uses them.
