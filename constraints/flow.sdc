@@ -1,0 +1,20 @@
+source constraints/func_budgets.sdc
+source constraints/clocks.sdc
+
+source constraints/ports.sdc
+
+# scan controls
+# scan_en and scan_mode stay free here, so that placement and the clock tree
+# repair the shift paths for hold as well. Both reach registers on the two
+# clocks, so each is timed against each clock and never from one clock to
+# the other.
+set scan_controls [get_ports {scan_en scan_mode}]
+set_input_delay {*}$register_side -min 0 -add_delay $scan_controls
+set_input_delay {*}$register_side -max $scan_budget -add_delay $scan_controls
+# a scan control launched on clk is captured on clk only
+set_false_path -from [get_clocks clk] -through $scan_controls -to [get_clocks reg_clk]
+# a scan control launched on reg_clk is captured on reg_clk only
+set_false_path -from [get_clocks reg_clk] -through $scan_controls -to [get_clocks clk]
+
+source constraints/crossings.sdc
+source constraints/resets.sdc
