@@ -1,0 +1,191 @@
+HLU integration notes
+=====================
+
+The HLU is delivered as a hard block for each packet pipe. It is about
+406 um by 270 um (estimate, fixed at RTL freeze), holds sixteen
+``fakeram7_256x256`` macros, and uses metal M1 to M7 for its signals and
+supply. The middle third of its width is left free on M7 for the chip's
+cross-pipe buses. Its ports, registers and behaviour are defined in the HLU
+interface, and its design in the HLU design plan.
+
+Hand-off views
+--------------
+
+``make handoff`` builds every view from a clean checkout and writes them to
+build/handoff/.
+
+================= ======================= ===================================
+View              File                    Contents
+================= ======================= ===================================
+Layout            ``hlu.gds``             Routed block on M1 to M7, with no
+                                          shape on V7, M8, V8, M9 or V9
+Abstract          ``hlu.lef``             Outline, pins, supply straps and
+                                          obstructions
+Timing model      ``hlu_SS.lib``,         One Liberty model for each corner
+                  ``hlu_TT.lib``,
+                  ``hlu_FF.lib``
+Netlist           ``hlu.v``               Final netlist with scan
+Parasitics        ``hlu.spef``            Extracted from the routed block
+Constraints       ``hlu_func.sdc``,       Block constraints for each mode
+                  ``hlu_shift.sdc``
+================= ======================= ===================================
+
+The abstract obstructs M1 to M6 over the whole block, apart from the pins,
+and M7 outside the band. It has no M7 obstruction in the band. The supply
+pins are the M7 straps, each drawn as a pin over its full length.
+
+Each timing model is written by OpenSTA in a session of its own, with one
+corner's cell libraries and parasitics, because a session that holds several
+corners can mix them. The constraints read for the model leave out
+``set_driving_cell``, so that the chip's own drivers set the input slews and
+no block-side driver is folded into the arcs. The macro has a typical-only
+Liberty view, so every arc through a macro is an estimate.
+
+The kit has no layout for ``fakeram7_256x256``. The block's GDS places the
+macros as references to that cell, which the chip's GDS merge must supply.
+
+Seven-layer platform
+--------------------
+
+The block is built on a seven-layer platform derived from the installed
+ASAP7 platform, which is read in place from ``$FLOW_HOME/platforms/asap7``.
+The chip must use the same derivation.
+
+::
+
+   make platform
+
+The target writes the derived views to build/platform/. The technology LEF,
+the track definitions, the RC settings and the extraction rules lose V7,
+M8, V8, M9 and V9, and nothing is added. The Pad layer stays in the
+technology LEF, but no via reaches it once V9 is gone. The kit's rule decks
+are used unchanged.
+
+M7 band
+-------
+
+M7 is vertical, so the band runs north to south over the middle third of the
+block's width, from x = W/3 to x = 2W/3 for a block of width W (135.3 um to
+270.7 um at the estimated outline). The block has no shape on M7 in the
+band.
+
+The chip may route its cross-pipe signals on M7 in the band, along M7's
+preferred direction. Nothing else of the chip may lie over the block: no
+wire below M7 and no V6 in the band. The block's parasitics do not include
+the chip's wires in the band. Under the band the block's M6 is mostly wide
+supply straps, which screen most of the block's signals from them.
+
+Supply
+------
+
+``VDD`` and ``VSS`` are at 0.7 V typical. The block's supply pins are its M7
+straps, which run from the south edge to the north edge outside the band,
+with a ``VDD`` and ``VSS`` pair at each band edge. Because nothing lies above
+M7, the chip can reach these straps only at their ends. The chip must hold
+every M7 strap end on the north and south edges at its supply, by M7 straps
+of its own that meet them at the edge.
+
+The block's static IR drop is counted from those strap ends, against the
+specification's limit of 3% per rail (21 mV). The chip's drop to the strap
+ends is the chip's own budget and adds to the block's. The block draws about
+240 mA per rail (estimate), with each macro at 8 mW.
+
+Port timing budgets
+-------------------
+
+================ ============================== ======= =========== ===========
+Interface        Ports                          Edge    Clock       External
+                                                                    delay
+================ ============================== ======= =========== ===========
+Lookup lanes     ``lk0_*``, ``lk1_*``           West    ``clk``     0.45 ns in
+                                                                    and out
+Results          ``res0_*``, ``res1_*``         East    ``clk``     0.50 ns out
+Update port      ``upd_*``                      West    ``clk``     0.61 ns in
+                                                                    and out
+Register port    ``reg_*``                      South   ``reg_clk`` 1.6 ns in
+                                                                    and out
+Scan, in shift   Every port                     South   Both        4.0 ns in
+                                                                    and out
+================ ============================== ======= =========== ===========
+
+The budgets assume the following:
+
+* The external delay is counted from the mean arrival of the clock at the
+  block's port registers. The chip balances its own registers to that
+  arrival, which the timing model carries as the block's clock latency.
+* The chip's registers sit at the other end of each path, with no more than
+  the external delay between them and the block's pin.
+* Inputs are driven no more weakly than ``BUFx4_ASAP7_75t_L``, clocks no
+  more weakly than ``BUFx8_ASAP7_75t_L``, and every output drives at most
+  5 fF.
+* The clock uncertainty is 35 ps for setup and 8 ps for hold.
+* The minimum external delay is 0 in and out. The block meets hold with an
+  input that changes at the clock edge, and its outputs do not change before
+  the edge.
+
+The port registers are placed at the pins, and the block keeps between
+0.466 ns (update port) and 0.626 ns (lookup lanes) of the core period for its
+side of each path.
+
+Clocks and resets
+-----------------
+
+============= ========================== ======================================
+Port          Frequency                  Notes
+============= ========================== ======================================
+``clk``       900 MHz, 100 MHz in shift  Core and macros
+``reg_clk``   250 MHz, 100 MHz in shift  Register port, asynchronous to
+                                         ``clk``
+``rst_n``     Active low                 At least 16 ``clk`` cycles, with
+                                         ``clk`` running
+``reg_rst_n`` Active low                 At least 8 ``reg_clk`` cycles, with
+                                         ``reg_clk`` and ``clk`` running
+============= ========================== ======================================
+
+Both resets are asynchronous. The chip may assert and release them at any
+time, and the block releases each through a synchronizer in its own domain.
+Either reset can be applied alone, and the HLU interface gives the outcome
+of every access that it meets. After ``rst_n`` the engine clears its table
+for 256 core cycles and stays disabled until software enables it.
+
+Scan
+----
+
+=========== ========================== ============ ======================
+Chain       Ports                      Clock        Flops (estimate)
+=========== ========================== ============ ======================
+0 to 6      ``scan_in[6:0]``,          ``clk``      About 1,290 each
+            ``scan_out[6:0]``
+7           ``scan_in[7]``,            ``reg_clk``  About 80
+            ``scan_out[7]``
+=========== ========================== ============ ======================
+
+``scan_mode`` is held at 1 for the whole test and passes both resets from the
+pins, so both resets must be held deasserted during shift. ``scan_en`` is 1 while
+shifting and enables every clock gate. Both clocks shift at up to 100 MHz,
+and capture is timed as in functional mode. The macros are not scanned. In
+functional operation ``scan_en`` and ``scan_mode`` are tied to 0.
+
+Register programming after reset
+--------------------------------
+
+After both resets the engine has ``ENABLE`` at 0, all seeds at 0, and its
+table clear running. Software brings it into service as follows:
+
+#. Read ``ID`` at ``0x000`` and check for ``0x484C5501``.
+#. Write the 184 seed rows, ``SEED[s][k]`` at ``0x400 + 0x100*s + 4*k`` for
+   s = 0 to 3 and k = 0 to 45, each with its 10-bit row in bits [9:0].
+#. Write 1 to ``CTRL`` to set ``ENABLE``.
+#. Read ``STATUS`` until ``OPEN`` (bit 2) is 1. The lookup and update readies
+   rise at the same time.
+#. Load the table through the update port.
+
+Each seed write restarts the table clear, so the last clear ends 256 core
+cycles after the last seed write. An access takes about five ``reg_clk``
+cycles to its acknowledge and about as many again to release, so the seed
+writes take about 7 us at 250 MHz.
+
+To change the seeds in service, write 0 to ``CTRL``, wait for ``IDLE``
+(bit 1 of ``STATUS``), write the seeds, set ``ENABLE`` again and wait for
+``OPEN``. The seed writes erase the table, so the table manager must load
+every entry again.

@@ -1,0 +1,888 @@
+HLU design plan
+===============
+
+The HLU is the exact-match lookup engine of one packet pipe. It stores up to
+16,384 entries, each a 46-bit key with a 16-bit result, in a four-way d-left
+hash table held in sixteen ``fakeram7_256x256`` macros. Two lookup lanes
+deliver up to two keys per core cycle, and results leave on two lanes in the
+order the keys were accepted. A remote table manager inserts and deletes
+entries through the update port, and software sets the hash seeds, enables
+the engine and reads counters through the register port.
+
+A key passes through four stages of work. It is hashed into one bucket per
+subtable, waits in the probe window until it can be issued without a bank
+conflict, reads its four buckets in one cycle, and has all sixteen candidate
+slots compared. The reorder buffer then puts the results back into arrival
+order. An update is handled as a lookup whose compare results go to the
+update unit, which then writes one bucket.
+
+The block is built flat as one level, ``hlu``, in ASAP7 with metal layers M1
+to M7 only. The core clock runs at 900 MHz at the SS corner. The block holds
+about 50,000 standard cells (estimate). Ports, registers, update operations
+and the outcome of every request that meets another are fixed by the HLU
+interface, which this plan follows.
+
+Table organisation
+------------------
+
+Hash
+~~~~
+
+The table has four subtables, s = 0 to 3. Subtable s maps a key to a 10-bit
+bucket index with an H3 hash of its own. Bit j of the index is the XOR, over
+every key bit k that is 1, of bit j of seed row ``SEED[s][k]``. Each
+subtable has 46 seed rows of 10 bits, so the seeds hold 1,840 bits in all.
+The seed rows reset to 0 and are written through the register port.
+
+Banks
+~~~~~
+
+Index bits [1:0] select one of four banks and bits [9:2] the row. Each bank
+is one macro of 256 words of 256 bits, so a subtable has four macros and the
+table sixteen. Two keys can read one subtable in the same cycle when their
+buckets lie in different banks, or when they share a bucket.
+
+The macro has one read-write port and no write mask. Its Liberty view is
+typical only, with 218 ps from clock to read data and 50 ps of setup and
+hold on every input, so every figure that rests on the macro's timing is an
+estimate. The macros power up with random contents.
+
+Bucket and slot format
+~~~~~~~~~~~~~~~~~~~~~~
+
+A macro word is one bucket of four 64-bit slots. Slot n occupies bits
+[64n+63:64n].
+
+======= =========== ==============================================
+Bits    Field       Use
+======= =========== ==============================================
+[45:0]  Key         Compared with the probe key
+[61:46] Result      Returned on a hit
+[62]    Valid       The slot holds an entry
+[63]    Parity      Even over the 64 bits of the slot
+======= =========== ==============================================
+
+Parity is even, so an all-zero slot is empty and correct, and a cleared
+table needs no parity pass.
+
+Parity
+~~~~~~
+
+A slot whose 64 bits have odd parity is in error. Parity is computed only
+for the slot that an update writes. The other three slots of the bucket are
+written back exactly as they were read, with their stored parity, so an
+error in them stays visible. Recomputing parity over the whole bucket would
+hide such an error and let a corrupted slot hit with a wrong result.
+
+The ``ERRINJ`` register inverts one bit of the next bucket written by an
+update, after parity has been computed. The table clear does not use it.
+
+Occupancy
+~~~~~~~~~
+
+The occupancy of a bucket is the number of its slots that are valid and not
+in error, from 0 to 4. An insert of an absent key goes to the least occupied
+of its four buckets, to the lowest subtable among equals, and to the lowest
+free slot of that bucket. When all four buckets have occupancy 4, nothing is
+written and the status is ``FULL``. The H3 maps take 46 key bits to 40 index
+bits, so every key shares all four of its buckets with at least 63 other
+keys, and a full set of candidates is a normal outcome.
+
+Slots in error
+~~~~~~~~~~~~~~
+
+A slot in error never hits, counts as free in the occupancy and in the slot
+choice, and is counted in ``PARITY`` each time a probe reads it. A later
+insert can therefore overwrite it with a fresh slot and correct parity, and
+the table repairs itself without being erased. A delete cannot reach a slot
+in error, because it never matches.
+
+``PARITY`` counts slots, per key and per subtable. A bucket read that serves
+two keys is counted once for each key, and an update's probe counts like a
+lookup.
+
+Units
+-----
+
+================ ========================================= =================
+Module           Job                                       Place
+================ ========================================= =================
+``hlu``          Top level, port registers                 Whole block
+``hlu_intake``   Lane input registers, hashes, seed rows   West end of strip
+``hlu_window``   Probe window and grant                    Middle of strip
+``hlu_subtable`` Banks, crossbar, capture, write data      Strip, by group
+``hlu_compare``  Slot compare for one lane                 In each subtable
+``hlu_reorder``  Merge, reorder buffer, retirement         East end of strip
+``hlu_update``   Insert, delete, table clear               Middle of strip
+``hlu_regport``  Register port, control, counters          South, in the band
+================ ========================================= =================
+
+Every port's registers are placed at its pins.
+
+hlu_intake
+~~~~~~~~~~
+
+Each lane has an input register for its key, loaded at the edge at which the
+key is accepted. The next cycle computes the four bucket indices of each lane
+from the seed rows, which are 1,840 flops with a synchronous reset, written
+from the register port's core side.
+
+An update key enters through lane 1. The update unit holds both lookup
+readies low for one cycle, and in that cycle lane 1's input register takes
+the update key instead of a lookup key. The update then uses lane 1's
+hashes and travels as a lookup with an update flag.
+
+The lookup readies are always equal. They are 1 only while the core is out
+of reset, ``CTRL.ENABLE`` is 1, no table clear is pending or running, the
+window and the reorder buffer each have room for two more keys after this
+cycle's arrivals, and no update key is being taken.
+
+hlu_window
+~~~~~~~~~~
+
+The window holds ``WINDOW_DEPTH`` keys that have not been issued (12
+planned, 8 to 16 allowed). Each entry stores the key, its four bucket
+indices, its sequence number and the update flag.
+
+When a key is written into the window, its bank and row in each subtable are
+compared with those of every valid entry and with the other key written in
+the same cycle. The results are kept in two matrices. The conflict matrix
+marks pairs that use the same bank at different rows in any subtable. The
+merge matrix marks, for each subtable, pairs that use the same bucket. The
+grant reads only these matrices, which keeps the 46-bit keys off its path.
+
+Each cycle the grant issues the oldest pending key, and the oldest other key
+that does not conflict with it. A key is issued to all four subtables in the
+same cycle. Where the two issued keys share a bucket in a subtable, the
+merge flag for that subtable tells it to read once and send the word to both
+lanes. In a cycle in which an update writes a bank, no key that uses that
+bank is issued. A deferred key competes again in the next cycle. Because the
+oldest key is issued whenever it is not blocked by a write, a key waits only
+behind keys that are older than itself. It waits at most
+``WINDOW_DEPTH`` − 1 cycles for them, plus one cycle for each update write
+that blocks the oldest key in that time. Conflict check, merge and grant take
+exactly one cycle, because a deferred key must compete at the next edge.
+
+``DEFERRALS`` counts the cycles in which a pending key is held back by a bank
+conflict.
+
+hlu_subtable and hlu_compare
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each of the four subtables contains four macros behind ``hlu_sram``, with
+the logic placed in the strip next to its macro group.
+
+============================ =================================================
+Part                         Action
+============================ =================================================
+Bank address multiplexers    Select lane 0's row, lane 1's row, the update's
+                             write row or the clear row for each bank
+Chip and write enables       Enable only the banks that are read or written
+Read crossbar                Send each lane the word of its bank
+Capture registers            Two lanes of 256 bits
+Write-data register          256 bits, loaded only by an update's probe, the
+                             update's slot change and the clear
+``hlu_compare``              One per lane: hit, hit slot, result, free slots,
+                             slots in error and occupancy
+============================ =================================================
+
+``hlu_compare`` checks the four slots of a bucket against the key. A slot
+matches when it is valid, not in error and holds the key. On a hit the
+result of the lowest matching slot is returned, and on a miss the result is
+0. The compare outputs are registered in the subtable.
+
+The write-data register captures the bucket that an update's probe read,
+then takes the new slot, and is held until the write. Its path to the
+macro's write-data pins is a two-cycle path (see Pipeline). An assertion in
+``hlu_subtable`` checks that the register never changes at an edge at which
+the macro samples a write, nor at the edge before it.
+
+hlu_reorder
+~~~~~~~~~~~
+
+The merge combines the four subtables for each lane. The key hits if any
+subtable hits, and the result comes from the lowest subtable that hits. The
+merged result is written into the reorder buffer entry named by the key's
+sequence number and marked done. An update's entry is marked done without a
+result, and retirement passes over it.
+
+Retirement takes up to two done entries per cycle from the oldest, stops at
+the first entry that is not done, and loads the result registers at the east
+pins. Result lane 0 carries the older result, and lane 1 is valid only when
+lane 0 is. ``LOOKUPS`` and ``HITS`` count at retirement.
+
+hlu_update
+~~~~~~~~~~
+
+The update unit accepts one update at a time. It requests the injection
+through lane 1, waits for its probe's compare results from the four
+subtables, chooses the action, changes one slot in one subtable's write-data
+register, and writes that bucket back.
+
+================================ ============================================
+Case                             Action and status
+================================ ============================================
+Insert, key present              Replace the result in the matching slot
+                                 (``REPLACED``)
+Insert, key absent, a slot free  Store in the least occupied bucket, lowest
+                                 subtable, lowest free slot (``INSERTED``)
+Insert, key absent, all full     No write (``FULL``)
+Delete, key present              Write the slot to zero (``DELETED``)
+Delete, key absent               No write (``NOT_FOUND``)
+Reserved operation               No write (``BAD_OP``)
+================================ ============================================
+
+The new slot gets fresh parity, and ``ERRINJ`` is applied after it.
+``upd_done`` rises only after the write has reached the macro, so a lookup
+accepted at or after the edge at which ``upd_done`` is sampled reads the new
+bucket. Between the probe and the write nothing else can change the bucket,
+because only one update is in progress and the clear waits for an idle
+engine, so the read-modify-write is atomic.
+
+The table clear writes zero to row r of all sixteen banks in cycle r, for
+256 cycles. It starts after the core reset, and after every seed write or
+``CLEAR`` write that is carried out while ``ENABLE`` is 0. A requested clear
+waits until the window, pipeline and reorder buffer are empty and no update
+is in progress, and a further request restarts it from row 0. The
+write-data registers are loaded with zero two cycles before the first clear
+write and held through the clear.
+
+hlu_regport
+~~~~~~~~~~~
+
+The register port has a ``reg_clk`` front end and a core side. The front end
+samples ``reg_req``, loads the address, write data and write flag into held
+registers, and raises a request level toward the core. The core side sees
+the request through ``hlu_sync``, carries out the access in one core cycle,
+and raises an acknowledge level, which returns through ``hlu_sync``. The
+front end then loads ``reg_rdata`` from the core's held read data and raises
+``reg_ack``. The release follows the same path with both levels falling. An
+access takes about five ``reg_clk`` cycles.
+
+The core side holds ``CTRL``, ``ERRINJ``, ``STATUS``, the counters and the
+read multiplexer, and drives the write strobes of the seed rows. A seed write
+or ``CLEAR`` write while ``ENABLE`` is 1 is ignored. No register changes when
+it is read.
+
+Only the handshake state has a reset. The held address, write data and write
+flag are loaded only while the request and the synchronized acknowledge are
+both low. The core's held read data is loaded only in the core cycle that
+carries out a read, before the acknowledge rises, and is not loaded again
+until the core has seen the request fall. None of these registers has a
+reset, so a reset of one side never changes a value that the other side is
+using.
+
+Wrappers
+~~~~~~~~
+
+==================== ====================================================
+Wrapper              Contents
+==================== ====================================================
+``hlu_sram``         One ``fakeram7_256x256``
+``hlu_clock_gate``   One ``ICGx1_ASAP7_75t_L``, with ``scan_en`` on its
+                     test enable
+``hlu_sync``         Two flops, no reset, for a level that crosses clocks
+``hlu_reset_sync``   Two flops, cleared asynchronously by the reset pin and
+                     released through the pair. ``scan_mode`` selects the
+                     pin instead.
+==================== ====================================================
+
+No cell outside a wrapper is instantiated by name.
+
+Pipeline
+--------
+
+Edge 0 is the ``clk`` edge at which a key is accepted.
+
+===== =================================================================
+Edge  Action
+===== =================================================================
+0     Key captured in the lane input register
+1     Hashes computed and compared with the window, entry and matrix
+      rows written
+2     Grant, issue registers hold key, indices, sequence number and
+      merge flags for both lanes
+3     Bank address and enables reach the macros, which sample them
+4     Read data passes the crossbar into the capture registers
+5     Slot compare results registered in each subtable
+6     Subtables merged, reorder buffer entry written
+7     Retirement, result registers drive the result lanes
+8     Result sampled by the receiver
+===== =================================================================
+
+The latency from acceptance to the sampled result is therefore 8 edges for a
+key that meets no bank conflict, against the specification's limit of 10.
+The two spare cycles are kept for stages that placed timing may still call
+for. The hash-to-window path of edge 1 and the merge of edge 6, which
+crosses the block from the west subtables to the east end, are the first
+candidates. A key deferred by bank conflicts adds one cycle for each cycle
+it waits.
+
+An update accepted at edge u follows the same stages one cycle later.
+
+======== ===========================================================
+Edge     Update action
+======== ===========================================================
+u        Operation, key and result captured at the west pins
+u+1      Key loaded into lane 1's input register, no lookup accepted
+u+2..u+6 Hash, window, grant, macro read and compare as for a lookup.
+         At u+5 the write-data registers capture the probed buckets.
+u+7      Action chosen from the merged compare results
+u+8      New slot and parity loaded into one write-data register
+u+9      Write row and enables registered, no lookup to that bank
+         issued
+u+10     Macro samples the write, ``upd_done`` and ``upd_status``
+         registered
+======== ===========================================================
+
+An update therefore takes 11 edges until its status is sampled, well inside
+the 64 cycles between updates that the workload assumes.
+
+Write-data timing
+~~~~~~~~~~~~~~~~~
+
+The macro inputs need 50 ps of hold. Addresses and enables change every
+cycle and get hold buffers in the normal way. The write data changes only at
+u+5, u+8 and at the start of a clear, and the macro samples a write no
+earlier than two edges after the last change. The path from the write-data
+registers to the macro's ``wd_in`` pins is therefore constrained as a
+multicycle path with a setup multiplier of 2 and a hold multiplier of 2.
+Setup is checked two cycles after launch, and hold is checked a cycle before
+launch, where it cannot fail, so no hold buffers are added to the 1,024
+write-data nets. The assertion in ``hlu_subtable`` proves the condition in
+every testbench run.
+
+Throughput
+----------
+
+The specification requires 1.4 keys per cycle on uniformly hashed keys with
+one update every 64 cycles. The grant issues one key every cycle that a key
+is pending, so throughput depends on how often a second key can go with it.
+
+Two keys conflict in one subtable when they use the same bank at different
+rows, with probability 1/4 × 255/256 = 0.249. They can issue together when
+they conflict in none of the four subtables, with probability
+0.751\ :sup:`4` = 0.318. With the oldest key and k other pending keys, no
+partner is found with probability 0.682\ :sup:`k`, so the issue rate is
+about 2 − 0.682\ :sup:`k`.
+
+=============================== =========== ===============
+Other pending keys (k)          No partner  Keys per cycle
+=============================== =========== ===============
+2                               0.47        1.53
+3                               0.32        1.68
+6                               0.10        1.90
+11 (full window at depth 12)    0.01        1.99
+=============================== =========== ===============
+
+The lanes can deliver two keys per cycle, so in steady state the window
+fills until the issue rate matches the arrivals. An update costs one
+injection cycle, one window entry and one write cycle in 64, which lowers
+the ceiling by about 2%. The 1.4 target, with that share added, needs about
+two pending keys behind the oldest, which every depth from 8 to 16 holds
+with room to spare.
+Cycle models of the grant rule give 1.76 to 1.84 keys per cycle at depth 8
+and 1.94 to 1.96 at depth 12 (estimates). The workload run measures the
+figure on the RTL.
+
+Window depth
+~~~~~~~~~~~~
+
+The depth is the one parameter that trades area against throughput. The
+window costs about 6,000 cells at depth 12 (estimate), about 500 for each
+entry, and more than that per entry at the top of the range because the
+conflict and merge matrices grow with the square of the depth. The reorder
+buffer grows with it too.
+
+The specification's 50,000 cells is the standard-cell count of the finished
+block, taps, fill and decap aside. It includes the clock tree and the repair
+and hold buffers, which a synthesized netlist lacks, so the depth is set
+from placed counts and never from a synthesis count. The first placement at
+depth 12 counts the cells, and ``WINDOW_DEPTH`` is then set within 8 to 16
+to bring the placed count nearest 50,000, under two conditions: the workload
+run still sustains 1.4 keys per cycle, and the grant still meets timing in
+one cycle. The trial records in runs/ hold the counts at the depths tried.
+
+Reorder buffer
+--------------
+
+The reorder buffer has ``2 × WINDOW_DEPTH`` entries (24 at depth 12). Every
+accepted key receives a sequence number at the edge at which it is accepted,
+and the number is its entry until retirement. Results can come back out of
+arrival order, because the grant may issue a younger key ahead of a deferred
+one.
+
+The buffer never overflows. The readies are registers, and the ready that
+holds for the edge t+1 is computed from the free entries after edge t. It
+is 1 only when at least two entries are free. Retirements at edge t may be
+counted a cycle late, which keeps the path from the reorder buffer to the
+west pins short and costs throughput but never safety. At most two keys are accepted at edge t+1, so the free count never
+goes below zero, whatever the pattern of deferrals. The same rule holds for
+the window. Retirement never stops for good, because the oldest pending key
+is issued at the first cycle in which no update write blocks it, and its
+result returns after the fixed pipeline depth.
+
+The rule matters in the case where 20 keys in a row fall in one bank of
+subtable 0 at different rows, followed by keys that conflict with nothing.
+The grant then issues one conflicting key per cycle with one younger
+partner, and the partners finish and wait. Without the rule 27 sequence
+numbers would be outstanding when the last conflicting key issues, three
+more than the buffer holds. With the rule the lanes stall instead, and
+every result leaves in order.
+
+For throughput, a key holds its entry from acceptance at edge 0 until
+retirement at edge 7. At two keys per cycle without conflicts, 14 numbers
+are outstanding after each edge, and the readies ask for two more, so 16
+entries keep the lanes open, or 18 if retirements are counted a cycle late.
+At depth 12 the remaining 6 to 8 entries hold three or four cycles of
+results that wait behind a deferred key. At depth 8 the buffer falls just
+short of two keys per cycle, but at 1.4 keys per cycle only about 10 numbers
+are outstanding, so the target holds there as well.
+
+Clocking
+--------
+
+=========== ===================== =========== ==================================
+Clock       ``func``              ``shift``   Domain
+=========== ===================== =========== ==================================
+``clk``     1.111 ns (900 MHz)    10 ns       Core, macros, register port core
+                                              side
+``reg_clk`` 4.0 ns (250 MHz)      10 ns       Register port front end
+=========== ===================== =========== ==================================
+
+The two clocks are asynchronous. The modes are ``func`` and ``shift``. In
+``func`` the case analysis holds ``scan_en`` and ``scan_mode`` at 0. In
+``shift`` both are 1 and both clocks run at 100 MHz. Capture is timed by the
+functional mode. The specification's uncertainty of 35 ps for setup and 8 ps
+for hold applies to both clocks in both modes.
+
+Clock gates
+~~~~~~~~~~~
+
+Registers that load together sit behind one ``hlu_clock_gate``: each window
+entry, each reorder buffer entry, each seed row, each write-data register and
+the held register-port data. Where the registers behind a gate have a
+reset, the gate's enable is ORed with it, so that the synchronous reset
+reaches them. ``scan_en`` drives every gate's test enable, which opens all
+gates in shift. The macros' clock pins are not gated.
+
+Crossings
+~~~~~~~~~
+
+Every crossing lies inside ``hlu_regport``.
+
+===================== ============ ============ ==========================
+Signal                From         To           Scheme
+===================== ============ ============ ==========================
+Request level         ``reg_clk``  ``clk``      ``hlu_sync``
+Acknowledge level     ``clk``      ``reg_clk``  ``hlu_sync``
+Address, write flag,  ``reg_clk``  ``clk``      Held stable from before
+write data                                      the request rises until
+                                                the acknowledge falls
+Read data             ``clk``      ``reg_clk``  Held stable while the
+                                                acknowledge is high
+``rst_n``             pin          ``clk``      ``hlu_reset_sync``
+``reg_rst_n``         pin          ``reg_clk``  ``hlu_reset_sync``
+===================== ============ ============ ==========================
+
+Each data crossing is bounded by ``set_max_delay`` of one core period
+(1.111 ns) with ``-ignore_clock_latency``, and its hold check is removed by
+``set_false_path -hold``. The held data has then settled long before the
+level that guards it has passed two synchronizer stages in the other
+domain. No clock group or full false path is used between the clocks.
+
+Timing budgets
+--------------
+
+The port budgets are the specification's external delays, counted from the
+mean clock arrival at the block's registers. After the 35 ps setup
+uncertainty, the block keeps the following for its own part of each path.
+
+======================== ========== ========= ==============================
+Interface                Period     Budget    Inside the block
+======================== ========== ========= ==============================
+Lookup keys and valids   1.111 ns   0.45 ns   0.626 ns, pin to input register
+Lookup readies           1.111 ns   0.45 ns   0.626 ns, clock to pin
+Results                  1.111 ns   0.50 ns   0.576 ns, clock to pin
+Update port, both ways   1.111 ns   0.61 ns   0.466 ns
+Register port            4.0 ns     1.6 ns    2.365 ns
+Every port in ``shift``  10 ns      4.0 ns    5.965 ns
+======================== ========== ========= ==============================
+
+The update outputs are the tightest. From the middle of the strip to the
+west pins they would need about 0.41 ns of the 0.466 ns, which is why every
+port's registers are placed at its pins.
+
+Inside the core the setup budget is 1.111 − 0.035 = 1.076 ns per stage.
+
+================================== =========== ========
+Stage                              Estimate    Margin
+================================== =========== ========
+Hash to window (edge 1)            0.90 ns     0.18 ns
+Issue to the farthest macro (3)    0.69 ns     0.39 ns
+Macro to capture (4)               0.43 ns     0.65 ns
+Subtable to reorder buffer (6)     0.75 ns     0.33 ns
+================================== =========== ========
+
+These stage figures are estimates at SS, and the macro stages rest on the
+typical-only macro model. The first and last stages have the least room and
+are the ones that the spare latency cycles are kept for.
+
+Resets
+------
+
+``rst_n`` resets the core: the port logic on ``clk``, the window, pipeline,
+reorder buffer, update unit, ``CTRL``, ``ERRINJ``, the counters, the seeds
+and the core side of the register port's handshake. ``reg_rst_n`` resets
+only the front end's handshake state. Each reset is asserted asynchronously
+and released through an ``hlu_reset_sync`` in its own domain. All other
+flops have synchronous resets or none, because ASAP7 has no scan flop with
+an asynchronous reset. The readies and the output valids (``res0_valid``,
+``res1_valid``, ``upd_done``, ``reg_ack``) are ANDed with the synchronizer's
+output, so they fall as soon as the reset asserts, before any clock edge,
+and no port accepts a transfer while the logic behind it is in reset.
+
+Minimum lengths
+~~~~~~~~~~~~~~~
+
+====================== ===================== ===================== ==========
+Reset                  Minimum               Clocks that must run  Needed
+====================== ===================== ===================== ==========
+``rst_n``              16 ``clk`` cycles     ``clk``               11 cycles
+``reg_rst_n``          8 ``reg_clk`` cycles  ``reg_clk``, ``clk``  5 cycles
+====================== ===================== ===================== ==========
+
+The core reset must clear the following.
+
+==================================== ========================================
+Item                                 Edges of ``clk`` needed
+==================================== ========================================
+Registers with a synchronous reset,  2, because the asynchronous assertion
+including those behind clock gates   can come too close to the first edge
+Macro enables                        2, as above. The clear after release
+                                     erases any bucket written meanwhile.
+Request synchronizer (no reset)      2, to hold the true request level at
+                                     release
+Core's held read data                11. It must stay unchanged for three
+                                     ``reg_clk`` cycles (12 ns) after an
+                                     acknowledge that the reset cut short,
+                                     because the front end may still be
+                                     loading ``reg_rdata`` from it.
+==================================== ========================================
+
+The longest item is 12 ns, or 11 core cycles, and the 16 cycles (17.8 ns)
+leave 5 cycles of margin. The table clear is not part of the reset. It
+starts after release and keeps the readies low for its 256 cycles.
+
+The register port reset must clear the front end and leave it with both
+handshake levels low. The front end's state resets at its first edge, and
+its request level falls there, within 4 ns. The core sees the fall after two
+synchronizer stages and lowers its acknowledge at the next edge, about
+4.4 ns in all, plus one core cycle if it was carrying out an access. The
+front end sees the acknowledge fall after two more ``reg_clk`` stages
+(8 ns). The round trip is about 17.5 ns, under 5 ``reg_clk`` cycles, and the
+8 cycles (32 ns) leave 3 cycles of margin. ``clk`` must run, because the core
+side lowers the acknowledge during this reset. Without it the front end could
+leave reset with a stale acknowledge and raise ``reg_ack`` with no request.
+
+One domain alone
+~~~~~~~~~~~~~~~~
+
+A core reset drops every key accepted and not yet returned, without a
+result, and drops an update in progress without ``upd_done``. A bucket write
+is sampled by the macro whole or not at all, because its address, data and
+enables all come from registers, so a bucket holds its contents from before
+or after the write. ``ENABLE`` returns to 0 and the table is cleared after release, so
+the ports reopen only after software has set ``ENABLE`` again. The register
+port front end keeps running.
+
+A register port reset leaves the core untouched. Lookups and updates go on.
+
+Access outcomes
+~~~~~~~~~~~~~~~
+
+A register access passes three phases: the request is up and the core has
+not carried out the access (A), the core has carried it out and raised the
+acknowledge while the master has not seen ``reg_ack`` (B), and the master
+has seen ``reg_ack`` and lowered the request while the acknowledge is still
+high (C).
+
+============ ======================== ====================== ===================
+Phase        ``rst_n`` alone          ``reg_rst_n`` alone    Both
+============ ======================== ====================== ===================
+A            Carried out once after   Carried out once, if   Not carried out
+             the core leaves reset    the core had seen the
+                                      request, or not at all
+B            Carried out again after  Carried out once, and  Carried out once
+             release if the front end the master repeats it  before the reset
+             had not seen the         because it has not
+             acknowledge              seen ``reg_ack``
+C            Carried out once before  Carried out once       Carried out once
+             the reset                                       before the reset
+============ ======================== ====================== ===================
+
+An access is never carried out in part, because the held address, write
+data, write flag and read data do not change while the other side uses them.
+An access carried out twice is harmless, because no register changes on a
+read and every write is idempotent. A seed or ``CLEAR`` write repeated
+requests a second clear, which restarts the first. A target register that
+the core reset clears holds either its reset value (phase C) or the written
+value (phases A and B). A read returns a value from before or after the
+reset.
+
+Scan
+----
+
+Full scan uses eight chains. Chains 0 to 6 (``scan_in[6:0]`` to
+``scan_out[6:0]``) hold the core flops and are balanced to within one flop.
+Chain 7 holds the ``reg_clk`` flops alone, so no chain mixes the two clocks
+and no lockup latch is needed. With about 9,000 flops (estimate) a core chain
+holds about 1,290 flops and chain 7 about 80.
+
+``scan_en`` selects the scan input of every scan flop and enables every
+clock gate. ``scan_mode`` is held at 1 in test and makes each
+``hlu_reset_sync`` pass its reset pin straight through, so the resets are
+controlled from the pins. The reset synchronizer flops have an asynchronous
+clear and stay outside the chains. The macros are not scanned, and the
+capture registers behind them are.
+
+The scan ports are declared in the RTL, where ``scan_out`` is driven to 0.
+Scan flops replace plain flops after synthesis, and the chains are stitched
+in placement order by the project's own script. No chain ends on the first
+stage of an ``hlu_sync``, and the two stages of each synchronizer are
+adjacent in their chain. This keeps the first stage's output on a short net
+to the second stage, with no long wire to a ``scan_out`` pin to cut into the
+settling time.
+
+Metal stack
+-----------
+
+The block uses M1 to M7 for signals and power. A script at build time derives
+the seven-layer platform from the installed ASAP7 platform, read in place.
+It removes V7, M8, V8, M9 and V9 from the technology LEF, the track
+definitions, the RC settings and the extraction rules, adds nothing, and
+writes the result under build/. The kit's rule decks stay in force.
+
+====== ========== ======== ==================================================
+Layer  Direction  Pitch    Use
+====== ========== ======== ==================================================
+M1     Vertical   36 nm    Cells, rails
+M2     Horizontal 36 nm    Rails, signals
+M3     Vertical   36 nm    Signals
+M4     Horizontal 48 nm    Signals, macro pins and supply bars, west and
+                           east pins
+M5     Vertical   48 nm    Signals, supply straps, south pins
+M6     Horizontal 64 nm    Signals, supply straps, west and east pins
+M7     Vertical   64 nm    Signals and supply straps outside the band
+====== ========== ======== ==================================================
+
+Signals route on M2 to M7. The Pad layer is kept in the technology LEF,
+because the derivation removes only M8, M9 and their vias. Once V9 is gone no
+via reaches it, so it cannot carry a shape of the block. The routed GDS must
+hold no shape on M8, M9, V7, V8 or V9.
+
+M7 band
+~~~~~~~
+
+M7 is vertical, so the band that the chip reserves for its cross-pipe buses
+is the middle third of the block's width, over its full height. At the
+estimated outline it runs from x = 135.3 um to x = 270.7 um. The flow places
+an M7 routing blockage over it and puts no M7 supply strap there. The LEF
+abstract leaves the band free of M7 obstructions.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline is a rectangle of width 1.5 times its height. Utilization is the
+standard-cell area of the synthesized netlist with scan flops, plus the
+macro area, over the core area, and starts at 48%. The sixteen macros are
+16 × 33.25 um × 84 um = 44,688 um². With 8,000 um² of cells (estimate), the
+core area is (8,000 + 44,688) / 0.48 = 109,770 um², and with a width of 1.5
+times the height the core is about 406 um by 270 um. This outline is an
+estimate. It is fixed at RTL freeze from the cell area that synthesis
+measures.
+
+Macro groups
+~~~~~~~~~~~~
+
+The macros form four groups, one per subtable, each a row of four macros.
+Within a group the macros stand as two facing pairs. Each pair has a 20 um
+channel between the macros' pin edges, and the pairs stand back to back, so
+a group is 4 × 33.25 + 2 × 20 = 173 um wide and 84 um high.
+
+========= ======== ============ =============== ================
+Subtable  Group    x (um)       y (um)          Orientations
+========= ======== ============ =============== ================
+0         SW       0 to 173     0 to 84         R180, MX
+1         NW       0 to 173     186 to 270      MY, R0
+2         SE       233 to 406   0 to 84         R180, MX
+3         NE       233 to 406   186 to 270      MY, R0
+========= ======== ============ =============== ================
+
+All macro pins lie on one 84 um edge. The read data takes the 37 um of that
+edge nearest the macro's origin, the write data the next 37 um, and the
+address, enables and clock the last 5 um. The two macros of a pair are
+mirror images, so that both pin edges face the channel. The north groups use MY
+and R0, which put the read data at their south ends, and the south groups
+use R180 and MX, which put it at their north ends. The read data of every
+macro therefore faces the strip, and the address, enable and clock pins lie
+at the far end, on the block's north or south edge.
+
+A facing pair brings 1,046 signal pins into its channel. A 20 um channel
+holds about 970 vertical tracks on M3 and M5 and 310 on M7, so the channel
+alone can carry the pair's wiring, and M5 and M7 over the macros, which
+block only M1 to M4, add more. The channel also keeps standard-cell rows
+wide enough for taps and hold buffers.
+
+Band overlap
+~~~~~~~~~~~~
+
+The band is 406 / 3 = 135.3 um wide. Each group reaches 173 − 135.3 =
+37.7 um into it, which is the whole inner macro and 4.4 um of the inner
+channel. The middle 60 um of the band, between the west and east groups,
+holds no macro. The four inner macros have no M7 above them and take their
+supply sideways on M6.
+
+Strip
+~~~~~
+
+The strip between the north and south groups is 270 − 2 × 84 = 102 um high
+and the full width of the block. It holds the logic. Intake and hashing sit
+at its west end, the window, issue and update logic in the middle, and the
+merge, reorder buffer and result registers at its east end. Each subtable's
+crossbar, capture registers, compare and write-data register sit in the
+strip next to its group. The strip's 41,400 um² hold the 8,000 um² of cells
+(estimate) at about 20% density, which leaves room for the crossbar wiring.
+The register port front end sits at the south edge in the 60 um gap
+between the south groups.
+
+Pins
+~~~~
+
+========= ============================== ===== ============ ======== ========
+Edge      Interfaces                     Pins  Free length  Pitch    Layers
+========= ============================== ===== ============ ======== ========
+West      Lookup lanes, update port      166   102 um       0.61 um  M4, M6
+East      Results                        36    102 um       2.8 um   M4, M6
+South     Register port, scan, ``clk``,  101   60 um        0.59 um  M5
+          ``rst_n``
+North     None                           0
+========= ============================== ===== ============ ======== ========
+
+West and east pins lie along the strip, and the south pins in the macro-free
+middle of the band, on M5 because M7 is reserved there. The tightest edge,
+the south, still has about 12 M5 tracks per pin.
+
+Power grid
+----------
+
+The supplies are ``VDD`` and ``VSS``, at 0.7 V typical.
+
+====== ============ ==========================================================
+Layer  Direction    Use
+====== ============ ==========================================================
+M1, M2 Horizontal   Rails along every cell row
+M5     Vertical     Straps over the logic, and over every macro, where they
+                    meet the macro's M4 supply bars
+M6     Horizontal   Straps. In and near the band they are 0.544 um wide at a
+                    pitch of at most 7.5 um for each net.
+M7     Vertical     Straps outside the band, with a ``VDD`` and ``VSS`` pair
+                    at each band edge. These are the block's supply pins.
+====== ============ ==========================================================
+
+Feed points
+~~~~~~~~~~~
+
+On the seven-layer stack nothing lies above M7, so no chip wire can contact
+an M7 strap along its length. The chip's supply reaches the block only at the
+ends of its M7 straps, on the north and south block edges. The static IR
+analysis therefore places its sources only at those strap ends, and the grid
+is sized from that run before the outline is fixed at RTL freeze. The chip's
+own drop to the strap ends is the chip's share of the supply budget.
+
+Budget
+~~~~~~
+
+The specification's limit is 3% static drop per rail, 21 mV at 0.7 V. Each
+macro is taken at 8 mW (128 mW in all) and the logic at 40 mW (estimate), so
+each rail carries about 240 mA.
+
+Each half of the block draws 120 mA from its own edge: 91 mA for its eight
+macros, spread over the 84 um next to the edge, and 29 mA for its half of the
+strip, spread over the next 51 um. The integral of this current along the
+path to the middle of the strip is about 7.0 mA·mm per net. The kit's RC
+settings give about 0.40 Ω per square for M7, 0.38 for M6 and 0.46 for M5. With vertical straps
+of total width W per net, the drop from the strap ends to the middle of the
+strip is about 7.0 mA·mm × 0.40 Ω / W.
+
+======================================== ===================
+Vertical straps per net                  Drop (estimate)
+======================================== ===================
+M7 25% of 270 um, M5 at the kit's 5.6%   32 mV
+M7 40%, M5 10%                           20 mV
+M7 45%, M5 15%                           16 mV
+M7 alone, 133 um wide                    21 mV
+======================================== ===================
+
+The lateral drop on M6 into the band adds to this. The inner macro draws
+11.4 mA from the M7 pair at the band edge over up to 38 um, which gives
+about 1.1 mV divided by the M6 coverage for each net. The logic under the
+band draws about 19 mA (estimate) from both band edges, which gives about
+1.2 mV divided by the coverage. At 0.544 um every 7.5 um (7.3%) each of
+these is about 15 to 17 mV, and at 25% about 5 mV.
+
+Two conclusions follow from these estimates. First, the vertical drop does
+not depend on the size of the outline at a fixed 1.5:1 aspect, because the
+path length and the strap width grow together, so it is set by the share of
+M5 and M7 given to the supply and not by the outline. Second, the
+specification's limit can only be met with most of the M7 outside the band
+and a denser M5 than the kit's carrying supply, and with an M6 pitch in the
+band well under 7.5 um. These shares take tracks from the crossbar wiring.
+The IR run with sources at the strap ends therefore decides the grid, and
+the outline fixed at RTL freeze must leave the tracks that this grid takes.
+The grid is judged by that run and not by these estimates.
+
+Clock tree
+----------
+
+The ``clk`` root is the south pin in the middle of the band. A trunk runs
+north through the macro-free 60 um of the band to the strip, with branches
+east and west along the strip and into the four groups. Within the band the
+trunk uses M5 and M6, because M7 there belongs to the chip. The macro clock
+pins hang on the same tree as the registers, at the far ends of the
+channels, so their branches run the full 84 um of each channel. The skew
+between a macro and its capture registers, which bears on the 0.43 ns stage,
+is then balanced within one tree.
+
+``reg_clk`` has a small tree of its own, local to the front end at the south
+edge.
+
+Flops and clock buffers use LVT. SLVT is used only where timing needs it,
+for at most 32% of the cells, and RVT is not used.
+
+Size
+----
+
+================================================ ====================
+Unit                                             Cells (estimate)
+================================================ ====================
+Intake and hashing with seed rows                10,000
+Window at depth 12                               6,000
+Bank array: crossbars, capture, write data,      10,000
+addresses
+Slot compare                                     5,000
+Merge and reorder                                2,000
+Update                                           3,000
+Register port, control and counters              7,000
+Clock gates, scan, clock tree, repair and hold   7,000
+buffers
+Total                                            50,000
+================================================ ====================
+
+About 9,000 flops are expected. Every figure in this table is an estimate
+until the first placed run counts the cells. The hold buffers are only
+those on the macro addresses and enables, because the write data is timed as
+a two-cycle path. The specification's ceiling is 100,000 cells.
