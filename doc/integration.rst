@@ -104,7 +104,7 @@ Update port      ``upd_*``                      West    ``clk``     0.61 ns in
                                                                     and out
 Register port    ``reg_*``                      South   ``reg_clk`` 1.6 ns in
                                                                     and out
-Scan, in shift   Every port                     South   Both        4.0 ns in
+Scan, in shift   Every port                     All     Both        4.0 ns in
                                                                     and out
 ================ ============================== ======= =========== ===========
 
@@ -130,17 +130,18 @@ side of each path.
 Clocks and resets
 -----------------
 
-============= ========================== ======================================
-Port          Frequency                  Notes
-============= ========================== ======================================
-``clk``       900 MHz, 100 MHz in shift  Core and macros
-``reg_clk``   250 MHz, 100 MHz in shift  Register port, asynchronous to
-                                         ``clk``
-``rst_n``     Active low                 At least 16 ``clk`` cycles, with
-                                         ``clk`` running
-``reg_rst_n`` Active low                 At least 8 ``reg_clk`` cycles, with
-                                         ``reg_clk`` and ``clk`` running
-============= ========================== ======================================
+============= ================================ ================================
+Port          Use                              Requirement
+============= ================================ ================================
+``clk``       Core clock                       900 MHz, 100 MHz in shift
+``reg_clk``   Register port clock,             250 MHz, 100 MHz in shift
+              asynchronous to ``clk``
+``rst_n``     Core reset, active low           At least 16 ``clk`` cycles,
+                                               with ``clk`` running
+``reg_rst_n`` Register port reset, active low  At least 8 ``reg_clk`` cycles,
+                                               with ``reg_clk`` and ``clk``
+                                               running
+============= ================================ ================================
 
 Both resets are asynchronous. The chip may assert and release them at any
 time, and the block releases each through a synchronizer in its own domain.
@@ -161,10 +162,10 @@ Chain       Ports                      Clock        Flops (estimate)
 =========== ========================== ============ ======================
 
 ``scan_mode`` is held at 1 for the whole test and passes both resets from the
-pins, so both resets must be held deasserted during shift. ``scan_en`` is 1 while
-shifting and enables every clock gate. Both clocks shift at up to 100 MHz,
-and capture is timed as in functional mode. The macros are not scanned. In
-functional operation ``scan_en`` and ``scan_mode`` are tied to 0.
+pins, so both resets must be held deasserted during shift. ``scan_en`` is 1
+while shifting and enables every clock gate. Both clocks shift at up to 100
+MHz, and capture is timed as in functional mode. The macros are not scanned.
+In functional operation ``scan_en`` and ``scan_mode`` are tied to 0.
 
 Register programming after reset
 --------------------------------

@@ -31,20 +31,20 @@ Hash
 The table has four subtables, s = 0 to 3. Subtable s maps a key to a 10-bit
 bucket index with an H3 hash of its own. Bit j of the index is the XOR, over
 every key bit k that is 1, of bit j of seed row ``SEED[s][k]``. Each
-subtable has 46 seed rows of 10 bits, so the seeds hold 1,840 bits in all.
+subtable has 46 seed rows of 10 bits, 1,840 bits in all.
 The seed rows reset to 0 and are written through the register port.
 
 Banks
 ~~~~~
 
-Index bits [1:0] select one of four banks and bits [9:2] the row. Each bank
-is one macro of 256 words of 256 bits, so a subtable has four macros and the
-table sixteen. Two keys can read one subtable in the same cycle when their
-buckets lie in different banks, or when they share a bucket.
+Index bits [1:0] select one of four banks and bits [9:2] the row. Each bank is
+one macro of 256 words of 256 bits. A subtable has four macros and the table
+sixteen. Two keys can read one subtable in the same cycle when their buckets
+lie in different banks, or when they share a bucket.
 
 The macro has one read-write port and no write mask. Its Liberty view is
-typical only, with 218 ps from clock to read data and 50 ps of setup and
-hold on every input, so every figure that rests on the macro's timing is an
+typical only, with 218 ps from clock to read data and 50 ps of setup and hold
+on every input. Every figure that rests on the macro's timing is therefore an
 estimate. The macros power up with random contents.
 
 Bucket and slot format
@@ -62,8 +62,8 @@ Bits    Field       Use
 [63]    Parity      Even over the 64 bits of the slot
 ======= =========== ==============================================
 
-Parity is even, so an all-zero slot is empty and correct, and a cleared
-table needs no parity pass.
+With even parity an all-zero slot is empty and correct, and a cleared table
+needs no parity pass.
 
 Parity
 ~~~~~~
@@ -108,13 +108,13 @@ Units
 Module           Job                                       Place
 ================ ========================================= =================
 ``hlu``          Top level, port registers                 Whole block
-``hlu_intake``   Lane input registers, hashes, seed rows   West end of strip
+``hlu_intake``   Lane input registers, hashes, readies     West end of strip
 ``hlu_window``   Probe window and grant                    Middle of strip
 ``hlu_subtable`` Banks, crossbar, capture, write data      Strip, by group
 ``hlu_compare``  Slot compare for one lane                 In each subtable
 ``hlu_reorder``  Merge, reorder buffer, retirement         East end of strip
 ``hlu_update``   Insert, delete, table clear               Middle of strip
-``hlu_regport``  Register port, control, counters          South, in the band
+``hlu_regport``  Register port, control, seeds, counters   South, in the band
 ================ ========================================= =================
 
 Every port's registers are placed at its pins.
@@ -124,8 +124,7 @@ hlu_intake
 
 Each lane has an input register for its key, loaded at the edge at which the
 key is accepted. The next cycle computes the four bucket indices of each lane
-from the seed rows, which are 1,840 flops with a synchronous reset, written
-from the register port's core side.
+from the seed rows held in ``hlu_regport``.
 
 An update key enters through lane 1. The update unit holds both lookup
 readies low for one cycle, and in that cycle lane 1's input register takes
@@ -151,20 +150,22 @@ marks pairs that use the same bank at different rows in any subtable. The
 merge matrix marks, for each subtable, pairs that use the same bucket. The
 grant reads only these matrices, which keeps the 46-bit keys off its path.
 
-Each cycle the grant issues the oldest pending key, and the oldest other key
-that does not conflict with it. A key is issued to all four subtables in the
-same cycle. Where the two issued keys share a bucket in a subtable, the
-merge flag for that subtable tells it to read once and send the word to both
-lanes. In a cycle in which an update writes a bank, no key that uses that
-bank is issued. A deferred key competes again in the next cycle. Because the
-oldest key is issued whenever it is not blocked by a write, a key waits only
-behind keys that are older than itself. It waits at most
+Pending keys are kept in age order, with the oldest in the first position, and
+issued keys are squeezed out as the queue moves down, so the grant needs no
+age search. Each cycle the grant issues the oldest pending key, and the oldest
+other key that does not conflict with it. A key is issued to all four
+subtables in the same cycle. Where the two issued keys share a bucket in a
+subtable, the merge flag for that subtable tells it to read once and send the
+word to both lanes. In a cycle in which an update writes a bank, no key that
+uses that bank is issued. A deferred key competes again in the next cycle.
+Because the oldest key is issued whenever it is not blocked by a write, a key
+waits only behind keys that are older than itself. It waits at most
 ``WINDOW_DEPTH`` − 1 cycles for them, plus one cycle for each update write
 that blocks the oldest key in that time. Conflict check, merge and grant take
 exactly one cycle, because a deferred key must compete at the next edge.
 
 ``DEFERRALS`` counts the cycles in which a pending key is held back by a bank
-conflict.
+conflict or by an update write.
 
 hlu_subtable and hlu_compare
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -233,11 +234,11 @@ Reserved operation               No write (``BAD_OP``)
 ================================ ============================================
 
 The new slot gets fresh parity, and ``ERRINJ`` is applied after it.
-``upd_done`` rises only after the write has reached the macro, so a lookup
+``upd_done`` rises only after the write has reached the macro. A lookup
 accepted at or after the edge at which ``upd_done`` is sampled reads the new
 bucket. Between the probe and the write nothing else can change the bucket,
 because only one update is in progress and the clear waits for an idle
-engine, so the read-modify-write is atomic.
+engine. The read-modify-write is therefore atomic.
 
 The table clear writes zero to row r of all sixteen banks in cycle r, for
 256 cycles. It starts after the core reset, and after every seed write or
@@ -252,17 +253,19 @@ hlu_regport
 
 The register port has a ``reg_clk`` front end and a core side. The front end
 samples ``reg_req``, loads the address, write data and write flag into held
-registers, and raises a request level toward the core. The core side sees
-the request through ``hlu_sync``, carries out the access in one core cycle,
-and raises an acknowledge level, which returns through ``hlu_sync``. The
-front end then loads ``reg_rdata`` from the core's held read data and raises
-``reg_ack``. The release follows the same path with both levels falling. An
-access takes about five ``reg_clk`` cycles.
+registers, and raises a request level toward the core at the next edge. The
+core side sees the request through ``hlu_sync``, copies the held command
+into command registers of its own, carries out the access and raises an
+acknowledge level, which returns through ``hlu_sync``. The front end then
+loads ``reg_rdata`` from the core's read data and raises ``reg_ack``. The
+release follows the same path with both levels falling. An access takes
+about five ``reg_clk`` cycles to its acknowledge.
 
-The core side holds ``CTRL``, ``ERRINJ``, ``STATUS``, the counters and the
-read multiplexer, and drives the write strobes of the seed rows. A seed write
-or ``CLEAR`` write while ``ENABLE`` is 1 is ignored. No register changes when
-it is read.
+The core side holds ``CTRL``, ``ERRINJ``, ``STATUS``, the counters, the 184
+seed rows and the read multiplexer. Each seed row sits behind a clock gate
+that opens on its write and during the core reset, when the row data is
+forced to zero. A seed write or ``CLEAR`` write while ``ENABLE`` is 1 is
+ignored. No register changes when it is read.
 
 Only the handshake state has a reset. The held address, write data and write
 flag are loaded only while the request and the synchronized acknowledge are
@@ -318,46 +321,52 @@ crosses the block from the west subtables to the east end, are the first
 candidates. A key deferred by bank conflicts adds one cycle for each cycle
 it waits.
 
-An update accepted at edge u follows the same stages one cycle later.
+An update passes the following steps, one or more edges each.
 
-======== ===========================================================
-Edge     Update action
-======== ===========================================================
-u        Operation, key and result captured at the west pins
-u+1      Key loaded into lane 1's input register, no lookup accepted
-u+2..u+6 Hash, window, grant, macro read and compare as for a lookup.
-         At u+5 the write-data registers capture the probed buckets.
-u+7      Action chosen from the merged compare results
-u+8      New slot and parity loaded into one write-data register
-u+9      Write row and enables registered, no lookup to that bank
-         issued
-u+10     Macro samples the write, ``upd_done`` and ``upd_status``
-         registered
-======== ===========================================================
+========== ===========================================================
+Step       Update action
+========== ===========================================================
+Accept     Operation, key and result captured at the west pins
+Inject     Key loaded into lane 1's input register at an edge that
+           accepts no lookup
+Probe      Hash, window, grant, macro read and compare as for a lookup.
+           The write-data registers capture the probed buckets with
+           the capture registers.
+Decide     Action, subtable, slot and row registered from the merged
+           compare results
+Modify     New slot, its parity and any injected error loaded into one
+           write-data register
+Announce   The grant issues no lookup to the written bank
+Write      Macro samples the write, ``upd_done`` and ``upd_status``
+           registered
+========== ===========================================================
 
-An update therefore takes 11 edges until its status is sampled, well inside
-the 64 cycles between updates that the workload assumes.
+An update finishes about a dozen edges after it is accepted, well inside the
+64 cycles between updates that the workload assumes. A reserved operation
+finishes at once with ``BAD_OP``, and an update that writes nothing finishes
+at Decide.
 
 Write-data timing
 ~~~~~~~~~~~~~~~~~
 
-The macro inputs need 50 ps of hold. Addresses and enables change every
-cycle and get hold buffers in the normal way. The write data changes only at
-u+5, u+8 and at the start of a clear, and the macro samples a write no
-earlier than two edges after the last change. The path from the write-data
-registers to the macro's ``wd_in`` pins is therefore constrained as a
-multicycle path with a setup multiplier of 2 and a hold multiplier of 2.
-Setup is checked two cycles after launch, and hold is checked a cycle before
-launch, where it cannot fail, so no hold buffers are added to the 1,024
-write-data nets. The assertion in ``hlu_subtable`` proves the condition in
-every testbench run.
+The macro inputs need 50 ps of hold. Addresses and enables change every cycle
+and get hold buffers in the normal way. The write data changes only at an
+update's Probe and Modify steps and at the start of a clear, and the macro
+samples a write no earlier than two edges after the last change. The path from
+the write-data registers to the macro's ``wd_in`` pins is therefore
+constrained as a multicycle path with a setup multiplier of 2 and a hold
+multiplier of 2. Setup is checked two cycles after launch, and hold is checked
+a cycle before launch, where it cannot fail, so no hold buffers are added to
+the 1,024 write-data nets. The assertion in ``hlu_subtable`` proves the
+condition in every testbench run.
 
 Throughput
 ----------
 
 The specification requires 1.4 keys per cycle on uniformly hashed keys with
-one update every 64 cycles. The grant issues one key every cycle that a key
-is pending, so throughput depends on how often a second key can go with it.
+one update every 64 cycles. The grant issues one key every cycle that a key is
+pending. Throughput therefore depends on how often a second key can go with
+it.
 
 Two keys conflict in one subtable when they use the same bank at different
 rows, with probability 1/4 × 255/256 = 0.249. They can issue together when
@@ -375,7 +384,7 @@ Other pending keys (k)          No partner  Keys per cycle
 11 (full window at depth 12)    0.01        1.99
 =============================== =========== ===============
 
-The lanes can deliver two keys per cycle, so in steady state the window
+Because the lanes can deliver two keys per cycle, in steady state the window
 fills until the issue rate matches the arrivals. An update costs one
 injection cycle, one window entry and one write cycle in 64, which lowers
 the ceiling by about 2%. The 1.4 target, with that share added, needs about
@@ -391,12 +400,11 @@ Window depth
 The depth is the one parameter that trades area against throughput. The
 window costs about 6,000 cells at depth 12 (estimate), about 500 for each
 entry, and more than that per entry at the top of the range because the
-conflict and merge matrices grow with the square of the depth. The reorder
-buffer grows with it too.
+conflict and merge matrices grow with the square of the depth.
 
 The specification's 50,000 cells is the standard-cell count of the finished
 block, taps, fill and decap aside. It includes the clock tree and the repair
-and hold buffers, which a synthesized netlist lacks, so the depth is set
+and hold buffers, which a synthesized netlist lacks. The depth is therefore set
 from placed counts and never from a synthesis count. The first placement at
 depth 12 counts the cells, and ``WINDOW_DEPTH`` is then set within 8 to 16
 to bring the placed count nearest 50,000, under two conditions: the workload
@@ -406,18 +414,20 @@ one cycle. The trial records in runs/ hold the counts at the depths tried.
 Reorder buffer
 --------------
 
-The reorder buffer has ``2 × WINDOW_DEPTH`` entries (24 at depth 12). Every
-accepted key receives a sequence number at the edge at which it is accepted,
-and the number is its entry until retirement. Results can come back out of
+The reorder buffer has 32 entries at every window depth, twice the largest
+depth, and the 5-bit sequence number wraps by itself. Every accepted key
+receives a sequence number at the edge at which it is accepted, and the
+number is its entry until retirement. Results can come back out of
 arrival order, because the grant may issue a younger key ahead of a deferred
 one.
 
 The buffer never overflows. The readies are registers, and the ready that
 holds for the edge t+1 is computed from the free entries after edge t. It
-is 1 only when at least two entries are free. Retirements at edge t may be
-counted a cycle late, which keeps the path from the reorder buffer to the
-west pins short and costs throughput but never safety. At most two keys are accepted at edge t+1, so the free count never
-goes below zero, whatever the pattern of deferrals. The same rule holds for
+is 1 only when at least two entries are free. At most two keys are accepted
+at edge t+1, so the free count never goes below zero, whatever the pattern
+of deferrals. Retirements at edge t may be counted a cycle late, which keeps
+the path from the reorder buffer to the west pins short and costs
+throughput but never safety. The same rule holds for
 the window. Retirement never stops for good, because the oldest pending key
 is issued at the first cycle in which no update write blocks it, and its
 result returns after the fixed pipeline depth.
@@ -425,19 +435,17 @@ result returns after the fixed pipeline depth.
 The rule matters in the case where 20 keys in a row fall in one bank of
 subtable 0 at different rows, followed by keys that conflict with nothing.
 The grant then issues one conflicting key per cycle with one younger
-partner, and the partners finish and wait. Without the rule 27 sequence
-numbers would be outstanding when the last conflicting key issues, three
-more than the buffer holds. With the rule the lanes stall instead, and
-every result leaves in order.
+partner, and the partners finish and wait. When the last conflicting key
+issues, 27 sequence numbers are outstanding, which would overflow a buffer
+of 24, and a longer run of such keys overflows any fixed size. With the rule
+the lanes stall instead, and every result leaves in order.
 
 For throughput, a key holds its entry from acceptance at edge 0 until
 retirement at edge 7. At two keys per cycle without conflicts, 14 numbers
 are outstanding after each edge, and the readies ask for two more, so 16
 entries keep the lanes open, or 18 if retirements are counted a cycle late.
-At depth 12 the remaining 6 to 8 entries hold three or four cycles of
-results that wait behind a deferred key. At depth 8 the buffer falls just
-short of two keys per cycle, but at 1.4 keys per cycle only about 10 numbers
-are outstanding, so the target holds there as well.
+The remaining 14 entries hold results that wait behind a deferred key,
+seven cycles of them at two keys per cycle.
 
 Clocking
 --------
@@ -539,7 +547,7 @@ and released through an ``hlu_reset_sync`` in its own domain. All other
 flops have synchronous resets or none, because ASAP7 has no scan flop with
 an asynchronous reset. The readies and the output valids (``res0_valid``,
 ``res1_valid``, ``upd_done``, ``reg_ack``) are ANDed with the synchronizer's
-output, so they fall as soon as the reset asserts, before any clock edge,
+output. They fall as soon as the reset asserts, before any clock edge,
 and no port accepts a transfer while the logic behind it is in reset.
 
 Minimum lengths
@@ -588,13 +596,13 @@ leave reset with a stale acknowledge and raise ``reg_ack`` with no request.
 One domain alone
 ~~~~~~~~~~~~~~~~
 
-A core reset drops every key accepted and not yet returned, without a
-result, and drops an update in progress without ``upd_done``. A bucket write
-is sampled by the macro whole or not at all, because its address, data and
-enables all come from registers, so a bucket holds its contents from before
-or after the write. ``ENABLE`` returns to 0 and the table is cleared after release, so
-the ports reopen only after software has set ``ENABLE`` again. The register
-port front end keeps running.
+A core reset drops every key accepted and not yet returned, without a result,
+and drops an update in progress without ``upd_done``. A bucket write is
+sampled by the macro whole or not at all, because its address, data and
+enables all come from registers, so a bucket holds its contents from before or
+after the write. ``ENABLE`` returns to 0 and the table is cleared after
+release, so the ports reopen only after software has set ``ENABLE`` again. The
+register port front end keeps running.
 
 A register port reset leaves the core untouched. Lookups and updates go on.
 
@@ -635,8 +643,8 @@ Scan
 
 Full scan uses eight chains. Chains 0 to 6 (``scan_in[6:0]`` to
 ``scan_out[6:0]``) hold the core flops and are balanced to within one flop.
-Chain 7 holds the ``reg_clk`` flops alone, so no chain mixes the two clocks
-and no lockup latch is needed. With about 9,000 flops (estimate) a core chain
+Chain 7 holds the ``reg_clk`` flops alone. No chain mixes the two clocks, and
+no lockup latch is needed. With about 9,000 flops (estimate) a core chain
 holds about 1,290 flops and chain 7 about 80.
 
 ``scan_en`` selects the scan input of every scan flop and enables every
@@ -684,8 +692,8 @@ hold no shape on M8, M9, V7, V8 or V9.
 M7 band
 ~~~~~~~
 
-M7 is vertical, so the band that the chip reserves for its cross-pipe buses
-is the middle third of the block's width, over its full height. At the
+Because M7 is vertical, the band that the chip reserves for its cross-pipe
+buses is the middle third of the block's width, over its full height. At the
 estimated outline it runs from x = 135.3 um to x = 270.7 um. The flow places
 an M7 routing blockage over it and puts no M7 supply strap there. The LEF
 abstract leaves the band free of M7 obstructions.
@@ -731,11 +739,11 @@ use R180 and MX, which put it at their north ends. The read data of every
 macro therefore faces the strip, and the address, enable and clock pins lie
 at the far end, on the block's north or south edge.
 
-A facing pair brings 1,046 signal pins into its channel. A 20 um channel
-holds about 970 vertical tracks on M3 and M5 and 310 on M7, so the channel
-alone can carry the pair's wiring, and M5 and M7 over the macros, which
-block only M1 to M4, add more. The channel also keeps standard-cell rows
-wide enough for taps and hold buffers.
+A facing pair brings 1,046 signal pins into its channel. A 20 um channel holds
+about 970 vertical tracks on M3 and M5 and 310 on M7. The channel alone can
+therefore carry the pair's wiring, and M5 and M7 over the macros, which block
+only M1 to M4, add more. The channel also keeps standard-cell rows wide enough
+for taps and hold buffers.
 
 Band overlap
 ~~~~~~~~~~~~
@@ -796,7 +804,7 @@ M7     Vertical     Straps outside the band, with a ``VDD`` and ``VSS`` pair
 Feed points
 ~~~~~~~~~~~
 
-On the seven-layer stack nothing lies above M7, so no chip wire can contact
+On the seven-layer stack nothing lies above M7, and no chip wire can contact
 an M7 strap along its length. The chip's supply reaches the block only at the
 ends of its M7 straps, on the north and south block edges. The static IR
 analysis therefore places its sources only at those strap ends, and the grid
@@ -812,11 +820,11 @@ each rail carries about 240 mA.
 
 Each half of the block draws 120 mA from its own edge: 91 mA for its eight
 macros, spread over the 84 um next to the edge, and 29 mA for its half of the
-strip, spread over the next 51 um. The integral of this current along the
-path to the middle of the strip is about 7.0 mA·mm per net. The kit's RC
-settings give about 0.40 Ω per square for M7, 0.38 for M6 and 0.46 for M5. With vertical straps
-of total width W per net, the drop from the strap ends to the middle of the
-strip is about 7.0 mA·mm × 0.40 Ω / W.
+strip, spread over the next 51 um. The integral of this current along the path
+to the middle of the strip is about 7.0 mA·mm per net. The kit's RC settings
+give about 0.40 Ω per square for M7, 0.38 for M6 and 0.46 for M5. With
+vertical straps of total width W per net, the drop from the strap ends to the
+middle of the strip is about 7.0 mA·mm × 0.40 Ω / W.
 
 ======================================== ===================
 Vertical straps per net                  Drop (estimate)
