@@ -55,8 +55,8 @@ other lane is idle. When both lanes transfer at the same edge, the lane 0 key
 is the older. A source may change or withdraw a key that has not been
 accepted.
 
-The readies come straight from registers. They are 1 only while all of the
-following hold: the core is out of reset, ``CTRL.ENABLE`` is 1, no table clear
+The readies come from registers, gated only by the core reset (see Resets).
+They are 1 only while all of the following hold: the core is out of reset, ``CTRL.ENABLE`` is 1, no table clear
 is pending or running, the probe window and the reorder buffer each have room
 for two more keys, and the engine is not taking an update key in this cycle.
 
@@ -82,8 +82,11 @@ the key arrived.
 
 Latency is counted in ``clk`` edges from the edge at which a key is accepted to
 the edge at which its result is sampled. It is 8 for a key that meets no bank
-conflict and is never more than 10 in that case. A key deferred by bank
-conflicts waits at most ``WINDOW_DEPTH`` extra cycles.
+conflict and is never more than 10 in that case. Once a key is the oldest
+pending key it is issued in the next cycle unless an update writes one of its
+banks in that cycle, so a key deferred by bank conflicts waits at most
+``WINDOW_DEPTH`` - 1 cycles plus one cycle for each update write that meets
+it.
 
 Update port
 ~~~~~~~~~~~
@@ -206,24 +209,24 @@ Registers are 32 bits wide at word-aligned byte addresses. Unused bits read 0
 and ignore writes. An unmapped address reads 0 and ignores writes. No register
 changes when it is read.
 
-=========== ============== ====== ===============================================
-Address     Name           Access Description
-=========== ============== ====== ===============================================
-``0x000``   ``ID``         RO     Constant ``0x484C5501``
-``0x004``   ``CTRL``       RW     Bit 0 ``ENABLE``; reset value 0
-``0x008``   ``STATUS``     RO     Engine state (below)
-``0x00C``   ``CLEAR``      WO     Writing 1 to bit 0 requests a table clear
-``0x010``   ``ERRINJ``     RW     Parity error injection (below)
-``0x020``   ``LOOKUPS``    RO     Lookup results returned
-``0x024``   ``HITS``       RO     Lookup results returned with hit
-``0x028``   ``UPDATES``    RO     Updates finished (``upd_done`` pulses)
-``0x02C``   ``FULL``       RO     Updates finished with status ``FULL``
-``0x030``   ``PARITY``     RO     Slots in error read by lookup and update probes
-``0x034``   ``DEFERRALS``  RO     Cycles in which a pending key was held back by a bank conflict
-``0x400``   ``SEED[0][0]`` RW     Seed row: bits [9:0]; reset value 0
-...         ...            RW     ``SEED[s][k]`` at ``0x400 + 0x100*s + 4*k``, k = 0 to 45
-``0x7B4``   ``SEED[3][45]`` RW    Last seed row
-=========== ============== ====== ===============================================
+=========== =============== ====== ===============================================
+Address     Name            Access Description
+=========== =============== ====== ===============================================
+``0x000``   ``ID``          RO     Constant ``0x484C5501``
+``0x004``   ``CTRL``        RW     Bit 0 ``ENABLE``; reset value 0
+``0x008``   ``STATUS``      RO     Engine state (below)
+``0x00C``   ``CLEAR``       WO     Writing 1 to bit 0 requests a table clear
+``0x010``   ``ERRINJ``      RW     Parity error injection (below)
+``0x020``   ``LOOKUPS``     RO     Lookup results returned
+``0x024``   ``HITS``        RO     Lookup results returned with hit
+``0x028``   ``UPDATES``     RO     Updates finished (``upd_done`` pulses)
+``0x02C``   ``FULL``        RO     Updates finished with status ``FULL``
+``0x030``   ``PARITY``      RO     Slots in error read by probes, once per key and subtable
+``0x034``   ``DEFERRALS``   RO     Cycles in which a pending key was held back by a bank conflict or an update write
+``0x400``   ``SEED[0][0]``  RW     Seed row: bits [9:0]; reset value 0
+...         ...             RW     ``SEED[s][k]`` at ``0x400 + 0x100*s + 4*k``, k = 0 to 45
+``0x7B4``   ``SEED[3][45]`` RW     Last seed row
+=========== =============== ====== ===============================================
 
 ``STATUS`` bits:
 
@@ -335,6 +338,8 @@ Both resets together
   carried out once before the reset.
 
 In every case an access is carried out whole or not at all. The address,
-write data, write flag and read data held for the crossing have no reset and
-are loaded only while request and acknowledge are both low, so a reset of one
-side never changes them while the other side uses them.
+write data and write flag held for the crossing have no reset and are loaded
+only while request and acknowledge are both low. The read data held for the
+crossing has no reset either. It is loaded when the core carries out a read
+and then held until the request falls. A reset of one side therefore never
+changes held data while the other side uses it.
