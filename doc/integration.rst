@@ -57,9 +57,9 @@ The chip must use the same derivation.
 
 The target writes the derived views to build/platform/. The technology LEF,
 the track definitions, the RC settings and the extraction rules lose V7,
-M8, V8, M9 and V9, and nothing is added. The Pad layer stays in the
-technology LEF, but no via reaches it once V9 is gone. The kit's rule decks
-are used unchanged.
+M8, V8, M9 and V9, and nothing is added. The Pad layer is removed as well,
+because no via can reach it once V9 is gone. The kit's rule decks are used
+unchanged.
 
 M7 band
 -------

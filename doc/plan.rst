@@ -684,10 +684,11 @@ M6     Horizontal 64 nm    Signals, supply straps, west and east pins
 M7     Vertical   64 nm    Signals and supply straps outside the band
 ====== ========== ======== ==================================================
 
-Signals route on M2 to M7. The Pad layer is kept in the technology LEF,
-because the derivation removes only M8, M9 and their vias. Once V9 is gone no
-via reaches it, so it cannot carry a shape of the block. The routed GDS must
-hold no shape on M8, M9, V7, V8 or V9.
+Signals route on M2 to M7. The derivation also removes the Pad layer. Once
+V9 is gone no via can reach it, and the detailed router fails in track
+assignment when a routing layer lies directly above M7 with no cut layer
+between them. The routed GDS must hold no shape on M8, M9, V7, V8, V9 or the
+pad layer.
 
 M7 band
 ~~~~~~~
