@@ -328,10 +328,14 @@ Register port reset alone
 
 Core reset alone during a register access
   The access is carried out after the core leaves reset if the core had not
-  finished it; a read or a plain write may then be carried out twice. A
-  target register cleared by the core reset holds either its reset value or
-  the written value. ``reg_ack`` follows the handshake as usual, and a read
-  returns a value read before or after the reset.
+  finished it, and may be carried out a second time if the reset cut the
+  core's acknowledge. Any write can be repeated in this way. Every register
+  that a write can reach is cleared by the core reset, and a repeated seed or
+  ``CLEAR`` write requests the clear that follows the reset anyway, so a
+  repeat has the same effect as one access. A target register cleared by the
+  core reset holds either its reset value or the written value. ``reg_ack``
+  follows the handshake as usual, and a read returns a value read before or
+  after the reset.
 
 Both resets together
   Both sides return to idle; an access in progress is not carried out, or
