@@ -157,7 +157,7 @@ module hlu
   logic [1:0][KEY_WIDTH-1:0]                  issue_key;
   logic [1:0][SUBTABLES-1:0][INDEX_WIDTH-1:0] issue_index;
   logic [1:0][SEQ_WIDTH-1:0]                  issue_seq;
-  logic [1:0]                                 issue_update;
+  logic                                       issue_update;
 
   hlu_window #(
     .DEPTH (WINDOW_DEPTH)
@@ -276,7 +276,7 @@ module hlu
     .inject_accept     (inject_accept),
     .inject_active     (inject_active),
     .inject_index      (entry_index[0]),
-    .issue_valid       (issue_valid),
+    .issue_valid       (issue_valid[0]),
     .issue_update      (issue_update),
     .probe_hit         (probe_hit),
     .probe_slot        (probe_slot),

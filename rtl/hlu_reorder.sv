@@ -6,7 +6,7 @@ module hlu_reorder
   input  logic                                        scan_enable,
   input  logic [1:0]                                  issue_valid,
   input  logic [1:0][SEQ_WIDTH-1:0]                   issue_seq,
-  input  logic [1:0]                                  issue_update,
+  input  logic                                        issue_update,
   input  logic [SUBTABLES-1:0][1:0]                   lane_hit,
   input  logic [SUBTABLES-1:0][1:0][RESULT_WIDTH-1:0] lane_result,
   input  logic [SUBTABLES-1:0][1:0][SLOTS-1:0]        lane_slot_error,
@@ -32,9 +32,9 @@ module hlu_reorder
   logic [1:0][SEQ_WIDTH-1:0] seq3;
   logic [1:0][SEQ_WIDTH-1:0] seq4;
   logic [1:0][SEQ_WIDTH-1:0] seq5;
-  logic [1:0]                update3;
-  logic [1:0]                update4;
-  logic [1:0]                update5;
+  logic                      update3;
+  logic                      update4;
+  logic                      update5;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -71,7 +71,7 @@ module hlu_reorder
 
     assign winner = hits & ~{|hits[2:0], |hits[1:0], hits[0], 1'b0};
     assign result = ({RESULT_WIDTH{winner[0]}} & lane_result[0][lane]) | ({RESULT_WIDTH{winner[1]}} & lane_result[1][lane]) | ({RESULT_WIDTH{winner[2]}} & lane_result[2][lane]) | ({RESULT_WIDTH{winner[3]}} & lane_result[3][lane]);
-    assign merged[lane] = {update5[lane], |hits, result};
+    assign merged[lane] = {(lane == 0) & update5, |hits, result};
   end
 
   // reorder entries, indexed by sequence number
@@ -109,6 +109,12 @@ module hlu_reorder
       done <= '0;
     end else begin
       done <= (done & ~retired) | written;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (reset_n) begin
+      assert (!(|(written & done))) else $error("hlu_reorder: result written over one not yet returned");
     end
   end
 

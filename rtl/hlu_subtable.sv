@@ -7,7 +7,7 @@ module hlu_subtable
   input  logic [1:0]                   issue_valid,
   input  logic [1:0][KEY_WIDTH-1:0]    issue_key,
   input  logic [1:0][INDEX_WIDTH-1:0]  issue_index,
-  input  logic [1:0]                   issue_update,
+  input  logic                         issue_update,
   input  logic [BANKS-1:0]             bank_write,
   input  logic [ROW_WIDTH-1:0]         write_row,
   input  logic [BANKS-1:0]             write_block,
@@ -51,12 +51,14 @@ module hlu_subtable
     );
 
     always @(posedge clk) begin
-      assert (!(bank_write[b] && (lookup0 || lookup1))) else $error("hlu_subtable: lookup on bank %0d while it is written", b);
+      if (reset_n) begin
+        assert (!(bank_write[b] && (lookup0 || lookup1))) else $error("hlu_subtable: lookup on bank %0d while it is written", b);
+      end
     end
   end
 
   always @(posedge clk) begin
-    if (issue_valid[0] && issue_valid[1] && (issue_index[0][BANK_WIDTH-1:0] == issue_index[1][BANK_WIDTH-1:0])) begin
+    if (reset_n && issue_valid[0] && issue_valid[1] && (issue_index[0][BANK_WIDTH-1:0] == issue_index[1][BANK_WIDTH-1:0])) begin
       assert (issue_index[0] == issue_index[1]) else $error("hlu_subtable: two rows of one bank issued together");
     end
   end
@@ -65,7 +67,7 @@ module hlu_subtable
   logic [1:0]                  valid3;
   logic [1:0][BANK_WIDTH-1:0]  bank3;
   logic [1:0][KEY_WIDTH-1:0]   key3;
-  logic [1:0]                  update3;
+  logic                        update3;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -78,7 +80,7 @@ module hlu_subtable
   // stage 4: capture and compare
   logic [1:0]                   valid4;
   logic [1:0][KEY_WIDTH-1:0]    key4;
-  logic [1:0]                   update4;
+  logic                         update4;
   logic [1:0][BUCKET_WIDTH-1:0] capture;
 
   always_ff @(posedge clk) begin
@@ -90,24 +92,25 @@ module hlu_subtable
   end
 
   logic [1:0]                   hit;
-  logic [1:0][1:0]              hit_slot;
   logic [1:0][RESULT_WIDTH-1:0] result;
-  logic [1:0][SLOTS-1:0]        slot_free;
   logic [1:0][SLOTS-1:0]        slot_error;
+  // verilator lint_off UNUSEDSIGNAL
+  // lane 1 never carries an update probe
+  logic [1:0][1:0]              hit_slot;
+  logic [1:0][SLOTS-1:0]        slot_free;
   logic [1:0][2:0]              occupancy;
+  // verilator lint_on UNUSEDSIGNAL
 
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
     logic                    capture_clock;
     logic [BUCKET_WIDTH-1:0] selected;
     logic [BUCKET_WIDTH-1:0] captured;
     logic [KEY_WIDTH-1:0]    captured_key;
-    logic                    captured_update;
 
     always_ff @(posedge clk) begin
       if (issue_valid[lane]) begin
         bank3[lane] <= issue_index[lane][BANK_WIDTH-1:0];
         key3[lane] <= issue_key[lane];
-        update3[lane] <= issue_update[lane];
       end
     end
 
@@ -124,12 +127,10 @@ module hlu_subtable
     always_ff @(posedge capture_clock) begin
       captured <= selected;
       captured_key <= key3[lane];
-      captured_update <= update3[lane];
     end
 
     assign capture[lane] = captured;
     assign key4[lane] = captured_key;
-    assign update4[lane] = captured_update;
 
     hlu_compare u_compare (
       .key        (key4[lane]),
@@ -160,19 +161,29 @@ module hlu_subtable
     end
   end
 
-  // update probe
+  // update probe, always on lane 0
   logic probe4;
-  logic probe_lane;
 
-  assign probe4 = |(valid4 & update4);
-  assign probe_lane = valid4[1] & update4[1];
+  always_ff @(posedge clk) begin
+    if (issue_valid[0]) begin
+      update3 <= issue_update;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (valid3[0]) begin
+      update4 <= update3;
+    end
+  end
+
+  assign probe4 = valid4[0] & update4;
 
   always_ff @(posedge clk) begin
     if (probe4) begin
-      probe_hit <= probe_lane ? hit[1] : hit[0];
-      probe_slot <= probe_lane ? hit_slot[1] : hit_slot[0];
-      probe_free <= probe_lane ? slot_free[1] : slot_free[0];
-      probe_occupancy <= probe_lane ? occupancy[1] : occupancy[0];
+      probe_hit <= hit[0];
+      probe_slot <= hit_slot[0];
+      probe_free <= slot_free[0];
+      probe_occupancy <= occupancy[0];
     end
   end
 
@@ -192,7 +203,7 @@ module hlu_subtable
   end
 
   assign write_data_load = load_zero | load_modified | probe4;
-  assign write_data_next = load_zero ? '0 : (load_modified ? modified : (probe_lane ? capture[1] : capture[0]));
+  assign write_data_next = load_zero ? '0 : (load_modified ? modified : capture[0]);
 
   hlu_clock_gate u_write_data_gate (
     .clock       (clk),
@@ -208,7 +219,7 @@ module hlu_subtable
   // The write data is timed as a two-cycle path to the macros, so it must
   // hold its value from the cycle before a bank write to the cycle after it.
   always @(posedge clk) begin
-    if ((|write_block) || (|bank_write)) begin
+    if (reset_n && ((|write_block) || (|bank_write))) begin
       assert (!write_data_load) else $error("hlu_subtable: write data changed next to a bank write");
     end
   end

@@ -21,8 +21,8 @@ module hlu_update
   input  logic                                  inject_accept,
   input  logic                                  inject_active,
   input  logic [SUBTABLES-1:0][INDEX_WIDTH-1:0] inject_index,
-  input  logic [1:0]                            issue_valid,
-  input  logic [1:0]                            issue_update,
+  input  logic                                  issue_valid,
+  input  logic                                  issue_update,
   input  logic [SUBTABLES-1:0]                  probe_hit,
   input  logic [SUBTABLES-1:0][1:0]             probe_slot,
   input  logic [SUBTABLES-1:0][SLOTS-1:0]       probe_free,
@@ -99,7 +99,7 @@ module hlu_update
     if (!reset_n) begin
       probe_stage <= '0;
     end else begin
-      probe_stage <= {probe_stage[1:0], |(issue_valid & issue_update)};
+      probe_stage <= {probe_stage[1:0], issue_valid & issue_update};
     end
   end
 

@@ -16,7 +16,7 @@ module hlu_window
   output logic [1:0][KEY_WIDTH-1:0]                  issue_key,
   output logic [1:0][SUBTABLES-1:0][INDEX_WIDTH-1:0] issue_index,
   output logic [1:0][SEQ_WIDTH-1:0]                  issue_seq,
-  output logic [1:0]                                 issue_update,
+  output logic                                       issue_update,
   output logic [$clog2(DEPTH+1)-1:0]                 occupancy,
   output logic [1:0]                                 granted,
   output logic                                       deferral
@@ -99,6 +99,7 @@ module hlu_window
   logic [DEPTH-1:0] second_select;
 
   logic [DEPTH-1:0] oldest_conflict;
+  logic [DEPTH-1:1] update;
 
   assign oldest_conflict[0] = 1'b0;
 
@@ -106,8 +107,14 @@ module hlu_window
     assign oldest_conflict[p] = conflict[pair(0, p)];
   end
 
+  for (genvar p = 1; p < DEPTH; p++) begin : g_update
+    assign update[p] = entry[p][UPDATE_BIT];
+  end
+
+  // An update probe is issued only as the oldest key, so it always travels
+  // on lane 0 and each subtable needs one probe path.
   assign first = valid[0] & ~blocked[0];
-  assign candidate = {valid[DEPTH-1:1] & ~blocked[DEPTH-1:1] & ~oldest_conflict[DEPTH-1:1], 1'b0};
+  assign candidate = {valid[DEPTH-1:1] & ~blocked[DEPTH-1:1] & ~oldest_conflict[DEPTH-1:1] & ~update[DEPTH-1:1], 1'b0};
 
   for (genvar p = 0; p < DEPTH; p++) begin : g_reach
     assign reach[p] = |candidate[p:0];
@@ -223,18 +230,21 @@ module hlu_window
   end
 
   // issue registers
-  logic [DEPTH*ENTRY_WIDTH-1:0] second_masked;
-  logic [ENTRY_WIDTH-1:0]       second_entry;
-  logic [1:0][ENTRY_WIDTH-1:0]  issue_entry;
+  localparam int LOOKUP_WIDTH = UPDATE_BIT;
+
+  logic [DEPTH*LOOKUP_WIDTH-1:0] second_masked;
+  logic [LOOKUP_WIDTH-1:0]       second_entry;
+  logic [ENTRY_WIDTH-1:0]        issue_first;
+  logic [LOOKUP_WIDTH-1:0]       issue_second;
 
   for (genvar p = 0; p < DEPTH; p++) begin : g_second
-    assign second_masked[p * ENTRY_WIDTH +: ENTRY_WIDTH] = {ENTRY_WIDTH{second_select[p]}} & entry[p];
+    assign second_masked[p * LOOKUP_WIDTH +: LOOKUP_WIDTH] = {LOOKUP_WIDTH{second_select[p]}} & entry[p][LOOKUP_WIDTH-1:0];
   end
 
   always_comb begin
     second_entry = '0;
     for (int p = 1; p < DEPTH; p++) begin
-      second_entry = second_entry | second_masked[p * ENTRY_WIDTH +: ENTRY_WIDTH];
+      second_entry = second_entry | second_masked[p * LOOKUP_WIDTH +: LOOKUP_WIDTH];
     end
   end
 
@@ -248,19 +258,20 @@ module hlu_window
 
   always_ff @(posedge clk) begin
     if (first) begin
-      issue_entry[0] <= entry[0];
+      issue_first <= entry[0];
     end
     if (second) begin
-      issue_entry[1] <= second_entry;
+      issue_second <= second_entry;
     end
   end
 
-  for (genvar lane = 0; lane < 2; lane++) begin : g_issue
-    assign issue_key[lane] = issue_entry[lane][KEY_WIDTH-1:0];
-    assign issue_index[lane] = issue_entry[lane][INDEX_LOW +: INDICES];
-    assign issue_seq[lane] = issue_entry[lane][SEQ_LOW +: SEQ_WIDTH];
-    assign issue_update[lane] = issue_entry[lane][UPDATE_BIT];
-  end
+  assign issue_key[0] = issue_first[KEY_WIDTH-1:0];
+  assign issue_index[0] = issue_first[INDEX_LOW +: INDICES];
+  assign issue_seq[0] = issue_first[SEQ_LOW +: SEQ_WIDTH];
+  assign issue_update = issue_first[UPDATE_BIT];
+  assign issue_key[1] = issue_second[KEY_WIDTH-1:0];
+  assign issue_index[1] = issue_second[INDEX_LOW +: INDICES];
+  assign issue_seq[1] = issue_second[SEQ_LOW +: SEQ_WIDTH];
 
   // keys held back by a bank conflict or an update write
   logic held;
