@@ -11,12 +11,9 @@ if {$scan_enable eq "NULL"} {
   error "scan_replace: no scan_en net"
 }
 
-# SI is tied low until the chains are stitched after placement
-set scan_tie_master [$scan_db findMaster TIELOx1_ASAP7_75t_L]
-set scan_tie [odb::dbInst_create $scan_block $scan_tie_master scan_si_tie]
-set scan_tie_net [odb::dbNet_create $scan_block scan_si_low]
-[$scan_tie findITerm L] connect $scan_tie_net
-
+# Until the chains are stitched after global placement, each SI takes its own flop's QN.
+# A shared tie-low net would reach all 8,000 flops, pull them together in global placement
+# and be buffered by repair_design, while this net adds one local load.
 set scan_swapped 0
 set scan_left [dict create]
 foreach inst [$scan_block getInsts] {
@@ -37,7 +34,10 @@ foreach inst [$scan_block getInsts] {
       [$scan_flop findITerm $pin] connect [dict get $nets $pin]
     }
     [$scan_flop findITerm SE] connect $scan_enable
-    [$scan_flop findITerm SI] connect $scan_tie_net
+    if {[dict get $nets QN] eq "NULL"} {
+      error "scan_replace: $name has no QN net"
+    }
+    [$scan_flop findITerm SI] connect [dict get $nets QN]
     incr scan_swapped
   } elseif {[regexp {^DFFASRHQNx1_ASAP7_75t_} $master_name]} {
     dict incr scan_left $master_name
