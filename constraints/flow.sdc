@@ -18,3 +18,4 @@ set_false_path -from [get_clocks reg_clk] -through $scan_controls -to [get_clock
 
 source constraints/crossings.sdc
 source constraints/resets.sdc
+source constraints/write_data.sdc

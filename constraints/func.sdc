@@ -7,3 +7,4 @@ set_case_analysis 0 [get_ports {scan_en scan_mode}]
 source constraints/ports.sdc
 source constraints/crossings.sdc
 source constraints/resets.sdc
+source constraints/write_data.sdc
