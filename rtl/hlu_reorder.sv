@@ -119,31 +119,43 @@ module hlu_reorder
   end
 
   // retirement, two entries per cycle from the oldest
-  logic [SEQ_WIDTH-1:0]   oldest;
-  logic [SEQ_WIDTH-1:0]   following;
-  logic [ENTRY_WIDTH-1:0] oldest_entry;
-  logic [ENTRY_WIDTH-1:0] following_entry;
-  logic                   retire_oldest;
-  logic                   retire_following;
-  logic                   return_oldest;
-  logic                   return_following;
+  logic [SEQ_WIDTH-1:0]                 oldest;
+  logic [REORDER_DEPTH-1:0]             oldest_select;
+  logic [REORDER_DEPTH-1:0]             following_select;
+  logic [REORDER_DEPTH*ENTRY_WIDTH-1:0] oldest_masked;
+  logic [REORDER_DEPTH*ENTRY_WIDTH-1:0] following_masked;
+  logic [ENTRY_WIDTH-1:0]               oldest_entry;
+  logic [ENTRY_WIDTH-1:0]               following_entry;
+  logic                                 retire_oldest;
+  logic                                 retire_following;
+  logic                                 return_oldest;
+  logic                                 return_following;
 
   assign oldest = retire_pointer[SEQ_WIDTH-1:0];
-  assign following = oldest + SEQ_WIDTH'(1);
-  assign oldest_entry = entries[oldest * ENTRY_WIDTH +: ENTRY_WIDTH];
-  assign following_entry = entries[following * ENTRY_WIDTH +: ENTRY_WIDTH];
-  assign retire_oldest = done[oldest];
-  assign retire_following = done[oldest] & done[following];
+  assign oldest_select = REORDER_DEPTH'(1) << oldest;
+  assign following_select = {oldest_select[REORDER_DEPTH-2:0], oldest_select[REORDER_DEPTH-1]};
+  assign retire_oldest = |(done & oldest_select);
+  assign retire_following = retire_oldest & (|(done & following_select));
+
+  for (genvar e = 0; e < REORDER_DEPTH; e++) begin : g_read
+    assign oldest_masked[e * ENTRY_WIDTH +: ENTRY_WIDTH] = {ENTRY_WIDTH{oldest_select[e]}} & entries[e * ENTRY_WIDTH +: ENTRY_WIDTH];
+    assign following_masked[e * ENTRY_WIDTH +: ENTRY_WIDTH] = {ENTRY_WIDTH{following_select[e]}} & entries[e * ENTRY_WIDTH +: ENTRY_WIDTH];
+  end
+
+  always_comb begin
+    oldest_entry = '0;
+    following_entry = '0;
+    for (int e = 0; e < REORDER_DEPTH; e++) begin
+      oldest_entry = oldest_entry | oldest_masked[e * ENTRY_WIDTH +: ENTRY_WIDTH];
+      following_entry = following_entry | following_masked[e * ENTRY_WIDTH +: ENTRY_WIDTH];
+    end
+  end
 
   // update entries retire without a result
   assign return_oldest = retire_oldest & ~oldest_entry[SKIP_BIT];
   assign return_following = retire_following & ~following_entry[SKIP_BIT];
 
-  always_comb begin
-    retired = '0;
-    retired[oldest] = retire_oldest;
-    retired[following] = retire_following;
-  end
+  assign retired = (oldest_select & {REORDER_DEPTH{retire_oldest}}) | (following_select & {REORDER_DEPTH{retire_following}});
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin

@@ -65,7 +65,7 @@ module hlu_subtable
 
   // stage 3: macro access
   logic [1:0]                  valid3;
-  logic [1:0][BANK_WIDTH-1:0]  bank3;
+  logic [1:0][BANKS-1:0]       bank3;
   logic [1:0][KEY_WIDTH-1:0]   key3;
   logic                        update3;
 
@@ -109,13 +109,13 @@ module hlu_subtable
 
     always_ff @(posedge clk) begin
       if (issue_valid[lane]) begin
-        bank3[lane] <= issue_index[lane][BANK_WIDTH-1:0];
+        bank3[lane] <= BANKS'(1) << issue_index[lane][BANK_WIDTH-1:0];
         key3[lane] <= issue_key[lane];
       end
     end
 
     // read crossbar
-    assign selected = bank3[lane][1] ? (bank3[lane][0] ? read_data[3] : read_data[2]) : (bank3[lane][0] ? read_data[1] : read_data[0]);
+    assign selected = ({BUCKET_WIDTH{bank3[lane][0]}} & read_data[0]) | ({BUCKET_WIDTH{bank3[lane][1]}} & read_data[1]) | ({BUCKET_WIDTH{bank3[lane][2]}} & read_data[2]) | ({BUCKET_WIDTH{bank3[lane][3]}} & read_data[3]);
 
     hlu_clock_gate u_capture_gate (
       .clock       (clk),
@@ -188,22 +188,25 @@ module hlu_subtable
   end
 
   // bucket for the update write
-  logic [BUCKET_WIDTH-1:0] modified;
+  logic                    take_probe;
   logic [BUCKET_WIDTH-1:0] write_data_next;
   logic                    write_data_load;
   logic                    write_data_clock;
 
+  assign take_probe = probe4 & ~load_modified & ~load_zero;
+
   for (genvar n = 0; n < SLOTS; n++) begin : g_slot
-    logic [SLOT_WIDTH-1:0] slot;
+    logic                  replace;
+    logic                  keep;
     logic [SLOT_WIDTH-1:0] flip;
 
-    assign slot = (modify_slot == 2'(n)) ? modify_data : write_data[n * SLOT_WIDTH +: SLOT_WIDTH];
-    assign flip = (flip_enable && flip_bit[7:6] == 2'(n)) ? (SLOT_WIDTH'(1) << flip_bit[5:0]) : '0;
-    assign modified[n * SLOT_WIDTH +: SLOT_WIDTH] = slot ^ flip;
+    assign replace = load_modified & (modify_slot == 2'(n));
+    assign keep = load_modified & (modify_slot != 2'(n));
+    assign flip = (load_modified && flip_enable && flip_bit[7:6] == 2'(n)) ? (SLOT_WIDTH'(1) << flip_bit[5:0]) : '0;
+    assign write_data_next[n * SLOT_WIDTH +: SLOT_WIDTH] = (({SLOT_WIDTH{replace}} & modify_data) | ({SLOT_WIDTH{keep}} & write_data[n * SLOT_WIDTH +: SLOT_WIDTH]) | ({SLOT_WIDTH{take_probe}} & capture[0][n * SLOT_WIDTH +: SLOT_WIDTH])) ^ flip;
   end
 
   assign write_data_load = load_zero | load_modified | probe4;
-  assign write_data_next = load_zero ? '0 : (load_modified ? modified : capture[0]);
 
   hlu_clock_gate u_write_data_gate (
     .clock       (clk),

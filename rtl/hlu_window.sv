@@ -186,7 +186,7 @@ module hlu_window
   endfunction
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_next
-    assign entry_next[i] = write_first[i] ? entry_in[0] : write_second[i] ? entry_in[1] : entry_shift[i];
+    assign entry_next[i] = ({ENTRY_WIDTH{write_first[i]}} & entry_in[0]) | ({ENTRY_WIDTH{write_second[i]}} & entry_in[1]) | ({ENTRY_WIDTH{~write_first[i] & ~write_second[i]}} & entry_shift[i]);
 
     for (genvar j = i + 1; j < DEPTH; j++) begin : g_pair
       logic moved;
