@@ -1,0 +1,89 @@
+source [file dirname [info script]]/config.tcl
+read_db $design_dir/2_floorplan.odb
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set die_width [expr {[[$block getDieArea] dx] / double($dbu)}]
+set core_left [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# standard cell grid
+define_pdn_grid -name core -voltage_domains CORE -pins M7 -starts_with POWER
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+
+# Under the band the M6 straps carry the current of the logic and of the four inner
+# macros sideways from the M7 pairs at the band edges. They are 0.544 um wide at 7.168 um
+# for each net across the whole width, so that every M6 strap is one straight run.
+add_pdn_stripe -grid core -layer M6 -width 0.544 -spacing 3.04 -pitch 7.168 -offset 0.528 \
+  -snap_to_grid
+
+# M7 straps stand only in the outer thirds, each set worked outward from its band edge,
+# so that a VDD and VSS pair stands at each edge of the band. They run the full height
+# and are the block's supply pins. Strap offsets count from the core edge.
+set m7_width 0.544
+set m7_spacing 0.512
+set m7_pitch 10.88
+set edge_gap 0.5
+set pair_width [expr {2 * $m7_width + $m7_spacing}]
+set band_left [expr {$die_width / 3.0}]
+set band_right [expr {2.0 * $die_width / 3.0}]
+set pairs [expr {int(floor(($band_left - $edge_gap - $pair_width - 1.0) / $m7_pitch)) + 1}]
+set west_offset [expr {$band_left - $edge_gap - $pair_width - ($pairs - 1) * $m7_pitch - $core_left}]
+set east_offset [expr {$band_right + $edge_gap - $core_left}]
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch \
+  -offset $west_offset -number_of_straps $pairs -extend_to_boundary -snap_to_grid
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch \
+  -offset $east_offset -number_of_straps $pairs -extend_to_boundary -snap_to_grid -starts_with GROUND
+puts [format "pdn: %d M7 pairs a side at %.2f um, band edges at %.3f and %.3f um" \
+  $pairs $m7_pitch $band_left $band_right]
+
+# pdngen's default V6 arrays put the cuts 34 nm apart, under the deck's 45 nm
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+
+# macro grid
+# M5 straps over each macro cross its M4 supply pins and reach the M6 straps above.
+define_pdn_grid -name macro -macro -cells fakeram7_256x256 -voltage_domains CORE \
+  -halo {2.0 2.0 2.0 2.0} -grid_over_boundary
+add_pdn_stripe -grid macro -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_connect -grid macro -layers {M4 M5}
+add_pdn_connect -grid macro -layers {M5 M6}
+
+pdngen
+
+# every supply net in one piece, every macro supply pin on the grid
+set failed 0
+foreach net {VDD VSS} {
+  if {[catch {check_power_grid -net $net} message]} {
+    puts "pdn: $net fails check_power_grid: $message"
+    set failed 1
+  }
+}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isSpecial] && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      puts "pdn: [$inst getName]/[[$iterm getMTerm] getName] is on no net"
+      set failed 1
+    }
+  }
+}
+if {$failed} {
+  error "power grid is not connected"
+}
+
+write_db $design_dir/2_pdn.odb

@@ -1,0 +1,72 @@
+set flow_dir [file dirname [info script]]
+source $flow_dir/config.tcl
+file mkdir $report_dir
+
+read_db $design_dir/2_pdn.odb
+
+# the kit's timing groups from output ports
+suppress_message STA 1212
+foreach lib [concat $libs(SS) [list $macro_lib]] {
+  read_liberty $lib
+}
+
+# A warning while the constraints are read is a constraint that matches nothing or
+# cannot be applied, and stops the run.
+utl::teeStringBegin
+read_sdc [file dirname $flow_dir]/constraints/flow.sdc
+set sdc_log [utl::teeStringEnd]
+set sdc_warnings [regexp -all -inline -line {^\[(?:WARNING|ERROR) .*$} $sdc_log]
+if {$sdc_warnings ne {}} {
+  error "constraints: [llength $sdc_warnings] warnings while reading flow.sdc"
+}
+
+utl::teeStringBegin
+check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
+set setup_log [utl::teeStringEnd]
+if {[string trim $setup_log] ne ""} {
+  error "constraints: check_setup reports problems"
+}
+
+source $rc_tcl
+# The tree will be routed on M5 (19 ohm/um against the platform's 51 for clock wires).
+set_wire_rc -clock -layer M5
+set_dont_use $dont_use
+
+# global placement
+# The strip holds all the logic, about a sixth of the core, so the target density is set
+# well above the average: it packs each unit near its pins instead of spreading it over
+# the whole strip.
+set density 0.60
+global_placement -timing_driven -routability_driven -density $density
+write_db $design_dir/3_1_global.odb
+if {[info exists ::env(PLACE_GLOBAL_ONLY)] && $::env(PLACE_GLOBAL_ONLY)} {
+  exit
+}
+
+# electrical repair
+repair_tie_fanout [join $tie_low_cell /]
+repair_tie_fanout [join $tie_high_cell /]
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+# setup repair at the slow corner
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+write_db $design_dir/3_place.odb
+
+# reports
+estimate_parasitics -placement
+report_checks -path_delay max -group_count 20 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 > $report_dir/3_place_checks.rpt
+report_wns -digits 1
+report_tns -digits 1
+report_worst_slack -max -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/3_place_drv.rpt
+report_design_area
+source $flow_dir/measure.tcl

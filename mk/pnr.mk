@@ -1,0 +1,63 @@
+PNR_DIR = $(BUILD)/hlu
+PNR_LOGS = $(PNR_DIR)/logs
+OPENROAD = openroad -threads $(THREADS) -no_init -no_splash -exit
+PNR_PLATFORM = $(BUILD)/platform/lef/asap7_tech_7m.lef $(BUILD)/platform/make_tracks.tcl \
+  $(BUILD)/platform/setRC.tcl $(BUILD)/stamps/platform
+PNR_SDC = $(sort $(wildcard constraints/*.sdc))
+
+.PHONY: floorplan pdn place place-global check-floorplan check-floorplan-fails picture ir-estimate ci-place
+
+floorplan: synth
+	@mkdir -p $(PNR_LOGS)
+	@$(STAMP) $(BUILD)/stamps/floorplan \
+	  --in flow/floorplan.tcl flow/scan_replace.tcl flow/config.tcl $(PNR_DIR)/1_synth.v $(PNR_PLATFORM) \
+	  --out $(PNR_DIR)/2_floorplan.odb -- \
+	  $(OPENROAD) -log $(PNR_LOGS)/2_floorplan.log flow/floorplan.tcl
+
+pdn: floorplan
+	@$(STAMP) $(BUILD)/stamps/pdn --in flow/pdn.tcl flow/config.tcl $(PNR_DIR)/2_floorplan.odb \
+	  --out $(PNR_DIR)/2_pdn.odb -- \
+	  $(OPENROAD) -log $(PNR_LOGS)/2_pdn.log flow/pdn.tcl
+
+place: pdn
+	@$(STAMP) $(BUILD)/stamps/place \
+	  --in flow/place.tcl flow/measure.tcl flow/config.tcl $(PNR_SDC) $(PNR_DIR)/2_pdn.odb $(BUILD)/stamps/platform \
+	  --out $(PNR_DIR)/3_place.odb -- \
+	  $(OPENROAD) -log $(PNR_LOGS)/3_place.log flow/place.tcl
+
+# global placement only, with the constraint checks that run ahead of it
+place-global: pdn
+	@$(STAMP) $(BUILD)/stamps/place-global \
+	  --in flow/place.tcl flow/config.tcl $(PNR_SDC) $(PNR_DIR)/2_pdn.odb $(BUILD)/stamps/platform \
+	  --out $(PNR_DIR)/3_1_global.odb -- \
+	  env PLACE_GLOBAL_ONLY=1 $(OPENROAD) -log $(PNR_LOGS)/3_1_global.log flow/place.tcl
+
+PICTURE_PYTHON ?= $(or $(PYTHON_EXE),python3)
+CHECK_DB ?= $(PNR_DIR)/3_place.odb
+
+check-floorplan:
+	DB=$(CHECK_DB) $(OPENROAD) flow/check_floorplan.tcl
+
+# The check must fail on a copy of the grid with a turned macro, clk on the west edge
+# and an M7 strap in the band, and name each fault.
+check-floorplan-fails: pdn
+	GOOD_DB=$(PNR_DIR)/2_pdn.odb BAD_DB=$(PNR_DIR)/floorplan_bad.odb \
+	  $(OPENROAD) tests/cases/floorplan_bad.tcl
+	@if DB=$(PNR_DIR)/floorplan_bad.odb $(OPENROAD) flow/check_floorplan.tcl \
+	  >$(PNR_LOGS)/floorplan_bad.log 2>&1; then \
+	  echo "check_floorplan passed a bad floorplan"; exit 1; fi
+	@grep '^FAIL' $(PNR_LOGS)/floorplan_bad.log
+	@grep -q 'read-data pins face south' $(PNR_LOGS)/floorplan_bad.log
+	@grep -q '^FAIL: clk is on the west edge' $(PNR_LOGS)/floorplan_bad.log
+	@grep -q 'VDD M7 shapes inside the band' $(PNR_LOGS)/floorplan_bad.log
+	@echo "check_floorplan rejected the bad floorplan, as it must"
+
+picture: place
+	DB=$(PNR_DIR)/3_place.odb DEF=$(PNR_DIR)/3_place.def $(OPENROAD) flow/picture.tcl
+	$(PICTURE_PYTHON) flow/picture.py $(PNR_DIR)/3_place.def $(BUILD)/platform $(PNR_DIR)/3_place.png
+
+ir-estimate: place
+	$(OPENROAD) -log $(PNR_LOGS)/3_ir.log flow/ir_estimate.tcl
+
+ci-place: place-global
+	$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(PNR_DIR)/3_1_global.odb
