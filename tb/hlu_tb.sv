@@ -812,6 +812,10 @@ module hlu_tb;
         if (keys_per_cycle < 1.4)
           fail($sformatf("%0.3f keys per cycle on the workload, less than 1.4", keys_per_cycle));
       end
+      begin
+        wait_cycles(1000);
+        expect_register(REG_STATUS, 32'h4, "STATUS under traffic");
+      end
     join
     stop_source();
     wait_drained();
@@ -1113,7 +1117,7 @@ module hlu_tb;
     expect_lookup(keys[8], 1, "key beside the error");
     check_counters(0, "after the insert beside the error");
 
-    // a failed arm is not taken by operations that write nothing
+    // an armed injection waits for an update that writes
     write_register(REG_ERRINJ, 32'h100 | 8'd3);
     update_wait(OP_DELETE, keys[0], 0, ST_NOT_FOUND, "delete of an absent key while armed");
     update_wait(2'd2, keys[1], 0, ST_BAD_OP, "reserved operation while armed");
@@ -1137,16 +1141,36 @@ module hlu_tb;
       lookups(single, LANES_ONE);
       wait_drained();
     end
-    single_zero_key: begin
-      key_t zero [$];
-      zero.push_back('0);
-      lookups(zero, LANES_ONE);
-      wait_drained();
-    end
+    lookup_one('0);
     check_counters(0, "after an error in an empty slot");
     read_register(REG_PARITY, value);
     if (value == 0)
       fail("PARITY is 0 after injected errors");
+
+    // two injections turn the key in subtable 0 into the key held in subtable 1,
+    // with even parity, so the lowest subtable must answer
+    disable_engine();
+    write_register(REG_CLEAR, 1);
+    wait_drained();
+    enable_engine();
+    keys.delete();
+    keys.push_back(random_key());
+    keys.push_back(keys[0] ^ 46'd3);
+    for (int i = 0; i < 4; i++)
+      keys.push_back(random_key());
+    update_wait(OP_INSERT, keys[1], 16'h1111, ST_INSERTED, "key in subtable 0");
+    update_wait(OP_INSERT, keys[0], 16'h2222, ST_INSERTED, "key in subtable 1");
+    for (int i = 2; i < 5; i++)
+      update_wait(OP_INSERT, keys[i], 16'(i), ST_INSERTED, "filler");
+    write_register(REG_ERRINJ, 32'h100 | 8'd0);
+    update_wait(OP_INSERT, keys[4], 16'h4444, ST_REPLACED, "replace with injection into key bit 0");
+    write_register(REG_ERRINJ, 32'h100 | 8'd1);
+    update_wait(OP_INSERT, keys[4], 16'h5555, ST_REPLACED, "replace with injection into key bit 1");
+    if (!model.lookup(keys[0]).hit || model.lookup(keys[0]).result != 16'h1111)
+      fail("the model does not answer the duplicate key from subtable 0");
+    expect_lookup(keys[0], 1, "duplicate key after two injections");
+    expect_lookup(keys[1], 0, "key changed by two injections");
+    check_counters(0, "after two injections");
   endtask
 
   task automatic test_seeds();
@@ -1212,7 +1236,6 @@ module hlu_tb;
     expect_lookup(keys[0], 0, "key after CLEAR");
     disable_engine();
     write_register(REG_CLEAR, 1);
-    value = 0;
     wait_cycles(140);
     write_register(REG_CLEAR, 1);
     wait_cycles(140);
@@ -1331,8 +1354,11 @@ module hlu_tb;
 
   // a register transfer with each reset asserted at every core cycle of it
   task automatic test_reset_transfer();
+    // every core cycle from the request to the end of the handshake, and a few more
+    int phases = int'(longest_transfer_ns / period_ns) + 4;
+    $display("resets at %0d phases of a register transfer", phases);
     for (int kind = 0; kind < 3; kind++)
-      for (int phase = 0; phase < 28; phase++)
+      for (int phase = 0; phase < phases; phase++)
         for (int access = 0; access < 2; access++) begin
           int s = random_below(SUBTABLES);
           int k = random_below(KEY_BITS);
@@ -1408,7 +1434,7 @@ module hlu_tb;
 
     // a read with each reset at each phase
     for (int kind = 0; kind < 2; kind++)
-      for (int phase = 0; phase < 28; phase++) begin
+      for (int phase = 0; phase < phases; phase++) begin
         logic [31:0] value;
         logic [9:0] stored = 10'(random32()) | 10'd1;
         write_seed(0, 7, stored);
