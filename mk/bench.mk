@@ -8,7 +8,7 @@ BENCH_FILES = model/hlu_model.sv tb/hlu_tb.sv
 VERILATOR_FLAGS = --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style \
   --x-assign unique --x-initial unique
 
-# a run passes when its last line of its own is BENCH PASS
+# a run passes when BENCH PASS is its last line, the simulator's own lines aside
 define bench_verdict
 grep -v '^- ' $(1) | grep -v '^\[' | tail -n 1 | grep -qx 'BENCH PASS' && ! grep -q 'BENCH FAIL' $(1)
 endef

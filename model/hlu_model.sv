@@ -315,25 +315,26 @@ package hlu_model;
       return 0;
     endfunction
 
-    // keys that share all four buckets with base under the written seeds: base
-    // plus any sum of the null space of the 40 by 46 hash matrix, which has at
-    // least six dimensions
-    function void colliding_keys(key_t base, int count, ref key_t keys [$]);
+    // Keys that share buckets under the written seeds differ by a vector of the
+    // null space of the hash matrix of those subtables (10 rows each, 46 columns).
+    function void null_space(logic [3:0] subtables, ref logic [45:0] vectors [$]);
       logic [39:0] basis_vector [$];
       logic [45:0] basis_combination [$];
-      logic [45:0] null_space [$];
 
+      vectors.delete();
       for (int k = 0; k < KEY_BITS; k++) begin
-        logic [39:0] vector = {seed_written[3][k], seed_written[2][k],
-                               seed_written[1][k], seed_written[0][k]};
+        logic [39:0] vector = '0;
         logic [45:0] combination = 46'd1 << k;
+        for (int s = 0; s < SUBTABLES; s++)
+          if (subtables[s])
+            vector[10*s +: 10] = seed_written[s][k];
         for (int i = 0; i < basis_vector.size(); i++)
           if ((vector ^ basis_vector[i]) < vector) begin
             vector ^= basis_vector[i];
             combination ^= basis_combination[i];
           end
         if (vector == '0)
-          null_space.push_back(combination);
+          vectors.push_back(combination);
         else begin
           // keep the basis sorted by leading bit, highest first
           int position = 0;
@@ -343,15 +344,33 @@ package hlu_model;
           basis_combination.insert(position, combination);
         end
       end
+    endfunction
 
+    // the four subtables leave at least six dimensions, so 64 keys share all buckets
+    function void colliding_keys(key_t base, int count, ref key_t keys [$]);
+      logic [45:0] vectors [$];
+      null_space(4'hF, vectors);
       keys.delete();
-      for (int i = 0; i < count && i < (1 << null_space.size()); i++) begin
+      for (int i = 0; i < count && i < (1 << vectors.size()); i++) begin
         key_t key = base;
-        for (int j = 0; j < null_space.size(); j++)
+        for (int j = 0; j < vectors.size(); j++)
           if (i[j])
-            key ^= null_space[j];
+            key ^= vectors[j];
         keys.push_back(key);
       end
+    endfunction
+
+    // another key with the same bucket as base in the chosen subtables
+    function key_t sharing_key(key_t base, logic [3:0] subtables, logic [63:0] choice);
+      logic [45:0] vectors [$];
+      key_t key = base;
+      null_space(subtables, vectors);
+      foreach (vectors[j])
+        if (choice[j])
+          key ^= vectors[j];
+      if (key == base)
+        key ^= vectors[0];
+      return key;
     endfunction
 
   endclass

@@ -180,6 +180,16 @@ module hlu_model_test;
       expect_status("colliding insert", status, i < 16 ? ST_INSERTED : ST_FULL);
     end
 
+    // keys sharing buckets in chosen subtables only
+    for (int mask = 1; mask < 16; mask++) begin
+      key = model.sharing_key(keys[0], 4'(mask), {$urandom, $urandom});
+      if (key == keys[0])
+        expect_equal("sharing key differs", mask, 100);
+      for (int s = 0; s < SUBTABLES; s++)
+        if (mask[s])
+          expect_equal($sformatf("shared bucket, mask %0d", mask), model.hash(s, key), model.hash(s, keys[0]));
+    end
+
     // counters wrap
     model.lookups = 32'hFFFF_FFFF;
     model.count_result(1);

@@ -189,6 +189,7 @@ module hlu_tb;
   bit clear_pending = 0;
   bit checks_on = 0;
   bit check_latency = 0;
+  bit check_open = 0;
   bit check_bound = 0;
   int max_latency = 0;
   longint last_result_cycle = 0;
@@ -413,6 +414,8 @@ module hlu_tb;
 
       accepted0 = lk0_valid && lk0_ready;
       accepted1 = lk1_valid && lk1_ready;
+      if (check_open && ((lk0_valid && !lk0_ready) || (lk1_valid && !lk1_ready)))
+        fail("a lane stalls on keys without bank conflicts");
       if (!rst_n && (lk0_valid || lk1_valid))
         lookups_offered_in_reset++;
       if (upd_done && (accepted0 || accepted1))
@@ -718,6 +721,16 @@ module hlu_tb;
       expect_register(REG_DEFERRALS, 32'(deferrals), {what, ", DEFERRALS"});
   endtask
 
+  // the count of the core cycle in which the read is carried out, between request and acknowledge
+  task automatic expect_counter_in_flight(logic [11:0] address);
+    logic [31:0] low = model.read_register(address);
+    logic [31:0] value;
+    read_register(address, value);
+    if (value < low || value > model.read_register(address))
+      fail($sformatf("counter 0x%03h read under traffic gave %0d, expected %0d to %0d",
+                     address, value, low, model.read_register(address)));
+  endtask
+
   // resets
   task automatic core_reset(real length_ns);
     #(period_ns * (0.15 + 0.7 * random_below(1000) / 1000.0));
@@ -768,6 +781,7 @@ module hlu_tb;
   // tests
 
   task automatic test_workload();
+    logic [11:0] counter_addresses [4] = '{REG_LOOKUPS, REG_HITS, REG_UPDATES, REG_FULL};
     longint start_cycle;
     longint start_keys;
     realtime start_time;
@@ -815,6 +829,9 @@ module hlu_tb;
       begin
         wait_cycles(1000);
         expect_register(REG_STATUS, 32'h4, "STATUS under traffic");
+        repeat (12)
+          foreach (counter_addresses[i])
+            expect_counter_in_flight(counter_addresses[i]);
       end
     join
     stop_source();
@@ -843,7 +860,10 @@ module hlu_tb;
       key[1:0] = 2'(i % 4);
       stream.push_back(key);
     end
+    // without conflicts the window and the reorder buffer never fill, so the
+    // lanes stay open
     check_latency = 1;
+    check_open = 1;
     lookups(stream[0:1599], LANES_BOTH);
     wait_drained();
     lookups(stream[1600:1699], LANES_ONE);
@@ -853,6 +873,7 @@ module hlu_tb;
     lookups(stream[1800:2399], LANES_GAPS);
     wait_drained();
     check_latency = 0;
+    check_open = 0;
     $display("FIGURE latency_cycles %0d", max_latency);
     if (max_latency > LATENCY_LIMIT)
       fail($sformatf("largest latency %0d cycles, more than %0d", max_latency, LATENCY_LIMIT));
@@ -991,10 +1012,33 @@ module hlu_tb;
       wait_drained();
     end
     check_counters(reference_deferrals + 1, "after one conflicting pair");
+
+    // pairs that share buckets in some subtables under random seeds, taken together
+    disable_engine();
+    program_seeds(SEEDS_RANDOM);
+    wait_drained();
+    enable_engine();
+    insert_keys(200);
+    wait_drained();
+    begin
+      key_t pairs [$];
+      for (int i = 0; i < 400; i++) begin
+        key_t key = pick_key();
+        key_t partner = model.sharing_key(key, 4'(1 + random_below(15)), {random32(), random32()});
+        if (i % 4 == 0)
+          update(OP_INSERT, partner, 16'(random32()));
+        pairs.push_back(key);
+        pairs.push_back(partner);
+      end
+      wait_drained();
+      lookups(pairs, LANES_BOTH);
+      wait_drained();
+    end
   endtask
 
   task automatic test_regport();
     logic [31:0] value;
+    logic [11:0] plain [5] = '{REG_CTRL, REG_CLEAR, REG_ERRINJ, REG_ID, REG_LOOKUPS};
     logic [31:0] seeds_before;
     key_t keys [$];
     key_t conflict [$];
@@ -1028,13 +1072,15 @@ module hlu_tb;
     expect_register(REG_ID, ID_VALUE, "ID after a write");
     expect_register(REG_STATUS, 32'h2, "STATUS after a write");
     check_counters(0, "counters after writes");
-    for (int s = 0; s < SUBTABLES; s++)
-      for (int k = 0; k < KEY_BITS; k++)
-        if (model.seed_written[s][k] != 0)
-          fail("a seed row changed through an unmapped address");
 
-    // seeds: every row written with junk above bit 9, then read back
+    // seeds: every row written with junk above bit 9, then read back after writes
+    // to every other kind of register
     program_seeds(SEEDS_RANDOM);
+    foreach (plain[i])
+      write_register(plain[i], 32'hFFFF_FEFE);
+    foreach (unmapped[i])
+      write_register(unmapped[i], 32'h0000_03FF);
+    write_register(REG_ERRINJ, 0);
     for (int s = 0; s < SUBTABLES; s++)
       for (int k = 0; k < KEY_BITS; k++)
         expect_register_model(seed_address(s, k), $sformatf("SEED[%0d][%0d]", s, k));

@@ -1,7 +1,7 @@
 `timescale 1ns/1ps
 
 // The kit's behavioural model ORs the write data into the word. This one stores it,
-// and its read data is unknown after a cycle without chip enable.
+// and its read data is unknown after a write and after a cycle without chip enable.
 module fakeram7_256x256 (
   output reg [255:0] rd_out,
   input [7:0] addr_in,
@@ -22,9 +22,12 @@ module fakeram7_256x256 (
         rd_out <= {256{1'bx}};
       end
       else begin
-        if (we_in)
+        if (we_in) begin
           mem[addr_in] <= wd_in;
-        rd_out <= mem[addr_in];
+          rd_out <= {256{1'bx}};
+        end
+        else
+          rd_out <= mem[addr_in];
       end
     end
     else if (ce_in === 1'b0)
