@@ -40,6 +40,7 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
+
 # The die is the core plus a margin of four rows on every side, which keeps the edge
 # rails' vias and the pins off the core boundary. The die has the aspect ratio, the core
 # has the utilization.

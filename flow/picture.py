@@ -25,6 +25,15 @@ layout = db.Layout()
 layout.read(def_file, options)
 
 top = layout.top_cell()
+
+# the die area comes in on the cell outline layer of the top cell
+outline = layout.find_layer(db.LayerInfo("OUTLINE"))
+if outline is None:
+    sys.exit(f"picture: no cell outlines in {def_file}")
+die_layer = layout.layer(db.LayerInfo(103, 0, "DIE"))
+top.shapes(die_layer).insert(top.shapes(outline))
+top.shapes(outline).clear()
+
 macro_layer = layout.layer(db.LayerInfo(102, 0, "MACRO"))
 macro = layout.cell("fakeram7_256x256")
 if macro is None:
@@ -33,14 +42,14 @@ for instance in top.each_inst():
     if instance.cell_index == macro.cell_index():
         top.shapes(macro_layer).insert(instance.bbox())
 
-# cells, macros, soft blockages, M6 and M7 supply straps and the M7 band
+# die, soft blockages, M7 band, cells, macros and the M7 supply straps, later ones on top
 styles = [
-    ("OUTLINE", 0x4f8fd0, 0x2a5f9e, 1),
-    ("MACRO", 0xb0b0b0, 0x404040, 0),
+    ("DIE", 0xffffff, 0x000000, 1),
     ("BLOCKAGE", 0xe0c060, 0xe0c060, 9),
-    ("M6", 0x3cb371, 0x3cb371, 0),
+    ("M7.BLK", 0xf0a0a0, 0xf0a0a0, 5),
+    ("OUTLINE", 0x2f6fb5, 0x2f6fb5, 0),
+    ("MACRO", 0xb8b8b8, 0x505050, 0),
     ("M7", 0xe8702a, 0xe8702a, 0),
-    ("M7.BLK", 0xd02020, 0xd02020, 5),
 ]
 # drawing in the calling thread, or the image can be taken before the layers are drawn
 view = lay.LayoutView()
@@ -50,7 +59,7 @@ view.clear_layers()
 found = {layout.get_info(index).name: layout.get_info(index) for index in layout.layer_indexes()}
 for name, fill, frame, pattern in styles:
     if name not in found:
-        if name in ("OUTLINE", "MACRO", "M7.BLK"):
+        if name in ("DIE", "OUTLINE", "MACRO", "M7.BLK"):
             sys.exit(f"picture: layer {name} is not in {def_file}")
         continue
     node = lay.LayerPropertiesNode()

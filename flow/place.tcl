@@ -67,6 +67,30 @@ report_checks -path_delay max -group_count 20 -format full_clock_expanded \
 report_wns -digits 1
 report_tns -digits 1
 report_worst_slack -max -digits 1
+# scan_en and scan_mode are left free in the flow constraints, so their paths to every
+# SE pin and through the reset bypass are timed at the functional period as well. The
+# paths of functional mode alone are reported apart.
+set functional_starts [all_registers -clock_pins]
+foreach port [all_inputs -no_clocks] {
+  if {[get_full_name $port] ni {scan_en scan_mode}} {
+    lappend functional_starts $port
+  }
+}
+report_checks -path_delay max -from $functional_starts -group_count 20 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 > $report_dir/3_place_checks_functional.rpt
+set violations 0
+set functional_tns 0.0
+foreach path [find_timing_paths -from $functional_starts -path_delay max -slack_max 0 \
+                -group_path_count 100000 -endpoint_path_count 1] {
+  incr violations
+  set functional_tns [expr {$functional_tns + [get_property $path slack]}]
+}
+set worst [lindex [find_timing_paths -from $functional_starts -path_delay max] 0]
+puts [format "functional paths: worst slack %.1f ps, %d endpoints violated, tns %.1f ps" \
+  [get_property $worst slack] $violations $functional_tns]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/3_place_drv.rpt
 report_design_area
 source $flow_dir/measure.tcl
+
+# congestion estimate
+global_route -allow_congestion -congestion_report_file $report_dir/3_place_congestion.rpt
