@@ -48,12 +48,16 @@ repair_tie_fanout [join $tie_low_cell /]
 repair_tie_fanout [join $tie_high_cell /]
 estimate_parasitics -placement
 repair_design
-detailed_placement
+
+# Repair can leave a buffer over the middle of a back-to-back macro pair, 35 um from the
+# nearest row, beyond the legalizer's default reach of 27 um.
+set displacement {80 50}
+detailed_placement -max_displacement $displacement
 
 # setup repair at the slow corner
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
-detailed_placement
+detailed_placement -max_displacement $displacement
 optimize_mirroring
 check_placement -verbose
 global_connect
