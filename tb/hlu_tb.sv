@@ -829,9 +829,8 @@ module hlu_tb;
       begin
         wait_cycles(1000);
         expect_register(REG_STATUS, 32'h4, "STATUS under traffic");
-        repeat (12)
-          foreach (counter_addresses[i])
-            expect_counter_in_flight(counter_addresses[i]);
+        while (cycle < start_cycle + 6000)
+          expect_counter_in_flight(counter_addresses[random_below(4)]);
       end
     join
     stop_source();
@@ -987,6 +986,17 @@ module hlu_tb;
     end
     check_bound = 0;
 
+    // long runs on bank 1 of subtable 0 fill the window, with one or two arrivals a cycle
+    begin
+      key_t run [$];
+      for (int i = 0; i < 300; i++)
+        run.push_back((46'(random_below(256)) << 2) | 46'd1 | (46'(random32()) << 10));
+      lookups(run, LANES_GAPS);
+      wait_drained();
+      lookups(run, LANES_BOTH);
+      wait_drained();
+    end
+
     // merges: both lanes on one bucket, the same key or two keys
     begin
       key_t merges [$];
@@ -1025,6 +1035,9 @@ module hlu_tb;
       for (int i = 0; i < 400; i++) begin
         key_t key = pick_key();
         key_t partner = model.sharing_key(key, 4'(1 + random_below(15)), {random32(), random32()});
+        // one key bit away from a shared bucket, to catch a false merge
+        if (i % 3 == 1)
+          partner[random_below(KEY_BITS)] ^= 1'b1;
         if (i % 4 == 0)
           update(OP_INSERT, partner, 16'(random32()));
         pairs.push_back(key);
