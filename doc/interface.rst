@@ -154,8 +154,9 @@ raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable
 and holds them until it samples ``reg_ack`` at 1. It then lowers ``reg_req``,
 and the HLU lowers ``reg_ack`` after it has seen ``reg_req`` low. A new
 request may be raised only after ``reg_ack`` has been sampled at 0. An access
-takes about five ``reg_clk`` cycles, because the request and the acknowledge
-each cross into the other clock domain. ``reg_ack`` is 0 while the register
+takes about ten ``reg_clk`` cycles from request to the end of the handshake,
+because the request and the acknowledge each cross into the other clock
+domain. ``reg_ack`` is 0 while the register
 port is in reset.
 
 Table organisation
