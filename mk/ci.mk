@@ -1,21 +1,31 @@
 CI_DIR := $(BUILD)/ci
-CI_STEPS := bench place early floorplan
 CI_PLACED := $(BUILD)/hlu/3_1_global.odb
 CI_STEP_SECONDS := 2400
 
 # Every step runs even when an earlier one fails, and build/ci/steps records
-# each outcome for .ci/run to count. A step past its time is a failure.
+# each outcome for .ci/run to count. A step past its time is a failure. The
+# bench and its mutants read only the RTL, so they run beside the flow to keep
+# CI near 20 minutes, and their log is printed once both are done.
 .PHONY: ci
 ci:
 	@mkdir -p $(CI_DIR)
-	@rm -f $(CI_DIR)/steps
-	@for step in $(CI_STEPS); do \
-	  start=$$(date +%s); \
-	  if timeout -k 30 $(CI_STEP_SECONDS) $(MAKE) --no-print-directory ci-$$step; then outcome=pass; else outcome=fail; fi; \
-	  echo "$$step $$outcome $$(( $$(date +%s) - start ))" >>$(CI_DIR)/steps; \
-	  echo "ci: $$step $$outcome"; \
-	done
+	@rm -f $(CI_DIR)/steps $(CI_DIR)/*.outcome
+	@$(MAKE) --no-print-directory ci-step STEP=bench >$(CI_DIR)/bench.log 2>&1 & \
+	for step in place early floorplan; do \
+	  $(MAKE) --no-print-directory ci-step STEP=$$step; \
+	done; \
+	wait; \
+	cat $(CI_DIR)/bench.log
+	@cat $(CI_DIR)/bench.outcome $(CI_DIR)/place.outcome $(CI_DIR)/early.outcome \
+	  $(CI_DIR)/floorplan.outcome >$(CI_DIR)/steps
 	@! grep -q ' fail ' $(CI_DIR)/steps
+
+.PHONY: ci-step
+ci-step:
+	@start=$$(date +%s); \
+	if timeout -k 30 $(CI_STEP_SECONDS) $(MAKE) --no-print-directory ci-$(STEP); then outcome=pass; else outcome=fail; fi; \
+	echo "$(STEP) $$outcome $$(( $$(date +%s) - start ))" >$(CI_DIR)/$(STEP).outcome; \
+	echo "ci: $(STEP) $$outcome"
 
 .PHONY: ci-bench ci-early ci-floorplan
 ci-bench:
