@@ -89,7 +89,7 @@ foreach path [find_timing_paths -from $functional_starts -path_delay max -slack_
   incr violations
   set functional_tns [expr {$functional_tns + [get_property $path slack]}]
 }
-set worst [lindex [find_timing_paths -from $functional_starts -path_delay max] 0]
+set worst [lindex [find_timing_paths -from $functional_starts -path_delay max -sort_by_slack] 0]
 puts [format "functional paths: worst slack %.1f ps, %d endpoints violated, tns %.1f ps" \
   [get_property $worst slack] $violations $functional_tns]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/3_place_drv.rpt
@@ -97,4 +97,4 @@ report_design_area
 source $flow_dir/measure.tcl
 
 # congestion estimate
-global_route -allow_congestion -congestion_report_file $report_dir/3_place_congestion.rpt
+global_route -allow_congestion -verbose -congestion_report_file $report_dir/3_place_congestion.rpt
