@@ -126,10 +126,14 @@ Each lane has an input register for its key, loaded at the edge at which the
 key is accepted. The next cycle computes the four bucket indices of each lane
 from the seed rows held in ``hlu_regport``.
 
-An update key enters through lane 1. The update unit holds both lookup
-readies low for one cycle, and in that cycle lane 1's input register takes
-the update key instead of a lookup key. The update then uses lane 1's
-hashes and travels as a lookup with an update flag.
+An update key enters behind the lane input registers. The update unit
+holds both lookup readies low for one cycle, and at the next edge, which
+accepts no lookup, the update key takes the place of the lane keys in the
+hash stage. There is no multiplexer between a pin and its input register.
+The update then travels as a lookup with an update flag. A waiting update
+is taken at the first edge at which the window and the reorder buffer have
+room for one key, ahead of lookups. It does not wait for ``CTRL.ENABLE`` or a
+pending clear, because the clear itself waits for the engine to drain.
 
 The lookup readies are always equal. They are 1 only while the core is out
 of reset, ``CTRL.ENABLE`` is 1, no table clear is pending or running, the
@@ -145,19 +149,23 @@ indices, its sequence number and the update flag.
 
 When a key is written into the window, its bank and row in each subtable are
 compared with those of every valid entry and with the other key written in
-the same cycle. The results are kept in two matrices. The conflict matrix
-marks pairs that use the same bank at different rows in any subtable. The
-merge matrix marks, for each subtable, pairs that use the same bucket. The
-grant reads only these matrices, which keeps the 46-bit keys off its path.
+the same cycle. The result is kept as a conflict matrix, which marks pairs
+that use the same bank at different rows in any subtable. The grant reads
+only this matrix, which keeps the 46-bit keys and indices off its path.
+No merge matrix is kept. Two keys that are issued together and use the same
+bank in a subtable cannot differ in row, so they share the bucket, and the
+bank's address multiplexer and the crossbar, which select by each lane's own
+index, read it once and send it to both lanes.
 
 Pending keys are kept in age order, with the oldest in the first position, and
 issued keys are squeezed out as the queue moves down, so the grant needs no
 age search. Each cycle the grant issues the oldest pending key, and the oldest
 other key that does not conflict with it. A key is issued to all four
-subtables in the same cycle. Where the two issued keys share a bucket in a
-subtable, the merge flag for that subtable tells it to read once and send the
-word to both lanes. In a cycle in which an update writes a bank, no key that
-uses that bank is issued. A deferred key competes again in the next cycle.
+subtables in the same cycle. In a cycle in which an update writes a bank, no
+key that uses that bank is issued. If the oldest key is blocked in this way,
+the oldest key that is not blocked is issued instead, so a younger key can
+pass a blocked older one. An update's probe is issued only as the oldest
+key, on lane 0, so each subtable needs one probe path. A deferred key competes again in the next cycle.
 Because the oldest key is issued whenever it is not blocked by a write, a key
 waits only behind keys that are older than itself. It waits at most
 ``WINDOW_DEPTH`` − 1 cycles for them, plus one cycle for each update write
@@ -216,7 +224,7 @@ hlu_update
 ~~~~~~~~~~
 
 The update unit accepts one update at a time. It requests the injection
-through lane 1, waits for its probe's compare results from the four
+into the hash stage, waits for its probe's compare results from the four
 subtables, chooses the action, changes one slot in one subtable's write-data
 register, and writes that bucket back.
 
@@ -303,8 +311,8 @@ Edge  Action
 0     Key captured in the lane input register
 1     Hashes computed and compared with the window, entry and matrix
       rows written
-2     Grant, issue registers hold key, indices, sequence number and
-      merge flags for both lanes
+2     Grant, issue registers hold key, indices and sequence number
+      for both lanes
 3     Bank address and enables reach the macros, which sample them
 4     Read data passes the crossbar into the capture registers
 5     Slot compare results registered in each subtable
@@ -327,8 +335,8 @@ An update passes the following steps, one or more edges each.
 Step       Update action
 ========== ===========================================================
 Accept     Operation, key and result captured at the west pins
-Inject     Key loaded into lane 1's input register at an edge that
-           accepts no lookup
+Inject     Key loaded into the hash stage at an edge that accepts no
+           lookup
 Probe      Hash, window, grant, macro read and compare as for a lookup.
            The write-data registers capture the probed buckets with
            the capture registers.
@@ -400,7 +408,7 @@ Window depth
 The depth is the one parameter that trades area against throughput. The
 window costs about 6,000 cells at depth 12 (estimate), about 500 for each
 entry, and more than that per entry at the top of the range because the
-conflict and merge matrices grow with the square of the depth.
+conflict matrix grows with the square of the depth.
 
 The specification's 50,000 cells is the standard-cell count of the finished
 block, taps, fill and decap aside. It includes the clock tree and the repair
@@ -416,8 +424,9 @@ Reorder buffer
 
 The reorder buffer has 32 entries at every window depth, twice the largest
 depth, and the 5-bit sequence number wraps by itself. Every accepted key
-receives a sequence number at the edge at which it is accepted, and the
-number is its entry until retirement. Results can come back out of
+is counted against the buffer from the edge at which it is accepted, and
+receives its sequence number when it is written into the window. The number
+is its entry until retirement. Results can come back out of
 arrival order, because the grant may issue a younger key ahead of a deferred
 one.
 
