@@ -15,6 +15,12 @@ set_input_delay {*}$register_side -max $scan_budget -add_delay $scan_controls
 set_false_path -from [get_clocks clk] -through $scan_controls -to [get_clocks reg_clk]
 # a scan control launched on reg_clk is captured on reg_clk only
 set_false_path -from [get_clocks reg_clk] -through $scan_controls -to [get_clocks clk]
+# Setup from the scan controls is left to the shift mode at sign-off, where
+# both clocks run at 10 ns. In functional operation they are held at 0, and
+# timing their 8,400-pin fanout at the 1.111 ns period only sends setup repair
+# after paths that never switch at that rate. Hold stays, so shift paths are
+# still repaired for hold.
+set_false_path -setup -from $scan_controls
 
 source constraints/crossings.sdc
 source constraints/resets.sdc

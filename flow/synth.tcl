@@ -13,7 +13,12 @@ foreach lib $libs(SS) {
 read_liberty -lib $macro_lib
 
 # rtl
-read_slang --top $top {*}[lsort [glob rtl/*.sv]]
+# WINDOW_DEPTH in the environment overrides the RTL's default, for depth trials only
+set depth_override {}
+if {[info exists ::env(WINDOW_DEPTH)] && $::env(WINDOW_DEPTH) ne ""} {
+  set depth_override [list -G WINDOW_DEPTH=$::env(WINDOW_DEPTH)]
+}
+read_slang {*}$depth_override --top $top {*}[lsort [glob rtl/*.sv]]
 hierarchy -check -top $top
 
 # assertions and prints are for simulation only

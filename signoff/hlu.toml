@@ -29,6 +29,7 @@ gds = [
 [[macro]]
 name = "fakeram7_256x256"
 lef = "build/platform/lef/fakeram7_256x256.lef"
+model = ["tb/models/fakeram7_256x256.v"]
 
 # register port bits that no register stores
 [[allow]]
