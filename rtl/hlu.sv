@@ -1,7 +1,7 @@
 module hlu
   import hlu_pkg::*;
 #(
-  parameter int WINDOW_DEPTH = 12
+  parameter int WINDOW_DEPTH = 8
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -1,0 +1,33 @@
+Runs
+====
+
+Each row is one run of the flow on the full design. Slack is in ps at the SS
+corner with 5% derates and the specification's uncertainty. Placement figures
+come from OpenROAD's estimated parasitics, and global route is the congestion
+estimate made at the end of placement. Cells are standard cells without taps,
+fill and decap. Hold, DRC and antenna figures need a clock tree and routing
+and are blank until a run reaches them.
+
+==== ========================= ===== ======== ========== ===== ======== ===== ======= ========== =======
+Run  Stage reached             Depth WNS (ps) TNS (ps)   Hold  Overflow DRC   Cells   Area (um2) SLVT
+==== ========================= ===== ======== ========== ===== ======== ===== ======= ========== =======
+r01  Synthesis                 12    +177.8   0          ..    ..       ..    62,947  8,082      16.2%
+r02  Placement                 12    -330.6   -778,942   ..    ..       ..    63,922  9,297      9.96%
+r03a Placement, global route   8     +5.9     0          ..    0        ..    50,622  8,108      10.07%
+r03b Placement, global route   12    +4.2     0          ..    0        ..    53,817  8,649      10.87%
+r03c Placement, global route   16    +1.5     0          ..    0        ..    58,239  9,206      7.66%
+==== ========================= ===== ======== ========== ===== ======== ===== ======= ========== =======
+
+The r03 slack is that of the functional paths; the scan controls' setup is
+judged in the shift mode (r02). The r01 slack has ideal clocks and no wires.
+
+Records
+-------
+
+- r01_trial_synthesis.rst: first synthesis and cell count.
+- r02_first_placement.rst: first placement, scan controls in the flow
+  constraints, and the one-hot selects.
+- r03_window_depth.rst: placement at window depths 8, 12 and 16, and the
+  choice of depth 8.
+- r04_ir_estimate.rst: first static IR estimate with feed points at the M7
+  strap ends.
