@@ -298,6 +298,8 @@ module hlu_tb;
       return;
     end
     expected = model.update(update_current.op, update_current.key, update_current.result);
+    if (model.last_subtable >= 0)
+      room_write(model.last_subtable, model.hash(model.last_subtable, update_current.key));
     if (upd_status !== expected)
       fail($sformatf("update op %0d key 0x%0h result 0x%0h: status %s, expected %s",
                      update_current.op, update_current.key, update_current.result,
@@ -311,6 +313,182 @@ module hlu_tb;
       outstanding[i].options.push_back(model.lookup(outstanding[i].key));
     update_busy = 0;
     updates_finished++;
+  endfunction
+
+  // Grant and retirement model, exact to the edge. It runs two edges behind the
+  // ports, because an update's write blocks its bank for the issue two edges
+  // before the upd_done that reveals it.
+  localparam int REORDER_DEPTH = 32;
+  localparam int HISTORY = 8;
+
+  class room_entry;
+    key_t key;
+    index_t index [SUBTABLES];
+    bit update;
+    longint done = -1;
+  endclass
+
+  bit room_check = 0;
+  longint room_start = 0;
+  longint model_deferrals = 0;
+  room_entry room_window [$];
+  room_entry room_lanes [$];
+  room_entry room_reorder [$];
+  bit room_waiting = 0;
+  key_t room_update_key;
+  longint room_full_edges = 0;
+  longint room_pair_edges = 0;
+  longint room_injections = 0;
+
+  bit history_ready [HISTORY];
+  int history_count [HISTORY];
+  key_t history_key [HISTORY][2];
+  bit history_update [HISTORY];
+  key_t history_update_key [HISTORY];
+  logic [15:0] history_block [HISTORY];
+  int history_results [HISTORY];
+
+  function automatic room_entry room_new(key_t key, bit update);
+    room_entry entry = new();
+    entry.key = key;
+    entry.update = update;
+    for (int s = 0; s < SUBTABLES; s++)
+      entry.index[s] = model.hash(s, key);
+    return entry;
+  endfunction
+
+  function automatic bit room_conflict(room_entry a, room_entry b);
+    for (int s = 0; s < SUBTABLES; s++)
+      if (a.index[s][1:0] == b.index[s][1:0] && a.index[s][9:2] != b.index[s][9:2])
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic bit room_blocked(room_entry entry, logic [15:0] block);
+    for (int s = 0; s < SUBTABLES; s++)
+      if (block[4 * s + entry.index[s][1:0]])
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic void room_reset();
+    room_window.delete();
+    room_lanes.delete();
+    room_reorder.delete();
+    room_waiting = 0;
+    model_deferrals = 0;
+    room_check = 0;
+  endfunction
+
+  // what the ports show at edge e
+  function automatic void room_record(longint e, bit accepted0, bit accepted1);
+    int slot = int'(e % HISTORY);
+    history_ready[slot] = lk0_ready;
+    history_count[slot] = 0;
+    if (accepted0)
+      history_key[slot][history_count[slot]++] = lk0_key;
+    if (accepted1)
+      history_key[slot][history_count[slot]++] = lk1_key;
+    history_update[slot] = upd_valid && upd_ready && !upd_op[1];
+    history_update_key[slot] = upd_key;
+    history_block[slot] = '0;
+    history_results[slot] = int'(res0_valid) + int'(res1_valid);
+  endfunction
+
+  // the bank an update wrote, known at its upd_done
+  function automatic void room_write(int s, index_t index);
+    history_block[int'((cycle - 2) % HISTORY)][4 * s + index[1:0]] = 1'b1;
+  endfunction
+
+  // issue at edge i, readies at edge i + 1, keys taken at edge i
+  function automatic void room_step(longint i);
+    int slot = int'(i % HISTORY);
+    logic [15:0] block = history_block[slot];
+    bit first = 0;
+    int second = -1;
+    bit held = 0;
+    int pending;
+    int outstanding;
+    int arrivals;
+    int retired = 0;
+    int returned = 0;
+    bit inject;
+    bit room;
+    bit expected;
+    bit observed = history_ready[int'((i + 1) % HISTORY)];
+
+    // grant
+    if (room_window.size() > 0) begin
+      first = !room_blocked(room_window[0], block);
+      for (int p = 0; p < room_window.size(); p++) begin
+        if (room_blocked(room_window[p], block) || (p > 0 && room_conflict(room_window[0], room_window[p])))
+          held = 1;
+        if (p > 0 && second < 0 && !room_window[p].update && !room_blocked(room_window[p], block)
+            && !room_conflict(room_window[0], room_window[p]))
+          second = p;
+      end
+    end
+    if (held)
+      model_deferrals++;
+    if (first && second >= 0)
+      room_pair_edges++;
+    if (second >= 0) begin
+      room_window[second].done = i + 4;
+      room_window.delete(second);
+    end
+    if (first) begin
+      room_window[0].done = i + 4;
+      void'(room_window.pop_front());
+    end
+
+    // retirement at edge i - 1, whose results are sampled at edge i
+    while (retired < 2 && room_reorder.size() > 0) begin
+      room_entry oldest = room_reorder[0];
+      if (oldest.done < 0 || oldest.done > i - 2)
+        break;
+      if (!oldest.update)
+        returned++;
+      void'(room_reorder.pop_front());
+      retired++;
+    end
+    if (returned != history_results[slot])
+      fail($sformatf("%0d results at edge %0d, expected %0d from the grant and retirement order",
+                     history_results[slot], i, returned));
+
+    // readies and injection from the room after this issue
+    pending = room_window.size() + room_lanes.size();
+    outstanding = room_reorder.size();
+    arrivals = history_ready[slot] ? 2 : int'(room_waiting);
+    inject = room_waiting && !history_ready[slot] && pending + 1 <= window_depth && outstanding + 1 <= REORDER_DEPTH;
+    room = pending + arrivals + 2 <= window_depth && outstanding + arrivals + 2 <= REORDER_DEPTH;
+    expected = room && (!room_waiting || inject);
+    if (pending + arrivals + 2 > window_depth)
+      room_full_edges++;
+    if (observed && !expected)
+      fail($sformatf("readies 1 at edge %0d with %0d keys pending, %0d outstanding, %0d arriving%s",
+                     i + 1, pending, outstanding, arrivals, room_waiting && !inject ? " and an update waiting" : ""));
+    if (room_check && !observed && expected)
+      fail($sformatf("readies 0 at edge %0d with room: %0d keys pending, %0d outstanding, %0d arriving",
+                     i + 1, pending, outstanding, arrivals));
+
+    // keys taken at edge i - 1 enter the window, keys taken at edge i the lane registers
+    foreach (room_lanes[k])
+      room_window.push_back(room_lanes[k]);
+    room_lanes.delete();
+    if (inject) begin
+      room_lanes.push_back(room_new(room_update_key, 1));
+      room_injections++;
+    end
+    for (int k = 0; k < history_count[slot]; k++)
+      room_lanes.push_back(room_new(history_key[slot][k], 0));
+    foreach (room_lanes[k])
+      room_reorder.push_back(room_lanes[k]);
+    if (history_update[slot]) begin
+      room_waiting = 1;
+      room_update_key = history_update_key[slot];
+    end
+    else if (inject)
+      room_waiting = 0;
   endfunction
 
   function automatic void plan_lookups(bit accepted0, bit accepted1);
@@ -444,6 +622,14 @@ module hlu_tb;
         clear_pending = 0;
       end
 
+      room_record(cycle, accepted0, accepted1);
+      if (!rst_n) begin
+        room_reset();
+        room_start = cycle + 1;
+      end
+      else if (cycle - 2 >= room_start)
+        room_step(cycle - 2);
+
       plan_lookups(accepted0, accepted1);
       next_upd_valid = update_queue.size() > 0;
       if (update_queue.size() > 0)
@@ -470,6 +656,8 @@ module hlu_tb;
     clear_pending = 0;
     ports_closed = 1;
     model.reset();
+    room_reset();
+    room_start = cycle + 2;
     present_keys.delete();
     present_index.delete();
     #0.001;
@@ -572,6 +760,8 @@ module hlu_tb;
   endtask
 
   task automatic write_register(logic [11:0] address, logic [31:0] data);
+    if ({address[11:2], 2'b00} == REG_CTRL && !data[0])
+      room_check = 0;
     if ({address[11:2], 2'b00} == REG_CTRL && data[0])
       ports_closed = 0;
     write_register_raw(address, data);
@@ -626,6 +816,7 @@ module hlu_tb;
   task automatic enable_engine();
     write_register(REG_CTRL, 1);
     wait_status(STATUS_OPEN, 1, "enable");
+    room_check = 1;
   endtask
 
   task automatic disable_engine();
@@ -636,10 +827,11 @@ module hlu_tb;
     write_register(seed_address(s, k), {22'(random32()), value});
   endtask
 
-  typedef enum int {SEEDS_RANDOM, SEEDS_BANK, SEEDS_LOW, SEEDS_CONFLICT} seeds_t;
+  typedef enum int {SEEDS_RANDOM, SEEDS_BANK, SEEDS_LOW, SEEDS_CONFLICT, SEEDS_COMPLEMENT} seeds_t;
 
   // RANDOM: every row; BANK: bank bits follow key[1:0] in every subtable; LOW: only
-  // key[9:0] count; CONFLICT: subtable 0 indexes key[9:0], the others take bucket 0
+  // key[9:0] count; CONFLICT: subtable 0 indexes key[9:0], the others take bucket 0;
+  // COMPLEMENT: every bit of the rows written last inverted
   task automatic program_seeds(seeds_t kind);
     for (int s = 0; s < SUBTABLES; s++)
       for (int k = 0; k < KEY_BITS; k++) begin
@@ -648,6 +840,7 @@ module hlu_tb;
           SEEDS_RANDOM: value = 10'(random32());
           SEEDS_BANK: value = k < 2 ? 10'(1 << k) : {8'(random32()), 2'b00};
           SEEDS_LOW: value = k < 10 ? 10'(random32()) : 10'd0;
+          SEEDS_COMPLEMENT: value = ~model.seed_written[s][k];
           default: value = (s == 0 && k < 10) ? 10'(1 << k) : 10'd0;
         endcase
         if (value != model.seed_written[s][k] || kind == SEEDS_RANDOM)
@@ -717,8 +910,9 @@ module hlu_tb;
     read_register(REG_PARITY, value);
     if (value < model.parity_low || value > model.parity_high)
       fail($sformatf("%s, PARITY: reads %0d, expected %0d to %0d", what, value, model.parity_low, model.parity_high));
-    if (deferrals >= 0)
-      expect_register(REG_DEFERRALS, 32'(deferrals), {what, ", DEFERRALS"});
+    if (deferrals >= 0 && deferrals != model_deferrals)
+      fail($sformatf("%s: the grant model counts %0d deferrals, the test expects %0d", what, model_deferrals, deferrals));
+    expect_register(REG_DEFERRALS, 32'(model_deferrals), {what, ", DEFERRALS"});
   endtask
 
   // the count of the core cycle in which the read is carried out, between request and acknowledge
@@ -911,17 +1105,25 @@ module hlu_tb;
       fail("no lookup was accepted at an upd_done edge");
     check_counters(-1, "after the outcomes");
 
-    // seventeen keys that share their buckets under random seeds
-    disable_engine();
-    program_seeds(SEEDS_RANDOM);
-    wait_drained();
-    model.colliding_keys(random_key(), 17, keys);
-    enable_engine();
-    for (int i = 0; i < 16; i++)
-      update_wait(OP_INSERT, keys[i], 16'(random32()), ST_INSERTED, $sformatf("insert %0d under random seeds", i));
-    update_wait(OP_INSERT, keys[16], 16'h7777, ST_FULL, "seventeenth insert under random seeds");
-    lookups(keys, LANES_GAPS);
-    wait_drained();
+    // seventeen keys that share their buckets under random seeds, then under the
+    // complement, so every seed bit is 1 once; the stream of 34 keys puts each
+    // key on both lanes
+    for (int round = 0; round < 2; round++) begin
+      key_t twice [$];
+      disable_engine();
+      program_seeds(round == 0 ? SEEDS_RANDOM : SEEDS_COMPLEMENT);
+      wait_drained();
+      model.colliding_keys(random_key(), 17, keys);
+      enable_engine();
+      for (int i = 0; i < 16; i++)
+        update_wait(OP_INSERT, keys[i], 16'(random32()), ST_INSERTED, $sformatf("insert %0d under random seeds", i));
+      update_wait(OP_INSERT, keys[16], 16'h7777, ST_FULL, "seventeenth insert under random seeds");
+      lookups(keys, LANES_GAPS);
+      wait_drained();
+      twice = {keys, keys};
+      lookups(twice, LANES_BOTH);
+      wait_drained();
+    end
 
     // random updates under random lookups
     insert_keys(200);
@@ -994,6 +1196,23 @@ module hlu_tb;
       lookups(run, LANES_GAPS);
       wait_drained();
       lookups(run, LANES_BOTH);
+      wait_drained();
+    end
+
+    // the same runs with partners that conflict with nothing, while updates arrive
+    // back to back and wait for room in a full window
+    begin
+      key_t run [$];
+      for (int i = 0; i < 1200; i++)
+        run.push_back(random_below(3) != 0 ? (46'(random_below(256)) << 2) | 46'd1 | (46'(random32()) << 10)
+                                            : pattern[20 + random_below(40)]);
+      lookups(run, LANES_BOTH);
+      for (int i = 0; i < 90; i++)
+        case (i % 3)
+          0: update(OP_DELETE, random_key(), 0);
+          1: update(OP_INSERT, pattern[20 + random_below(40)], 16'(random32()));
+          default: update(OP_INSERT, run[random_below(run.size())], 16'(random32()));
+        endcase
       wait_drained();
     end
 
@@ -1114,6 +1333,12 @@ module hlu_tb;
     seeds_before = model.read_register(seed_address(2, 13));
     write_register(seed_address(2, 13), ~seeds_before);
     expect_register(seed_address(2, 13), seeds_before, "seed written while enabled");
+    for (int s = 0; s < SUBTABLES; s++)
+      for (int k = 0; k < KEY_BITS; k++)
+        write_register(seed_address(s, k), ~model.read_register(seed_address(s, k)));
+    for (int s = 0; s < SUBTABLES; s++)
+      for (int k = 0; k < KEY_BITS; k++)
+        expect_register_model(seed_address(s, k), $sformatf("SEED[%0d][%0d] after a write while enabled", s, k));
     write_register(REG_CLEAR, 1);
     expect_register(REG_STATUS, 32'h6, "STATUS after ignored seed and clear writes");
     lookups(keys, LANES_BOTH);
@@ -1554,6 +1779,8 @@ module hlu_tb;
     wait_drained();
     $display("checked %0d results, %0d updates and %0d register accesses; largest latency %0d cycles; longest register access %0.1f ns",
              results_checked, updates_finished, register_accesses, max_latency, longest_transfer_ns);
+    $display("grant model: %0d deferral cycles, %0d edges issuing two keys, %0d edges with the window short of room, %0d update keys taken",
+             model_deferrals, room_pair_edges, room_full_edges, room_injections);
     if (errors == 0) begin
       $display("BENCH PASS");
       $finish;
