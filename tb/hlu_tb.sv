@@ -14,7 +14,8 @@ module hlu_tb;
   // run options
   string test_name = "workload";
   int unsigned run_seed = 1;
-  int window_depth = 12;
+  // the design's default WINDOW_DEPTH, which the bench cannot read
+  int window_depth = 8;
   real period_ns = 1.111;
   real time_limit_us = 400.0;
 
@@ -465,11 +466,11 @@ module hlu_tb;
     if (pending + arrivals + 2 > window_depth)
       room_full_edges++;
     if (observed && !expected)
-      fail($sformatf("readies 1 at edge %0d with %0d keys pending, %0d outstanding, %0d arriving%s",
-                     i + 1, pending, outstanding, arrivals, room_waiting && !inject ? " and an update waiting" : ""));
+      fail($sformatf("readies 1 at edge %0d with %0d keys pending, %0d outstanding, %0d arriving%s (window depth %0d)",
+                     i + 1, pending, outstanding, arrivals, room_waiting && !inject ? " and an update waiting" : "", window_depth));
     if (room_check && !observed && expected)
-      fail($sformatf("readies 0 at edge %0d with room: %0d keys pending, %0d outstanding, %0d arriving",
-                     i + 1, pending, outstanding, arrivals));
+      fail($sformatf("readies 0 at edge %0d with room: %0d keys pending, %0d outstanding, %0d arriving (window depth %0d)",
+                     i + 1, pending, outstanding, arrivals, window_depth));
 
     // keys taken at edge i - 1 enter the window, keys taken at edge i the lane registers
     foreach (room_lanes[k])
