@@ -340,6 +340,7 @@ module hlu_tb;
   longint room_full_edges = 0;
   longint room_pair_edges = 0;
   longint room_injections = 0;
+  int room_window_most = 0;
 
   bit history_ready [HISTORY];
   int history_count [HISTORY];
@@ -419,6 +420,8 @@ module hlu_tb;
     bit observed = history_ready[int'((i + 1) % HISTORY)];
 
     // grant
+    if (room_window.size() > room_window_most)
+      room_window_most = room_window.size();
     if (room_window.size() > 0) begin
       first = !room_blocked(room_window[0], block);
       for (int p = 0; p < room_window.size(); p++) begin
@@ -828,11 +831,12 @@ module hlu_tb;
     write_register(seed_address(s, k), {22'(random32()), value});
   endtask
 
-  typedef enum int {SEEDS_RANDOM, SEEDS_BANK, SEEDS_LOW, SEEDS_CONFLICT, SEEDS_COMPLEMENT} seeds_t;
+  typedef enum int {SEEDS_RANDOM, SEEDS_BANK, SEEDS_LOW, SEEDS_CONFLICT, SEEDS_COMPLEMENT, SEEDS_LAST} seeds_t;
 
   // RANDOM: every row; BANK: bank bits follow key[1:0] in every subtable; LOW: only
   // key[9:0] count; CONFLICT: subtable 0 indexes key[9:0], the others take bucket 0;
-  // COMPLEMENT: every bit of the rows written last inverted
+  // COMPLEMENT: every bit of the rows written last inverted; LAST: subtable 3
+  // indexes key[9:0], the others take bucket 0
   task automatic program_seeds(seeds_t kind);
     for (int s = 0; s < SUBTABLES; s++)
       for (int k = 0; k < KEY_BITS; k++) begin
@@ -842,6 +846,7 @@ module hlu_tb;
           SEEDS_BANK: value = k < 2 ? 10'(1 << k) : {8'(random32()), 2'b00};
           SEEDS_LOW: value = k < 10 ? 10'(random32()) : 10'd0;
           SEEDS_COMPLEMENT: value = ~model.seed_written[s][k];
+          SEEDS_LAST: value = (s == 3 && k < 10) ? 10'(1 << k) : 10'd0;
           default: value = (s == 0 && k < 10) ? 10'(1 << k) : 10'd0;
         endcase
         if (value != model.seed_written[s][k] || kind == SEEDS_RANDOM)
@@ -1228,6 +1233,32 @@ module hlu_tb;
       lookups(merges, LANES_BOTH);
       wait_drained();
     end
+
+    // stored keys through every window place: all but three of them go to
+    // subtable 3, where they share bank 1 and fill the window
+    disable_engine();
+    program_seeds(SEEDS_LAST);
+    wait_drained();
+    enable_engine();
+    begin
+      key_t stored [$];
+      key_t run [$];
+      for (int i = 0; i < 80; i++) begin
+        stored.push_back((random_key() << 10) | (46'(random_below(256)) << 2) | 46'd1);
+        update(OP_INSERT, stored[i], 16'(random32()));
+      end
+      wait_drained();
+      for (int i = 0; i < 600; i++)
+        run.push_back(stored[random_below(stored.size())]);
+      lookups(run, LANES_BOTH);
+      wait_drained();
+      lookups(run, LANES_GAPS);
+      wait_drained();
+    end
+    disable_engine();
+    program_seeds(SEEDS_CONFLICT);
+    wait_drained();
+    enable_engine();
 
     // one deferral: two keys on bank 1 of subtable 0 at different rows, taken together
     read_register(REG_DEFERRALS, value);
@@ -1780,8 +1811,8 @@ module hlu_tb;
     wait_drained();
     $display("checked %0d results, %0d updates and %0d register accesses; largest latency %0d cycles; longest register access %0.1f ns",
              results_checked, updates_finished, register_accesses, max_latency, longest_transfer_ns);
-    $display("grant model: %0d deferral cycles, %0d edges issuing two keys, %0d edges with the window short of room, %0d update keys taken",
-             model_deferrals, room_pair_edges, room_full_edges, room_injections);
+    $display("grant model: %0d deferral cycles, %0d edges issuing two keys, %0d edges with the window short of room, %0d update keys taken, at most %0d keys in the window",
+             model_deferrals, room_pair_edges, room_full_edges, room_injections, room_window_most);
     if (errors == 0) begin
       $display("BENCH PASS");
       $finish;
