@@ -1,0 +1,112 @@
+set flow_dir [file dirname [info script]]
+source $flow_dir/config.tcl
+file mkdir $report_dir
+
+read_db $design_dir/4_cts.odb
+
+suppress_message STA 1212
+define_corners slow fast
+foreach lib [concat $libs(SS) [list $macro_lib]] {
+  read_liberty -corner slow $lib
+}
+foreach lib [concat $libs(FF) [list $macro_lib]] {
+  read_liberty -corner fast $lib
+}
+set ::clock_tree_built 1
+read_sdc [file dirname $flow_dir]/constraints/flow.sdc
+source $rc_tcl
+set_dont_use $dont_use
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+
+# The M7 blockage over the band comes from the floorplan and must still be there.
+set band_blockages 0
+foreach obstruction [$block getObstructions] {
+  if {[[[$obstruction getBBox] getTechLayer] getName] eq "M7"} {
+    incr band_blockages
+  }
+}
+if {$band_blockages == 0} {
+  error "route: no M7 blockage over the band"
+}
+
+# global route
+set_routing_layers -signal $min_routing_layer-$max_routing_layer \
+  -clock $min_routing_layer-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+
+# A run with overflow stops here with the congestion report, since the detailed
+# router cannot converge on it.
+if {[catch {
+  global_route -congestion_iterations 100 -verbose \
+    -congestion_report_file $report_dir/5_route_congestion.rpt
+} message]} {
+  write_db $design_dir/5_global_failed.odb
+  error "route: global route left overflow ($message), see $report_dir/5_route_congestion.rpt"
+}
+write_guides $design_dir/5_route.guide
+
+# timing at global route
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+# A detailed route takes most of an hour, so it starts only when global-route setup
+# is within 5% of the period and hold is within the hold uncertainty. The reset ports'
+# bounds are left out of the setup figure: their input delay counts from the reference
+# register's clock arrival, so they carry the insertion delay, which routing cannot
+# change. They are still reported.
+set setup_floor -55.0
+set hold_floor -8.0
+set starts [all_registers -clock_pins]
+foreach port [all_inputs -no_clocks] {
+  if {[get_full_name $port] ni {rst_n reg_rst_n}} {
+    lappend starts $port
+  }
+}
+set setup_slack [get_property [lindex [find_timing_paths -from $starts -path_delay max -sort_by_slack] 0] slack]
+set reset_slack [get_property [lindex [find_timing_paths -from [get_ports {rst_n reg_rst_n}] \
+  -path_delay max -sort_by_slack] 0] slack]
+set hold_slack [get_property [lindex [find_timing_paths -path_delay min -sort_by_slack] 0] slack]
+puts [format "route: global-route worst slack setup %.1f ps (reset ports %.1f ps), hold %.1f ps" \
+  $setup_slack $reset_slack $hold_slack]
+if {$setup_slack < $setup_floor || $hold_slack < $hold_floor} {
+  report_checks -path_delay min_max -format full_clock_expanded -digits 1 \
+    > $report_dir/5_global_checks.rpt
+  error "route: timing at global route is beyond the floors ($setup_floor ps setup, $hold_floor ps hold)"
+}
+
+# antennas
+# The kit's technology LEF has no antenna rules and the library no diode, so this
+# normally finds nothing, and repair runs only where a rule is broken.
+set antennas [check_antennas -report_file $report_dir/5_global_antenna.rpt]
+puts "route: $antennas antenna violations at global route"
+if {$antennas > 0} {
+  repair_antennas -iterations 5 -ratio_margin 20
+}
+
+# detailed route
+set_thread_count [ord::thread_count]
+detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
+  -output_drc $report_dir/5_route_drc.rpt -droute_end_iter 64 -verbose 1
+
+set violations 0
+if {[file exists $report_dir/5_route_drc.rpt]} {
+  set stream [open $report_dir/5_route_drc.rpt]
+  set violations [regexp -all -line {^\s*violation type:} [read $stream]]
+  close $stream
+} else {
+  error "route: the router wrote no violation report"
+}
+puts "route: $violations violations after detailed route"
+
+set antennas [check_antennas -report_file $report_dir/5_route_antenna.rpt]
+puts "route: $antennas antenna violations after detailed route"
+if {$violations > 0} {
+  write_db $design_dir/5_route_failed.odb
+  error "route: detailed route did not converge ($violations violations)"
+}
+
+write_db $design_dir/5_route.odb

@@ -1,0 +1,56 @@
+ROUTE_SDC = $(PNR_SDC)
+KIT_LYT = $(PLATFORM_DIR)/KLayout/asap7.lyt
+KIT_LYP = $(PLATFORM_DIR)/KLayout/asap7.lyp
+KIT_CELL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
+CHECK_GDS_LAYERS = $(GDS_PYTHON) flow/check_gds_layers.py --lyt $(KIT_LYT) --lyp $(KIT_LYP) --top hlu
+
+.PHONY: cts route final gds clock-report check-gds-layers check-gds-layers-fails
+
+cts: place
+	@$(STAMP) $(BUILD)/stamps/cts --in flow/cts.tcl flow/measure.tcl flow/config.tcl $(ROUTE_SDC) \
+	  $(PNR_DIR)/3_place.odb $(BUILD)/stamps/platform \
+	  --out $(PNR_DIR)/4_cts.odb -- \
+	  $(OPENROAD) -log $(PNR_LOGS)/4_cts.log flow/cts.tcl
+
+route: cts
+	@$(STAMP) $(BUILD)/stamps/route --in flow/route.tcl flow/config.tcl $(ROUTE_SDC) \
+	  $(PNR_DIR)/4_cts.odb $(BUILD)/stamps/platform \
+	  --out $(PNR_DIR)/5_route.odb -- \
+	  $(OPENROAD) -log $(PNR_LOGS)/5_route.log flow/route.tcl
+
+final: route
+	@$(STAMP) $(BUILD)/stamps/final --in flow/final.tcl flow/measure.tcl flow/config.tcl $(ROUTE_SDC) \
+	  $(PNR_DIR)/5_route.odb $(BUILD)/stamps/platform \
+	  --out $(PNR_DIR)/final.odb $(PNR_DIR)/final.def $(PNR_DIR)/final.spef -- \
+	  $(OPENROAD) -log $(PNR_LOGS)/6_final.log flow/final.tcl
+
+gds: final
+	@$(STAMP) $(BUILD)/stamps/gds --in flow/gds.py $(PNR_DIR)/final.def $(BUILD)/platform/KLayout/asap7_7m.lyt \
+	  $(KIT_CELL_GDS) \
+	  --out $(PNR_DIR)/final.gds -- \
+	  $(GDS_PYTHON) flow/gds.py --def $(PNR_DIR)/final.def --lyt $(BUILD)/platform/KLayout/asap7_7m.lyt \
+	  --top hlu --gds $(KIT_CELL_GDS) --out $(PNR_DIR)/final.gds
+	@$(MAKE) --no-print-directory check-gds-layers
+
+check-gds-layers:
+	$(CHECK_GDS_LAYERS) $(PNR_DIR)/final.gds
+
+# the check must reject a GDS with shapes on M8 and V7
+check-gds-layers-fails:
+	@mkdir -p $(BUILD)/tests
+	$(GDS_PYTHON) tests/cases/gds_bad_layers.py $(BUILD)/tests/gds_bad_layers.gds
+	@if $(CHECK_GDS_LAYERS) $(BUILD)/tests/gds_bad_layers.gds >$(BUILD)/tests/gds_bad_layers.log 2>&1; then \
+	  cat $(BUILD)/tests/gds_bad_layers.log; echo "check_gds_layers passed a GDS with M8 and V7"; exit 1; fi
+	@grep '^check_gds_layers: FAIL' $(BUILD)/tests/gds_bad_layers.log
+	@grep -q 'FAIL 1 shapes on M8 (80/0)' $(BUILD)/tests/gds_bad_layers.log
+	@grep -q 'FAIL 1 shapes on V7 (75/0)' $(BUILD)/tests/gds_bad_layers.log
+	@echo "check_gds_layers rejected the bad GDS, as it must"
+
+# one corner a session
+CLOCK_CORNERS = slow fast
+clock-report:
+	@for corner in $(CLOCK_CORNERS); do \
+	  CORNER=$$corner DB=$(CLOCK_DB) $(OPENROAD) -log $(PNR_LOGS)/clock_$$corner.log flow/clock_report.tcl || exit 1; \
+	done
+CLOCK_DB ?= $(PNR_DIR)/4_cts.odb
