@@ -52,7 +52,10 @@ set_output_delay {*}$register_side -min 0 [get_ports {scan_out[7]}]
 set_output_delay {*}$register_side -max $scan_budget [get_ports {scan_out[7]}]
 
 # resets
-set_input_delay {*}$core_side -min 0 [get_ports rst_n]
-set_input_delay {*}$core_side -max $reset_budget [get_ports rst_n]
-set_input_delay {*}$register_side -min 0 [get_ports reg_rst_n]
-set_input_delay {*}$register_side -max $reset_budget [get_ports reg_rst_n]
+# The resets are bounded from the pin by set_max_delay -ignore_clock_latency,
+# so their delay is given against the ideal clock edge. A reference pin
+# would add the tree's insertion delay at the launch end of that bound only.
+set_input_delay -clock clk -min 0 [get_ports rst_n]
+set_input_delay -clock clk -max $reset_budget [get_ports rst_n]
+set_input_delay -clock reg_clk -min 0 [get_ports reg_rst_n]
+set_input_delay -clock reg_clk -max $reset_budget [get_ports reg_rst_n]
