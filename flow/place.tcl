@@ -38,6 +38,9 @@ set_dont_use $dont_use
 # the whole strip.
 set density 0.60
 global_placement -timing_driven -routability_driven -density $density
+
+# scan chains, stitched by location ahead of repair and detailed placement
+source $flow_dir/scan_stitch.tcl
 write_db $design_dir/3_1_global.odb
 if {[info exists ::env(PLACE_GLOBAL_ONLY)] && $::env(PLACE_GLOBAL_ONLY)} {
   exit
