@@ -56,9 +56,10 @@ is the older. A source may change or withdraw a key that has not been
 accepted.
 
 The readies come from registers, gated only by the core reset (see Resets).
-They are 1 only while all of the following hold: the core is out of reset, ``CTRL.ENABLE`` is 1, no table clear
-is pending or running, the probe window and the reorder buffer each have room
-for two more keys, and the engine is not taking an update key in this cycle.
+They are 0 while the core is in reset, while ``CTRL.ENABLE`` is 0 and while a
+table clear is pending or running. Otherwise they follow the room rule in
+Issue and ready timing, so that the probe window and the reorder buffer can
+never overflow.
 
 Results
 ~~~~~~~
@@ -87,6 +88,37 @@ pending key it is issued in the next cycle unless an update writes one of its
 banks in that cycle, so a key deferred by bank conflicts waits at most
 ``WINDOW_DEPTH`` - 1 cycles plus one cycle for each update write that meets
 it.
+
+Issue and ready timing
+~~~~~~~~~~~~~~~~~~~~~~
+
+A key accepted at edge t is issued at edge t + 2 at the earliest. Its reorder
+buffer entry is written four edges after it is issued and can retire from the
+next edge, and its result is sampled at the edge after retirement.
+
+Each cycle the grant issues the oldest pending key unless an update write
+blocks it, together with the oldest other pending key that is not an update
+key, is not blocked and does not conflict with the oldest. An update write
+blocks every key that uses the written bank of that subtable, for the issue
+two edges before the edge at which ``upd_done`` is sampled.
+
+Let P(t) be the number of keys taken up to edge t, update keys included, that
+are not issued by edge t + 1, and Q(t) the number taken up to edge t that are
+not retired by edge t. Let A(t) be 2 if the readies are 1 at edge t + 1,
+otherwise 1 if an update waits to be taken, otherwise 0. While
+``CTRL.ENABLE`` is 1 and no table clear is pending or running, the readies are
+1 at edge t + 2 exactly when P(t) + A(t) + 2 is at most ``WINDOW_DEPTH``,
+Q(t) + A(t) + 2 is at most 32, and no update waits that is not taken at
+edge t + 1.
+
+An update with a defined operation waits from the edge at which it is accepted
+until its key is taken. The key is taken at edge t + 1 exactly when it waits
+after edge t, the readies are 0 at edge t + 1, P(t) + 1 is at most
+``WINDOW_DEPTH`` and Q(t) + 1 is at most 32. It then counts as a key taken at
+edge t + 1.
+
+Note that this rule keeps room for four arrivals, so the window never holds
+more than ``WINDOW_DEPTH`` - 1 keys.
 
 Update port
 ~~~~~~~~~~~
@@ -223,7 +255,7 @@ Address     Name            Access Description
 ``0x028``   ``UPDATES``     RO     Updates finished (``upd_done`` pulses)
 ``0x02C``   ``FULL``        RO     Updates finished with status ``FULL``
 ``0x030``   ``PARITY``      RO     Slots in error read by probes, once per key and subtable
-``0x034``   ``DEFERRALS``   RO     Cycles in which a pending key was held back by a bank conflict or an update write
+``0x034``   ``DEFERRALS``   RO     Cycles in which a pending key uses a bank blocked by an update write, or conflicts with the oldest pending key
 ``0x400``   ``SEED[0][0]``  RW     Seed row: bits [9:0]; reset value 0
 ...         ...             RW     ``SEED[s][k]`` at ``0x400 + 0x100*s + 4*k``, k = 0 to 45
 ``0x7B4``   ``SEED[3][45]`` RW     Last seed row

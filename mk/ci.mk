@@ -29,7 +29,7 @@ ci-step:
 
 .PHONY: ci-bench ci-early ci-floorplan
 ci-bench:
-	signoff run signoff/hlu.toml --only lock,design,bench,mutants --out $(CI_DIR)/bench
+	signoff run signoff/hlu.toml --only lock,design,bench,mutants,coverage --out $(CI_DIR)/bench
 
 ci-early:
 	test -f $(CI_PLACED)
