@@ -417,7 +417,15 @@ from placed counts and never from a synthesis count. The first placement at
 depth 12 counts the cells, and ``WINDOW_DEPTH`` is then set within 8 to 16
 to bring the placed count nearest 50,000, under two conditions: the workload
 run still sustains 1.4 keys per cycle, and the grant still meets timing in
-one cycle. The trial records in runs/ hold the counts at the depths tried.
+one cycle. The trial records in runs/ hold the counts at the depths tried. Depth 8 was
+chosen (see runs/ r03): it placed at 50,622 cells against 53,817 at depth 12
+and 58,239 at depth 16, and the workload run holds 1.65 keys per cycle.
+
+The room rule of the readies keeps space for four arrivals, so the window
+never holds more than ``WINDOW_DEPTH`` - 1 keys and its last place is never
+used. The bench saw at most 7 pending keys at depth 8. This costs about one
+entry of cells and some throughput, and is kept because the rule is simple
+and the throughput target is met.
 
 Reorder buffer
 --------------
