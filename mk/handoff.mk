@@ -1,0 +1,46 @@
+HANDOFF_DIR ?= $(BUILD)/handoff
+HANDOFF_DB ?= $(PNR_DIR)/final.odb
+HANDOFF_SPEF ?= $(PNR_DIR)/final.spef
+HANDOFF_GDS ?= $(PNR_DIR)/final.gds
+HANDOFF_CORNERS = SS TT FF
+HANDOFF_STAMPS = $(HANDOFF_DIR)/stamps
+CHECK_ABSTRACT = $(PYTHON) flow/check_abstract.py
+
+.PHONY: handoff handoff-views check-abstract check-abstract-fails
+
+handoff: gds
+	@$(MAKE) --no-print-directory handoff-views
+
+# The views of whatever database HANDOFF_DB names, without the stages ahead of it.
+# With HANDOFF_SPEF empty the timing models rest on placement estimates.
+handoff-views:
+	@mkdir -p $(HANDOFF_DIR)/logs
+	@$(STAMP) $(HANDOFF_STAMPS)/views --in flow/handoff.tcl $(PNR_SDC) $(HANDOFF_DB) \
+	  --out $(HANDOFF_DIR)/hlu.lef $(HANDOFF_DIR)/hlu.v \
+	  $(HANDOFF_DIR)/hlu_func.sdc $(HANDOFF_DIR)/hlu_shift.sdc $(HANDOFF_DIR)/hlu_func_model.sdc -- \
+	  env DB=$(HANDOFF_DB) HANDOFF_DIR=$(HANDOFF_DIR) \
+	  $(OPENROAD) -log $(HANDOFF_DIR)/logs/handoff.log flow/handoff.tcl
+	@$(CHECK_ABSTRACT) $(HANDOFF_DIR)/hlu.lef
+	@for corner in $(HANDOFF_CORNERS); do \
+	  $(STAMP) $(HANDOFF_STAMPS)/model_$$corner \
+	    --in flow/timing_model.tcl flow/config.tcl $(HANDOFF_DIR)/hlu_func_model.sdc $(HANDOFF_DB) $(HANDOFF_SPEF) \
+	    --out $(HANDOFF_DIR)/hlu_$$corner.lib -- \
+	    env CORNER=$$corner DB=$(HANDOFF_DB) SDC=$(HANDOFF_DIR)/hlu_func_model.sdc SPEF=$(HANDOFF_SPEF) \
+	    LIBERTY=$(HANDOFF_DIR)/hlu_$$corner.lib \
+	    $(OPENROAD) -log $(HANDOFF_DIR)/logs/model_$$corner.log flow/timing_model.tcl || exit 1; \
+	done
+	cp $(HANDOFF_GDS) $(HANDOFF_DIR)/hlu.gds
+	$(if $(HANDOFF_SPEF),cp $(HANDOFF_SPEF) $(HANDOFF_DIR)/hlu.spef,rm -f $(HANDOFF_DIR)/hlu.spef)
+
+check-abstract:
+	$(CHECK_ABSTRACT) $(HANDOFF_DIR)/hlu.lef
+
+# the check must reject an abstract with an M7 supply strap and an M7 obstruction in the band
+check-abstract-fails:
+	@mkdir -p $(BUILD)/tests
+	@if $(CHECK_ABSTRACT) tests/cases/handoff_band_shapes.lef >$(BUILD)/tests/handoff_band_shapes.log 2>&1; then \
+	  cat $(BUILD)/tests/handoff_band_shapes.log; echo "check_abstract passed an abstract with M7 shapes in the band"; exit 1; fi
+	@grep '^check_abstract: FAIL' $(BUILD)/tests/handoff_band_shapes.log
+	@grep -q 'FAIL PIN VDD M7 200.112 ' $(BUILD)/tests/handoff_band_shapes.log
+	@grep -q 'FAIL OBS M7 270.000 ' $(BUILD)/tests/handoff_band_shapes.log
+	@echo "check_abstract rejected the bad abstract, as it must"
