@@ -28,10 +28,16 @@ Netlist           ``hlu.v``               Final netlist with scan
 Parasitics        ``hlu.spef``            Extracted from the routed block
 Constraints       ``hlu_func.sdc``,       Block constraints for each mode
                   ``hlu_shift.sdc``
+Model constraints ``hlu_func_model.sdc``  Functional constraints without
+                                          ``set_driving_cell``, as read for
+                                          the timing models
 ================= ======================= ===================================
 
-The abstract obstructs M1 to M6 over the whole block, apart from the pins,
-and M7 outside the band. It has no M7 obstruction in the band. The supply
+There is one SPEF, because the kit has one set of extraction rules for every
+corner.
+
+The abstract obstructs M1 to M6 over the whole block with one rectangle per
+layer, inside which the pins are drawn, and M7 outside the band. It has no M7 obstruction in the band. The supply
 pins are the M7 straps, each drawn as a pin over its full length.
 
 Each timing model is written by OpenSTA in a session of its own, with one
