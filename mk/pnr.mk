@@ -61,3 +61,7 @@ ir-estimate: place
 
 ci-place: place-global
 	$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(PNR_DIR)/3_1_global.odb
+
+# sign-off feed points, taken again from the grid whenever the outline moves
+power-sources: pdn
+	DB=$(PNR_DIR)/2_pdn.odb OUT=signoff/hlu_power_sources.toml $(OPENROAD) flow/power_sources.tcl
