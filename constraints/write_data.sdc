@@ -10,5 +10,8 @@ set write_data [get_cells {g_subtable*.u_subtable.*write_data[*}]
 set write_data_pins [get_pins {g_subtable*.u_subtable.g_bank*.u_sram.u_macro/wd_in*}]
 # two-cycle setup from the write data register to the macros, as the assertion holds
 set_multicycle_path -setup 2 -from $write_data -to $write_data_pins
-# hold stays at the launch edge of the two-cycle path
-set_multicycle_path -hold 1 -from $write_data -to $write_data_pins
+# The same assertion forbids a load at the edge at which a write is sampled,
+# so the earliest change after a write comes one edge later. Hold is checked
+# against the edge before launch, and the 1,024 write data nets get no hold
+# buffers.
+set_multicycle_path -hold 2 -from $write_data -to $write_data_pins
