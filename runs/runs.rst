@@ -16,6 +16,7 @@ r02  Placement                 12    -330.6   -778,942   ..    ..       ..    63
 r03a Placement, global route   8     +5.9     0          ..    0        ..    50,622  8,108      10.07%
 r03b Placement, global route   12    +4.2     0          ..    0        ..    53,817  8,649      10.87%
 r03c Placement, global route   16    +1.5     0          ..    0        ..    58,239  9,206      7.66%
+r06  Clock tree                8     -20.0    -242       +14.9 ..       ..    60,532  9,132      8.53%
 ==== ========================= ===== ======== ========== ===== ======== ===== ======= ========== =======
 
 The r03 slack is that of the functional paths; the scan controls' setup is
@@ -31,3 +32,4 @@ Records
   choice of depth 8.
 - r04_ir_estimate.rst: first static IR estimate with feed points at the M7
   strap ends.
+- r06_clock_tree.rst: clock tree at depth 8, and where the hold buffers go.
