@@ -32,12 +32,61 @@ source $rc_tcl
 set_wire_rc -clock -layer M5
 set_dont_use $dont_use
 
+# band gaps
+# North and south of the strip, the gaps between the west and east groups lie under the
+# M7 band, and over the inner macros beside them M6 is the only horizontal layer. Logic
+# spilled into the gaps draws its read data from the channels across those macros and
+# overflows global route there, so global placement keeps out of both gaps. A reserve
+# at the south edge is left for the register port front end. The blockages are removed
+# once global placement is done, because no later step reads them and the floorplan
+# check counts the channel blockages alone.
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set middle_x [expr {([$core xMin] + [$core xMax]) / 2}]
+set middle_y [expr {([$core yMin] + [$core yMax]) / 2}]
+set gap_left [$core xMin]
+set gap_right [$core xMax]
+set south_top [$core yMin]
+set north_bottom [$core yMax]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$box xMax] < $middle_x} {
+    set gap_left [expr {max($gap_left, [$box xMax])}]
+  } else {
+    set gap_right [expr {min($gap_right, [$box xMin])}]
+  }
+  if {[$box yMax] < $middle_y} {
+    set south_top [expr {max($south_top, [$box yMax])}]
+  } else {
+    set north_bottom [expr {min($north_bottom, [$box yMin])}]
+  }
+}
+set register_port_reserve [expr {round(20.0 * $dbu)}]
+set gap_blockages [list \
+  [odb::dbBlockage_create $block $gap_left [expr {[$core yMin] + $register_port_reserve}] \
+    $gap_right $south_top] \
+  [odb::dbBlockage_create $block $gap_left $north_bottom $gap_right [$core yMax]]]
+foreach blockage $gap_blockages {
+  $blockage setSoft
+}
+puts [format "place: band gaps %.2f to %.2f um kept free, south from %.2f to %.2f um, north from %.2f um" \
+  [expr {$gap_left / double($dbu)}] [expr {$gap_right / double($dbu)}] \
+  [expr {([$core yMin] + $register_port_reserve) / double($dbu)}] [expr {$south_top / double($dbu)}] \
+  [expr {$north_bottom / double($dbu)}]]
+
 # global placement
 # The strip holds all the logic, about a sixth of the core, so the target density is set
 # well above the average: it packs each unit near its pins instead of spreading it over
 # the whole strip.
 set density 0.60
 global_placement -timing_driven -routability_driven -density $density
+foreach blockage $gap_blockages {
+  odb::dbBlockage_destroy $blockage
+}
 
 # scan chains, stitched by location ahead of repair and detailed placement
 source $flow_dir/scan_stitch.tcl

@@ -32,9 +32,16 @@ if {$band_blockages == 0} {
 }
 
 # global route
-set_routing_layers -signal $min_routing_layer-$max_routing_layer \
-  -clock $min_routing_layer-$max_routing_layer
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+# Clock wires stay on M4 and above, where the tree was timed (M5 wire), and off the
+# tracks that reach the cell pins.
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+
+# M2 to M4 keep a quarter of their tracks for pin access, M4 also for the macro pins.
+# M5 to M7 reach no cell pin and the grid is already counted as blockage on them, so
+# they keep a tenth. In the band M5 is the only vertical layer above M3, and over the
+# inner macros M6 is the only horizontal one.
+set_global_routing_layer_adjustment M2-M4 0.25
+set_global_routing_layer_adjustment M5-$max_routing_layer 0.10
 
 # A run with overflow stops here with the congestion report, since the detailed
 # router cannot converge on it.
@@ -45,7 +52,29 @@ if {[catch {
   write_db $design_dir/5_global_failed.odb
   error "route: global route left overflow ($message), see $report_dir/5_route_congestion.rpt"
 }
+
+# repair at global route
+# On global-route parasitics the macro clock pins arrive later than the placement
+# estimate had them, and hold on the macro inputs, repaired after the tree, misses again.
+# Both corners are repaired once more, and the changed nets are routed again.
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+set hold_margin 15
+set displacement {80 50}
+global_route -start_incremental
+repair_timing -setup -repair_tns 100 -max_passes 10 -skip_last_gasp
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
+detailed_placement -max_displacement $displacement
+check_placement -verbose
+if {[catch {
+  global_route -end_incremental -congestion_report_file $report_dir/5_route_congestion_repair.rpt
+} message]} {
+  write_db $design_dir/5_global_failed.odb
+  error "route: global route after repair left overflow ($message)"
+}
 write_guides $design_dir/5_route.guide
+write_db $design_dir/5_1_global.odb
 
 # timing at global route
 estimate_parasitics -global_routing
@@ -89,8 +118,7 @@ if {$antennas > 0} {
 
 # detailed route
 set_thread_count [ord::thread_count]
-detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
-  -output_drc $report_dir/5_route_drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $report_dir/5_route_drc.rpt -droute_end_iter 64 -verbose 1
 
 set violations 0
 if {[file exists $report_dir/5_route_drc.rpt]} {
