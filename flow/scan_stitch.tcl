@@ -3,10 +3,6 @@ set scan_dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set scan_core_chains 7
 set scan_register_chain 7
 
-# Narrow columns shorten the steps within a column and add turns at its ends. Columns of
-# 3 um gave the least scan wire on this strip, about 20 mm against 24 mm at 6 um.
-set scan_column_width 3.0
-
 proc scan_center {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -69,10 +65,12 @@ proc scan_flop_loads {net depth} {
   return $loads
 }
 
-# flops by clock
+# flops by clock port and by clock net
 set scan_flops [dict create]
 set scan_clock_of [dict create]
 set scan_net_port [dict create]
+set scan_clock_net [dict create]
+set scan_group [dict create]
 foreach inst [$scan_block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
     continue
@@ -87,6 +85,8 @@ foreach inst [$scan_block getInsts] {
     error "scan_stitch: [$inst getName] is clocked from port $port"
   }
   dict set scan_clock_of [$inst getName] $port
+  dict set scan_clock_net [$inst getName] $clock_name
+  dict set scan_group [$inst getName] $clock_name
   dict lappend scan_flops $port $inst
 }
 
@@ -125,54 +125,126 @@ foreach inst [$scan_block getInsts] {
   dict set scan_followers [$inst getName] 1
 }
 
-# Orders a group of flops as a U over its area: out along the lower half from the edge
-# nearest the scan pins, back along the upper half, each half in serpentine columns.
-proc scan_order {flops near_x column_width} {
-  global scan_leader scan_followers
-  set units {}
+# Reverses stretches of a walk wherever that shortens it (2-opt), with its start fixed at
+# the previous flop and its end free.
+proc scan_untangle {start units} {
+  set xs [concat [lindex $start 0] [lmap unit $units {lindex $unit 1}]]
+  set ys [concat [lindex $start 1] [lmap unit $units {lindex $unit 2}]]
+  set order [concat {{}} $units]
+  set last [expr {[llength $order] - 1}]
+  for {set pass 0} {$pass < 8} {incr pass} {
+    set improved 0
+    for {set i 1} {$i < $last} {incr i} {
+      set before_x [lindex $xs [expr {$i - 1}]]
+      set before_y [lindex $ys [expr {$i - 1}]]
+      set first_x [lindex $xs $i]
+      set first_y [lindex $ys $i]
+      set cut [expr {abs($first_x - $before_x) + abs($first_y - $before_y)}]
+      for {set j [expr {$i + 1}]} {$j <= $last} {incr j} {
+        set end_x [lindex $xs $j]
+        set end_y [lindex $ys $j]
+        set old $cut
+        set new [expr {abs($end_x - $before_x) + abs($end_y - $before_y)}]
+        if {$j < $last} {
+          set after_x [lindex $xs [expr {$j + 1}]]
+          set after_y [lindex $ys [expr {$j + 1}]]
+          set old [expr {$old + abs($after_x - $end_x) + abs($after_y - $end_y)}]
+          set new [expr {$new + abs($after_x - $first_x) + abs($after_y - $first_y)}]
+        }
+        if {$new < $old} {
+          set xs [lreplace $xs $i $j {*}[lreverse [lrange $xs $i $j]]]
+          set ys [lreplace $ys $i $j {*}[lreverse [lrange $ys $i $j]]]
+          set order [lreplace $order $i $j {*}[lreverse [lrange $order $i $j]]]
+          set first_x [lindex $xs $i]
+          set first_y [lindex $ys $i]
+          set cut [expr {abs($first_x - $before_x) + abs($first_y - $before_y)}]
+          set improved 1
+        }
+      }
+    }
+    if {!$improved} {
+      break
+    }
+  }
+  return [lrange $order 1 end]
+}
+
+# Walks a chain's flops from its scan input, one clock group at a time, so that a shift
+# path crosses between branches of the clock tree only where a group ends. The groups in
+# the half of the area nearer the scan pins come first, the others after them. The walk
+# always steps to the nearest flop, within the group while it lasts, so that a group in
+# several clusters is taken one cluster at a time.
+proc scan_order {flops start} {
+  global scan_leader scan_followers scan_group
+  set members [dict create]
   set heights {}
-  set x_min {}
-  set x_max {}
   foreach inst $flops {
     if {[dict exists $scan_followers [$inst getName]]} {
       continue
     }
     lassign [scan_center $inst] x y
-    lappend units [list $inst $x $y]
+    dict lappend members [dict get $scan_group [$inst getName]] [list $inst $x $y]
     lappend heights $y
-    if {$x_min eq {} || $x < $x_min} {
-      set x_min $x
-    }
-    if {$x_max eq {} || $x > $x_max} {
-      set x_max $x
-    }
   }
   set heights [lsort -integer $heights]
   set median [lindex $heights [expr {[llength $heights] / 2}]]
-  set edge [expr {abs($near_x - $x_min) <= abs($near_x - $x_max) ? $x_min : $x_max}]
+  lassign $start here_x here_y
+  set near_upper [expr {$here_y >= $median}]
 
-  set keyed {}
-  foreach unit $units {
-    lassign $unit inst x y
-    set column [expr {int(abs($x - $edge) / $column_width)}]
-    set upper [expr {$y >= $median}]
-    set rising [expr {($column % 2 == 0) != $upper}]
-    set along [expr {$upper ? -$column : $column}]
-    set across [expr {$rising ? $y : -$y}]
-    lappend keyed [list $upper $along $across $x $inst]
+  set halves [dict create 0 {} 1 {}]
+  dict for {group units} $members {
+    set sum_y 0
+    foreach unit $units {
+      incr sum_y [lindex $unit 2]
+    }
+    set upper [expr {$sum_y / [llength $units] >= $median}]
+    dict lappend halves [expr {$upper != $near_upper}] $group
   }
-  set keyed [lsort -integer -index 3 $keyed]
-  set keyed [lsort -integer -index 2 $keyed]
-  set keyed [lsort -integer -index 1 $keyed]
-  set keyed [lsort -integer -index 0 $keyed]
 
   set order {}
-  foreach entry $keyed {
-    set inst [lindex $entry end]
-    if {[dict exists $scan_leader [$inst getName]]} {
-      lappend order [dict get $scan_leader [$inst getName]]
+  foreach half {0 1} {
+    set left [dict get $halves $half]
+    while {$left ne {}} {
+      set best_distance {}
+      foreach group $left {
+        foreach unit [dict get $members $group] {
+          lassign $unit inst x y
+          set distance [expr {abs($x - $here_x) + abs($y - $here_y)}]
+          if {$best_distance eq {} || $distance < $best_distance} {
+            set best_distance $distance
+            set best_group $group
+          }
+        }
+      }
+      set left [lsearch -all -inline -not -exact $left $best_group]
+      set entry [list $here_x $here_y]
+      set units [dict get $members $best_group]
+      set walk {}
+      while {$units ne {}} {
+        set best_distance {}
+        set index 0
+        foreach unit $units {
+          lassign $unit inst x y
+          set distance [expr {abs($x - $here_x) + abs($y - $here_y)}]
+          if {$best_distance eq {} || $distance < $best_distance} {
+            set best_distance $distance
+            set best_index $index
+          }
+          incr index
+        }
+        lappend walk [lindex $units $best_index]
+        lassign [lindex $units $best_index] inst here_x here_y
+        set units [lreplace $units $best_index $best_index]
+      }
+      foreach unit [scan_untangle $entry $walk] {
+        set inst [lindex $unit 0]
+        if {[dict exists $scan_leader [$inst getName]]} {
+          lappend order [dict get $scan_leader [$inst getName]]
+        }
+        lappend order $inst
+      }
+      lassign [scan_center [lindex $order end]] here_x here_y
     }
-    lappend order $inst
   }
   return $order
 }
@@ -193,7 +265,7 @@ proc scan_chain_x {chain} {
   return [expr {([lindex $input 0] + [lindex $output 0]) / 2}]
 }
 
-# core flops in balanced slices by x
+# core flops in balanced slices, by clock group centroid and then by x
 set scan_chains [dict create]
 set core_units {}
 foreach inst [dict get $scan_flops clk] {
@@ -202,9 +274,36 @@ foreach inst [dict get $scan_flops clk] {
   }
   lappend core_units [list [lindex [scan_center $inst] 0] $inst]
 }
+set core_units [lsort -integer -index 0 $core_units]
+
+# The ungated flops are spread over the whole strip. They are split into as many x
+# slices as there are chains, and each slice is kept together like a gated group.
+set position 0
+foreach unit $core_units {
+  set name [[lindex $unit 1] getName]
+  set net [$scan_block findNet [dict get $scan_clock_net $name]]
+  if {[llength [$net getBTerms]] > 0} {
+    dict set scan_group $name "[$net getName]/[expr {$position * $scan_core_chains / [llength $core_units]}]"
+  }
+  incr position
+}
+
+set group_xs [dict create]
+foreach unit $core_units {
+  lassign $unit x inst
+  dict lappend group_xs [dict get $scan_group [$inst getName]] $x
+}
+set core_keyed {}
+foreach unit $core_units {
+  lassign $unit x inst
+  set group [dict get $scan_group [$inst getName]]
+  set xs [dict get $group_xs $group]
+  lappend core_keyed [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] $group $x $inst]
+}
+set core_keyed [lsort -dictionary -index 1 [lsort -integer -index 2 $core_keyed]]
 set core_list {}
-foreach unit [lsort -integer -index 0 $core_units] {
-  set inst [lindex $unit 1]
+foreach unit [lsort -integer -index 0 $core_keyed] {
+  set inst [lindex $unit end]
   if {[dict exists $scan_leader [$inst getName]]} {
     lappend core_list [dict get $scan_leader [$inst getName]]
   }
@@ -232,21 +331,28 @@ set slice 0
 foreach entry [lsort -integer -index 0 $core_by_pin] {
   lassign $entry pin_x chain
   set members [lrange $core_list [lindex $core_cuts $slice] [expr {[lindex $core_cuts [expr {$slice + 1}]] - 1}]]
-  dict set scan_chains $chain [scan_order $members $pin_x [expr {round($scan_column_width * $scan_dbu)}]]
+  dict set scan_chains $chain [scan_order $members [scan_pin_center "scan_in\[$chain\]"]]
   incr slice
 }
 
 # register port flops
 dict set scan_chains $scan_register_chain [scan_order [dict get $scan_flops reg_clk] \
-  [scan_chain_x $scan_register_chain] [expr {round($scan_column_width * $scan_dbu)}]]
+  [scan_pin_center "scan_in\[$scan_register_chain\]"]]
 
 # stitch
 set scan_report {}
+set scan_changes 0
 dict for {chain flops} $scan_chains {
   set net [[$scan_block findBTerm "scan_in\[$chain\]"] getNet]
   set wire 0
   set previous [scan_pin_center "scan_in\[$chain\]"]
+  set previous_clock {}
   foreach inst $flops {
+    set clock_net [dict get $scan_clock_net [$inst getName]]
+    if {$previous_clock ne {} && $clock_net ne $previous_clock} {
+      incr scan_changes
+    }
+    set previous_clock $clock_net
     [$inst findITerm SI] connect $net
     set net [scan_input_net $inst QN]
     set here [scan_center $inst]
@@ -307,4 +413,4 @@ dict for {second first} $scan_leader {
   puts $scan_file "[string map {\\ ""} [$first getName]]  [string map {\\ ""} $second]"
 }
 close $scan_file
-puts "scan_stitch: $scan_total flops on [dict size $scan_chains] chains"
+puts "scan_stitch: $scan_total flops on [dict size $scan_chains] chains, $scan_changes changes of clock net along them"
