@@ -32,4 +32,6 @@ Records
   choice of depth 8.
 - r04_ir_estimate.rst: first static IR estimate with feed points at the M7
   strap ends.
+- r05_ir_grid.rst: the cause of r04's figure, the corrected drop at the
+  strap ends, and the grid that the limit would need.
 - r06_clock_tree.rst: clock tree at depth 8, and where the hold buffers go.
