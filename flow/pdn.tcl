@@ -25,10 +25,12 @@ add_pdn_stripe -grid core -layer M6 -width 0.544 -spacing 3.04 -pitch 7.168 -off
 
 # M7 straps stand only in the outer thirds, each set worked outward from its band edge,
 # so that a VDD and VSS pair stands at each edge of the band. They run the full height
-# and are the block's supply pins. Strap offsets count from the core edge.
+# and are the block's supply pins. Strap offsets count from the core edge. The chip can
+# feed them only at their ends, so they fill about two thirds of M7 outside the band,
+# at the wide-metal spacing of 0.072 um, which halves the static drop (runs r05).
 set m7_width 0.544
-set m7_spacing 0.512
-set m7_pitch 10.88
+set m7_spacing 0.072
+set m7_pitch 1.664
 set edge_gap 0.5
 set pair_width [expr {2 * $m7_width + $m7_spacing}]
 set band_left [expr {$die_width / 3.0}]
