@@ -17,10 +17,15 @@ r03a Placement, global route   8     +5.9     0          ..    0        ..    50
 r03b Placement, global route   12    +4.2     0          ..    0        ..    53,817  8,649      10.87%
 r03c Placement, global route   16    +1.5     0          ..    0        ..    58,239  9,206      7.66%
 r06  Clock tree                8     -20.0    -242       +14.9 ..       ..    60,532  9,132      8.53%
+r07a Global route              12    -14.6    -93        +11.5 0        ..    58,135  9,317      10.41%
+r07b Global route              12    -2.0     -2         +15.0 0        ..    62,227  9,597      9.52%
 ==== ========================= ===== ======== ========== ===== ======== ===== ======= ========== =======
 
 The r03 slack is that of the functional paths; the scan controls' setup is
 judged in the shift mode (r02). The r01 slack has ideal clocks and no wires.
+The r07 slack is taken after repair on global-route parasitics, without the
+reset ports, and the cells and area are those of the clock tree before that
+repair.
 
 Records
 -------
@@ -35,3 +40,5 @@ Records
 - r05_ir_grid.rst: the cause of r04's figure, the corrected drop at the
   strap ends, and the grid that the limit would need.
 - r06_clock_tree.rst: clock tree at depth 8, and where the hold buffers go.
+- r07_global_route.rst: global route at depth 12, logic kept out of the band
+  gaps, layer adjustments and repair at global route.
