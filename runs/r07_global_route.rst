@@ -85,6 +85,22 @@ Setup figures leave out the reset ports (+138 ps and more). Repair at global
 route added 53 buffers and 233 hold buffers in run a, and 25 buffers and 208
 hold buffers in run b.
 
+Detailed route of run b (``flow/route.tcl``, 8 threads) found access for
+10,277 pins in 3 minutes, and its violations then fell as follows. It peaked
+at 15.2 GB.
+
+========= =========== ========
+Iteration Violations  Time
+========= =========== ========
+0         39,913      20:06
+1         10,358      23:07
+========= =========== ========
+
+After the first pass most markers were on M2 (10,689 end-of-line keep-out,
+3,270 shorts) and M3 (4,362 corner spacing). The run continued past
+iteration 1, and its end is not recorded here.
+
 Not checked here: run b with the blockages removed after global placement
 was not placed again. The detailed placer ignores soft blockages, so the
-result should be the same.
+result should be the same. Run b predates the dense M7 straps outside the
+band and the scan chains ordered by clock net.
