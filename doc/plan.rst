@@ -785,6 +785,13 @@ strip next to its group. The strip's 41,400 um² hold the 8,000 um² of cells
 The register port front end sits at the south edge in the 60 um gap
 between the south groups.
 
+The two 60 um gaps between the inner macros, north and south of the strip,
+are kept free of logic during global placement by soft blockages, except the
+20 um at the south edge for the register port. Cells placed there take their
+read data across the inner macros, where M2 and M4 are blocked and M6 is the
+only free horizontal layer, and in the first global route at depth 12 they
+caused all of the overflow (runs r07).
+
 Pins
 ~~~~
 
