@@ -42,14 +42,15 @@ for instance in top.each_inst():
     if instance.cell_index == macro.cell_index():
         top.shapes(macro_layer).insert(instance.bbox())
 
-# die, soft blockages, M7 band, cells, macros and the M7 supply straps, later ones on top
+# die, soft blockages, M7 band, M7 supply straps, cells and macros, later ones on top;
+# the straps are pale and underneath, because the dense grid would hide the rest
 styles = [
     ("DIE", 0xffffff, 0x000000, 1),
     ("BLOCKAGE", 0xe0c060, 0xe0c060, 9),
     ("M7.BLK", 0xf0a0a0, 0xf0a0a0, 5),
+    ("M7", 0xf8dcc8, 0xf8dcc8, 0),
     ("OUTLINE", 0x2f6fb5, 0x2f6fb5, 0),
     ("MACRO", 0xb8b8b8, 0x505050, 0),
-    ("M7", 0xe8702a, 0xe8702a, 0),
 ]
 # drawing in the calling thread, or the image can be taken before the layers are drawn
 view = lay.LayoutView()
