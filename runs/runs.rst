@@ -19,9 +19,10 @@ r03c Placement, global route   16    +1.5     0          ..    0        ..    58
 r06  Clock tree                8     -20.0    -242       +14.9 ..       ..    60,532  9,132      8.53%
 r07a Global route              12    -14.6    -93        +11.5 0        ..    58,135  9,317      10.41%
 r07b Global route              12    -2.0     -2         +15.0 0        ..    62,227  9,597      9.52%
+r08  Global route              8     +0.6     ..         +15.0 0        ..    54,784  ..         ..
 ==== ========================= ===== ======== ========== ===== ======== ===== ======= ========== =======
 
-The r03 slack is that of the functional paths; the scan controls' setup is
+Detailed routing of r08 had not finished when it was recorded. The r03 slack is that of the functional paths; the scan controls' setup is
 judged in the shift mode (r02). The r01 slack has ideal clocks and no wires.
 The r07 slack is taken after repair on global-route parasitics, without the
 reset ports, and the cells and area are those of the clock tree before that
@@ -42,3 +43,5 @@ Records
 - r06_clock_tree.rst: clock tree at depth 8, and where the hold buffers go.
 - r07_global_route.rst: global route at depth 12, logic kept out of the band
   gaps, layer adjustments and repair at global route.
+- r08_final_configuration.rst: depth 8 from a clean checkout with every fix,
+  through global route into detailed routing.
