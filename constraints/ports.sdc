@@ -3,8 +3,8 @@ set_driving_cell -lib_cell BUFx8_ASAP7_75t_L -pin Y [get_ports {clk reg_clk}]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
 set_load 5 [all_outputs]
 
-# Budgets count from the mean clock arrival at the registers, which the
-# helper finds once the clock tree is built.
+# Budgets count from the mean clock arrival at the registers, which
+# at_mean_arrival finds once the clock tree is built.
 source /opt/signoff/sdc.tcl
 set core_side [at_mean_arrival clk]
 set register_side [at_mean_arrival reg_clk]
