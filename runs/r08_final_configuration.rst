@@ -37,9 +37,16 @@ Global route needed two extra iterations and ended with no overflow:
 The dense M7 straps leave 19% of M7's tracks outside the band, of which
 routing used 5.4%.
 
-Detailed routing started with 36,709 violations after its first iteration
-(the depth 12 run of r07 had 39,913) and was in its second iteration, at
-25,201 and falling, when this record was written. It had not finished, so
-this run has no DRC count, no final database, no GDS and no sign-off run.
+Detailed routing is converging but had not finished when this record was
+written:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 36709.     (iteration 0)
+   [INFO DRT-0199]   Number of violations = 10517.     (iteration 1)
+
+The depth 12 run of r07 had 39,913 and 10,358 after the same iterations.
+This run therefore has no DRC count, no final database, no GDS and no
+sign-off run yet.
 
 .. image:: r08_place_depth8.png
