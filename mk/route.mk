@@ -5,7 +5,7 @@ KIT_CELL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/
 GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
 CHECK_GDS_LAYERS = $(GDS_PYTHON) flow/check_gds_layers.py --lyt $(KIT_LYT) --lyp $(KIT_LYP) --top hlu
 
-.PHONY: cts route final gds clock-report check-gds-layers check-gds-layers-fails
+.PHONY: cts groute route final gds clock-report check-gds-layers check-gds-layers-fails
 
 cts: place
 	@$(STAMP) $(BUILD)/stamps/cts --in flow/cts.tcl flow/measure.tcl flow/config.tcl $(ROUTE_SDC) \
@@ -13,11 +13,18 @@ cts: place
 	  --out $(PNR_DIR)/4_cts.odb -- \
 	  $(OPENROAD) -log $(PNR_LOGS)/4_cts.log flow/cts.tcl
 
-route: cts
-	@$(STAMP) $(BUILD)/stamps/route --in flow/route.tcl flow/config.tcl $(ROUTE_SDC) \
+groute: cts
+	@$(STAMP) $(BUILD)/stamps/groute --in flow/groute.tcl flow/config.tcl $(ROUTE_SDC) \
 	  $(PNR_DIR)/4_cts.odb $(BUILD)/stamps/platform \
+	  --out $(PNR_DIR)/5_1_global.odb $(PNR_DIR)/5_route.guide -- \
+	  $(OPENROAD) -log $(PNR_LOGS)/5_1_global.log flow/groute.tcl
+
+# The router's result depends on its thread count, which is therefore part of the stamp.
+route: groute
+	@$(STAMP) $(BUILD)/stamps/route --in flow/droute.tcl flow/config.tcl \
+	  $(PNR_DIR)/5_1_global.odb $(PNR_DIR)/5_route.guide $(BUILD)/stamps/platform --key threads=$(THREADS) \
 	  --out $(PNR_DIR)/5_route.odb -- \
-	  $(OPENROAD) -log $(PNR_LOGS)/5_route.log flow/route.tcl
+	  $(OPENROAD) -log $(PNR_LOGS)/5_route.log flow/droute.tcl
 
 final: route
 	@$(STAMP) $(BUILD)/stamps/final --in flow/final.tcl flow/measure.tcl flow/config.tcl $(ROUTE_SDC) \

@@ -28,7 +28,7 @@ foreach obstruction [$block getObstructions] {
   }
 }
 if {$band_blockages == 0} {
-  error "route: no M7 blockage over the band"
+  error "groute: no M7 blockage over the band"
 }
 
 # global route
@@ -50,7 +50,7 @@ if {[catch {
     -congestion_report_file $report_dir/5_route_congestion.rpt
 } message]} {
   write_db $design_dir/5_global_failed.odb
-  error "route: global route left overflow ($message), see $report_dir/5_route_congestion.rpt"
+  error "groute: global route left overflow ($message), see $report_dir/5_route_congestion.rpt"
 }
 
 # repair at global route
@@ -71,10 +71,8 @@ if {[catch {
   global_route -end_incremental -congestion_report_file $report_dir/5_route_congestion_repair.rpt
 } message]} {
   write_db $design_dir/5_global_failed.odb
-  error "route: global route after repair left overflow ($message)"
+  error "groute: global route after repair left overflow ($message)"
 }
-write_guides $design_dir/5_route.guide
-write_db $design_dir/5_1_global.odb
 
 # timing at global route
 estimate_parasitics -global_routing
@@ -99,42 +97,22 @@ set setup_slack [get_property [lindex [find_timing_paths -from $starts -path_del
 set reset_slack [get_property [lindex [find_timing_paths -from [get_ports {rst_n reg_rst_n}] \
   -path_delay max -sort_by_slack] 0] slack]
 set hold_slack [get_property [lindex [find_timing_paths -path_delay min -sort_by_slack] 0] slack]
-puts [format "route: global-route worst slack setup %.1f ps (reset ports %.1f ps), hold %.1f ps" \
+puts [format "groute: global-route worst slack setup %.1f ps (reset ports %.1f ps), hold %.1f ps" \
   $setup_slack $reset_slack $hold_slack]
 if {$setup_slack < $setup_floor || $hold_slack < $hold_floor} {
   report_checks -path_delay min_max -format full_clock_expanded -digits 1 \
     > $report_dir/5_global_checks.rpt
-  error "route: timing at global route is beyond the floors ($setup_floor ps setup, $hold_floor ps hold)"
+  error "groute: timing at global route is beyond the floors ($setup_floor ps setup, $hold_floor ps hold)"
 }
 
 # antennas
 # The kit's technology LEF has no antenna rules and the library no diode, so this
 # normally finds nothing, and repair runs only where a rule is broken.
 set antennas [check_antennas -report_file $report_dir/5_global_antenna.rpt]
-puts "route: $antennas antenna violations at global route"
+puts "groute: $antennas antenna violations at global route"
 if {$antennas > 0} {
   repair_antennas -iterations 5 -ratio_margin 20
 }
 
-# detailed route
-set_thread_count [ord::thread_count]
-detailed_route -output_drc $report_dir/5_route_drc.rpt -droute_end_iter 64 -verbose 1
-
-set violations 0
-if {[file exists $report_dir/5_route_drc.rpt]} {
-  set stream [open $report_dir/5_route_drc.rpt]
-  set violations [regexp -all -line {^\s*violation type:} [read $stream]]
-  close $stream
-} else {
-  error "route: the router wrote no violation report"
-}
-puts "route: $violations violations after detailed route"
-
-set antennas [check_antennas -report_file $report_dir/5_route_antenna.rpt]
-puts "route: $antennas antenna violations after detailed route"
-if {$violations > 0} {
-  write_db $design_dir/5_route_failed.odb
-  error "route: detailed route did not converge ($violations violations)"
-}
-
-write_db $design_dir/5_route.odb
+write_guides $design_dir/5_route.guide
+write_db $design_dir/5_1_global.odb
