@@ -6,9 +6,11 @@ file mkdir $report_dir
 read_db $design_dir/5_1_global.odb
 read_guides $design_dir/5_route.guide
 
+# the layers of the global route: signals on M2 to M7, the clock on M4 and above
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+
 set_thread_count [ord::thread_count]
-detailed_route -output_drc $report_dir/5_route_drc.rpt -droute_end_iter 64 -verbose 1 \
-  -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer
+detailed_route -output_drc $report_dir/5_route_drc.rpt -droute_end_iter 64 -verbose 1
 
 if {![file exists $report_dir/5_route_drc.rpt]} {
   error "droute: the router wrote no violation report"
