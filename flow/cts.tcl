@@ -194,6 +194,116 @@ dict for {index pins} $pairs {
 set displacement {80 50}
 detailed_placement -max_displacement $displacement
 
+# clock slew
+# The builder leaves a few clock nets whose sinks lie 100 um and more apart (a gated
+# net with registers in two subtables, the trunk from the foot buffer), and their far
+# pins see up to 160 ps of slew at TT against the 60 ps allowed at clock pins. Such a
+# net's far pins are grouped by place and each group is moved behind a buffer at its
+# centre; a lone far pin gets a repeater halfway. Rounds repeat until no pin of the
+# tree sees more than 45 ps at SS on placement estimates.
+set clock_slew_limit 55.0
+set clock_group_reach [expr {round(20.0 * $dbu)}]
+set clock_repair_buffer BUFx12_ASAP7_75t_L
+set clock_upsize {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+  BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_repairs 0
+for {set round 1} {$round <= 4} {incr round} {
+  estimate_parasitics -placement
+  set over {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set far {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] && [[$iterm getMTerm] getIoType] ne "INPUT"} {
+        continue
+      }
+      set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      if {$pin eq ""} {
+        continue
+      }
+      set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      if {$slew > $clock_slew_limit} {
+        lappend far $iterm
+      }
+    }
+    if {$far ne {}} {
+      lappend over $net $far
+    }
+  }
+  puts "cts: clock slew round $round, [expr {[llength $over] / 2}] nets over $clock_slew_limit ps"
+  if {$over eq {}} {
+    break
+  }
+  # buffers go in first, since the estimator loses track of a master swapped under it
+  set upsizes {}
+  foreach {net far} $over {
+    lassign [[$net getFirstOutput] getAvgXY] found driver_x driver_y
+    set groups {}
+    foreach iterm $far {
+      lassign [$iterm getAvgXY] found x y
+      set joined 0
+      for {set index 0} {$index < [llength $groups]} {incr index} {
+        lassign [lindex $groups $index] centre_x centre_y members
+        if {abs($centre_x - $x) + abs($centre_y - $y) < $clock_group_reach} {
+          lappend members $iterm
+          set count [llength $members]
+          set centre_x [expr {$centre_x + ($x - $centre_x) / $count}]
+          set centre_y [expr {$centre_y + ($y - $centre_y) / $count}]
+          lset groups $index [list $centre_x $centre_y $members]
+          set joined 1
+          break
+        }
+      }
+      if {!$joined} {
+        lappend groups [list $x $y [list $iterm]]
+      }
+    }
+    set driver_inst [[$net getFirstOutput] getInst]
+    set upsized 0
+    foreach group $groups {
+      lassign $group x y members
+      # a group beside its driver gets a stronger driver
+      set near [expr {abs($x - $driver_x) + abs($y - $driver_y) < $clock_group_reach}]
+      set driver_master [[$driver_inst getMaster] getName]
+      if {$near} {
+        if {!$upsized && [dict exists $clock_upsize $driver_master]} {
+          lappend upsizes $driver_inst [dict get $clock_upsize $driver_master]
+          set upsized 1
+        }
+        continue
+      }
+      # a lone pin gets a repeater halfway along its wire
+      if {[llength $members] == 1} {
+        set x [expr {($x + $driver_x) / 2}]
+        set y [expr {($y + $driver_y) / 2}]
+      }
+      set pins {}
+      foreach iterm $members {
+        lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      }
+      incr clock_repairs
+      insert_buffer -buffer_cell $clock_repair_buffer -load_pins $pins \
+        -location [list [expr {round($x) / double($dbu)}] [expr {round($y) / double($dbu)}]] \
+        -buffer_name clkbuf_slew_$clock_repairs -net_name clknet_slew_$clock_repairs
+      set new_net [[lindex $members 0] getNet]
+      puts "cts: [[[$new_net getFirstOutput] getInst] getName] drives [llength $pins] pins of [$net getName]"
+      $new_net setSigType CLOCK
+    }
+  }
+  foreach {inst master} $upsizes {
+    puts "cts: [$inst getName] [[$inst getMaster] getName] to $master"
+    $inst swapMaster [[ord::get_db] findMaster $master]
+  }
+  detailed_placement -max_displacement $displacement
+}
+puts "cts: $clock_repairs clock slew buffers"
+
 # timing with the tree
 # The port budgets move to the registers' mean clock arrival once the tree exists.
 set ::clock_tree_built 1

@@ -921,6 +921,17 @@ module hlu_tb;
     expect_register(REG_DEFERRALS, 32'(model_deferrals), {what, ", DEFERRALS"});
   endtask
 
+  // PARITY under traffic: no less than the results returned before the request
+  // have counted, and at most 16 more for each key accepted and not yet returned
+  task automatic read_parity_in_flight(output logic [31:0] value);
+    logic [31:0] low = model.parity_low;
+    logic [31:0] high;
+    read_register(REG_PARITY, value);
+    high = model.parity_high + 32'(16 * outstanding.size());
+    if (value < low || value > high)
+      fail($sformatf("PARITY read under traffic gave %0d, expected %0d to %0d", value, low, high));
+  endtask
+
   // the count of the core cycle in which the read is carried out, between request and acknowledge
   task automatic expect_counter_in_flight(logic [11:0] address);
     logic [31:0] low = model.read_register(address);
@@ -1409,6 +1420,11 @@ module hlu_tb;
   task automatic test_parity();
     key_t keys [$];
     logic [31:0] value;
+    int slots [$];
+    realtime request;
+    int spacing_error = 0;
+    int aimed = 0;
+    bit met = 0;
 
     // seeds at zero: every key has bucket 0 in all four subtables
     enable_engine();
@@ -1487,6 +1503,70 @@ module hlu_tb;
     expect_lookup(keys[0], 1, "duplicate key after two injections");
     expect_lookup(keys[1], 0, "key changed by two injections");
     check_counters(0, "after two injections");
+
+    // every slot of bucket 0 in error, so each key adds 16 to PARITY
+    disable_engine();
+    write_register(REG_CLEAR, 1);
+    wait_drained();
+    enable_engine();
+    keys.delete();
+    for (int i = 0; i < 16; i++) begin
+      keys.push_back(random_key());
+      update_wait(OP_INSERT, keys[i], 16'(i), ST_INSERTED, "fill bucket 0");
+      slots.push_back(model.last_slot);
+    end
+    foreach (keys[i]) begin
+      write_register(REG_ERRINJ, 32'h100 | 32'(64 * slots[i] + 46));
+      update_wait(OP_INSERT, keys[i], 16'(i + 16), ST_REPLACED, "replace with an error in its own slot");
+    end
+    if (model.lookup(random_key()).errors != 16)
+      fail("the model does not hold sixteen slots in error");
+    check_counters(0, "after sixteen slots in error");
+
+    // Both lanes add 32 to PARITY in every cycle, so its low half carries every
+    // 2048 cycles and the high half takes the carry a cycle later. A read in
+    // that cycle is aimed for by pausing the lanes for a few cycles before it.
+    // Reads start a whole number of reg_clk periods apart, and each read shows
+    // how many core cycles the last spacing took.
+    start_traffic();
+    wait_cycles(20);
+    @(negedge reg_clk);
+    request = $realtime + REG_PERIOD_NS;
+    read_parity_in_flight(value);
+    while (!met && aimed < 6 && errors == 0) begin
+      logic [31:0] previous = value;
+      int carry = (65536 - int'(value[15:0]) + 31) / 32;
+      int periods = 30;
+      int pause = 0;
+
+      if (carry > 110 && carry <= 250) begin
+        periods = 10;
+        while (int'(periods * REG_PERIOD_NS / period_ns) + spacing_error < carry)
+          periods += 10;
+        pause = int'(periods * REG_PERIOD_NS / period_ns) + spacing_error - carry;
+        aimed++;
+      end
+      if (pause > 0) begin
+        @(negedge clk);
+        source = SOURCE_IDLE;
+        wait_cycles(pause);
+        source = SOURCE_RANDOM;
+      end
+
+      request += periods * REG_PERIOD_NS;
+      if ($realtime > request - REG_PERIOD_NS / 2.0)
+        fail("PARITY reads fell behind their schedule");
+      #(request - REG_PERIOD_NS / 2.0 - $realtime);
+      read_parity_in_flight(value);
+      spacing_error = int'(value - previous) / 32 + pause - int'(periods * REG_PERIOD_NS / period_ns);
+      met = value[15:0] < 16'd32;
+    end
+    $display("PARITY read in the cycle of a carry: %0d, after %0d aimed reads", met, aimed);
+    if (!met)
+      fail("no PARITY read met the cycle in which its low half carries");
+    stop_source();
+    wait_drained();
+    check_counters(0, "after the PARITY carry");
   endtask
 
   task automatic test_seeds();
