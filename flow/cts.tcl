@@ -200,7 +200,7 @@ detailed_placement -max_displacement $displacement
 # pins see up to 160 ps of slew at TT against the 60 ps allowed at clock pins. Such a
 # net's far pins are grouped by place and each group is moved behind a buffer at its
 # centre; a lone far pin gets a repeater halfway. Rounds repeat until no pin of the
-# tree sees more than 45 ps at SS on placement estimates.
+# tree sees more than 55 ps at SS on placement estimates, which keeps TT under 60 ps.
 set clock_slew_limit 55.0
 set clock_group_reach [expr {round(20.0 * $dbu)}]
 set clock_repair_buffer BUFx12_ASAP7_75t_L
