@@ -893,6 +893,13 @@ is then balanced within one tree.
 ``reg_clk`` has a small tree of its own, local to the front end at the south
 edge.
 
+Every clock pin must see at most 60 ps of slew at TT. The tree builder
+leaves some gated nets with registers in two subtables, and the bare trunk
+wire from the pin, well over that. After the tree is built, far pins of any
+clock net over 55 ps at SS are grouped by place behind a buffer at each
+group's centre, a lone far pin gets a repeater halfway, and a driver with
+only near pins over the limit is upsized.
+
 Flops and clock buffers use LVT. SLVT is used only where timing needs it,
 for at most 32% of the cells, and RVT is not used.
 
