@@ -5,7 +5,7 @@ KIT_CELL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/
 GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
 CHECK_GDS_LAYERS = $(GDS_PYTHON) flow/check_gds_layers.py --lyt $(KIT_LYT) --lyp $(KIT_LYP) --top hlu
 
-.PHONY: cts groute route final gds clock-report check-gds-layers check-gds-layers-fails
+.PHONY: cts groute route eco final gds clock-report check-gds-layers check-gds-layers-fails
 
 cts: place
 	@$(STAMP) $(BUILD)/stamps/cts --in flow/cts.tcl flow/measure.tcl flow/config.tcl $(ROUTE_SDC) \
@@ -26,9 +26,17 @@ route: groute
 	  --out $(PNR_DIR)/5_route.odb -- \
 	  $(OPENROAD) -log $(PNR_LOGS)/5_route.log flow/droute.tcl
 
-final: route
+# timing repair on extracted parasitics and a detailed route of what it changed or
+# the first route left
+eco: route
+	@$(STAMP) $(BUILD)/stamps/eco --in flow/eco.tcl flow/config.tcl $(ROUTE_SDC) \
+	  $(PNR_DIR)/5_route.odb $(BUILD)/stamps/platform --key threads=$(THREADS) \
+	  --out $(PNR_DIR)/5_eco.odb -- \
+	  $(OPENROAD) -log $(PNR_LOGS)/5_eco.log flow/eco.tcl
+
+final: eco
 	@$(STAMP) $(BUILD)/stamps/final --in flow/final.tcl flow/measure.tcl flow/config.tcl $(ROUTE_SDC) \
-	  $(PNR_DIR)/5_route.odb $(BUILD)/stamps/platform \
+	  $(PNR_DIR)/5_eco.odb $(BUILD)/stamps/platform \
 	  --out $(PNR_DIR)/final.odb $(PNR_DIR)/final.def $(PNR_DIR)/final.spef -- \
 	  $(OPENROAD) -log $(PNR_LOGS)/6_final.log flow/final.tcl
 
