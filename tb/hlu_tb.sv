@@ -921,25 +921,69 @@ module hlu_tb;
     expect_register(REG_DEFERRALS, 32'(model_deferrals), {what, ", DEFERRALS"});
   endtask
 
-  // PARITY under traffic: no less than the results returned before the request
-  // have counted, and at most 16 more for each key accepted and not yet returned
-  task automatic read_parity_in_flight(output logic [31:0] value);
-    logic [31:0] low = model.parity_low;
+  // PARITY under traffic lies between the count of the results returned before the
+  // request and 16 more for every key accepted and not yet returned
+  task automatic read_counter_in_flight(logic [11:0] address, output logic [31:0] value);
+    logic [31:0] low = address == REG_PARITY ? model.parity_low : model.read_register(address);
     logic [31:0] high;
-    read_register(REG_PARITY, value);
-    high = model.parity_high + 32'(16 * outstanding.size());
+    read_register(address, value);
+    high = address == REG_PARITY ? model.parity_high + 32'(16 * outstanding.size()) : model.read_register(address);
     if (value < low || value > high)
-      fail($sformatf("PARITY read under traffic gave %0d, expected %0d to %0d", value, low, high));
+      fail($sformatf("counter 0x%03h read under traffic gave %0d, expected %0d to %0d", address, value, low, high));
   endtask
 
   // the count of the core cycle in which the read is carried out, between request and acknowledge
   task automatic expect_counter_in_flight(logic [11:0] address);
-    logic [31:0] low = model.read_register(address);
     logic [31:0] value;
-    read_register(address, value);
-    if (value < low || value > model.read_register(address))
-      fail($sformatf("counter 0x%03h read under traffic gave %0d, expected %0d to %0d",
-                     address, value, low, model.read_register(address)));
+    read_counter_in_flight(address, value);
+  endtask
+
+  // A counter that rises by the same step in every cycle crosses a multiple of
+  // 65536 at a cycle that its last read predicts. A read is aimed at that
+  // cycle by pausing the lanes for a few cycles before it. Reads start whole
+  // reg_clk periods apart, and each one measures how many core cycles the last
+  // spacing took.
+  task automatic read_at_crossing(logic [11:0] address, int step);
+    logic [31:0] value;
+    realtime request;
+    int spacing_error = 0;
+    int aimed = 0;
+    bit met = 0;
+
+    @(negedge reg_clk);
+    request = $realtime + REG_PERIOD_NS;
+    read_counter_in_flight(address, value);
+    while (!met && aimed < 6 && errors == 0) begin
+      logic [31:0] previous = value;
+      int crossing = (65536 - int'(value[15:0]) + step - 1) / step;
+      int periods = 30;
+      int pause = 0;
+
+      if (crossing > 110 && crossing <= 250) begin
+        periods = 10;
+        while (int'(periods * REG_PERIOD_NS / period_ns) + spacing_error < crossing)
+          periods += 10;
+        pause = int'(periods * REG_PERIOD_NS / period_ns) + spacing_error - crossing;
+        aimed++;
+      end
+      if (pause > 0) begin
+        @(negedge clk);
+        source = SOURCE_IDLE;
+        wait_cycles(pause);
+        source = SOURCE_RANDOM;
+      end
+
+      request += periods * REG_PERIOD_NS;
+      if ($realtime > request - REG_PERIOD_NS / 2.0)
+        fail("counter reads fell behind their schedule");
+      #(request - REG_PERIOD_NS / 2.0 - $realtime);
+      read_counter_in_flight(address, value);
+      spacing_error = int'(value - previous) / step + pause - int'(periods * REG_PERIOD_NS / period_ns);
+      met = int'(value[15:0]) < step;
+    end
+    $display("counter 0x%03h read in the cycle of a crossing: %0d, after %0d aimed reads", address, met, aimed);
+    if (!met)
+      fail($sformatf("no read of counter 0x%03h met the cycle in which it crosses a multiple of 65536", address));
   endtask
 
   // resets
@@ -1421,10 +1465,6 @@ module hlu_tb;
     key_t keys [$];
     logic [31:0] value;
     int slots [$];
-    realtime request;
-    int spacing_error = 0;
-    int aimed = 0;
-    bit met = 0;
 
     // seeds at zero: every key has bucket 0 in all four subtables
     enable_engine();
@@ -1504,7 +1544,7 @@ module hlu_tb;
     expect_lookup(keys[1], 0, "key changed by two injections");
     check_counters(0, "after two injections");
 
-    // every slot of bucket 0 in error, so each key adds 16 to PARITY
+    // all sixteen slots of bucket 0 in error
     disable_engine();
     write_register(REG_CLEAR, 1);
     wait_drained();
@@ -1523,50 +1563,39 @@ module hlu_tb;
       fail("the model does not hold sixteen slots in error");
     check_counters(0, "after sixteen slots in error");
 
-    // Both lanes add 32 to PARITY in every cycle, so its low half carries every
-    // 2048 cycles and the high half takes the carry a cycle later. A read in
-    // that cycle is aimed for by pausing the lanes for a few cycles before it.
-    // Reads start a whole number of reg_clk periods apart, and each read shows
-    // how many core cycles the last spacing took.
+    // both lanes add 32 to PARITY in every cycle
     start_traffic();
     wait_cycles(20);
-    @(negedge reg_clk);
-    request = $realtime + REG_PERIOD_NS;
-    read_parity_in_flight(value);
-    while (!met && aimed < 6 && errors == 0) begin
-      logic [31:0] previous = value;
-      int carry = (65536 - int'(value[15:0]) + 31) / 32;
-      int periods = 30;
-      int pause = 0;
-
-      if (carry > 110 && carry <= 250) begin
-        periods = 10;
-        while (int'(periods * REG_PERIOD_NS / period_ns) + spacing_error < carry)
-          periods += 10;
-        pause = int'(periods * REG_PERIOD_NS / period_ns) + spacing_error - carry;
-        aimed++;
-      end
-      if (pause > 0) begin
-        @(negedge clk);
-        source = SOURCE_IDLE;
-        wait_cycles(pause);
-        source = SOURCE_RANDOM;
-      end
-
-      request += periods * REG_PERIOD_NS;
-      if ($realtime > request - REG_PERIOD_NS / 2.0)
-        fail("PARITY reads fell behind their schedule");
-      #(request - REG_PERIOD_NS / 2.0 - $realtime);
-      read_parity_in_flight(value);
-      spacing_error = int'(value - previous) / 32 + pause - int'(periods * REG_PERIOD_NS / period_ns);
-      met = value[15:0] < 16'd32;
-    end
-    $display("PARITY read in the cycle of a carry: %0d, after %0d aimed reads", met, aimed);
-    if (!met)
-      fail("no PARITY read met the cycle in which its low half carries");
+    read_at_crossing(REG_PARITY, 32);
     stop_source();
     wait_drained();
-    check_counters(0, "after the PARITY carry");
+    check_counters(0, "after PARITY crossed a multiple of 65536");
+
+    // sixteen stored keys on both lanes add 2 to LOOKUPS and HITS in every cycle
+    disable_engine();
+    write_register(REG_CLEAR, 1);
+    wait_drained();
+    enable_engine();
+    present_keys.delete();
+    present_index.delete();
+    for (int i = 0; i < 16; i++)
+      update(OP_INSERT, random_key(), 16'(random32()));
+    wait_drained();
+    @(negedge clk);
+    present_percent = 100;
+    source = SOURCE_RANDOM;
+    wait_cycles(20);
+    if (model.lookups[15:0] >= model.hits[15:0]) begin
+      read_at_crossing(REG_LOOKUPS, 2);
+      read_at_crossing(REG_HITS, 2);
+    end
+    else begin
+      read_at_crossing(REG_HITS, 2);
+      read_at_crossing(REG_LOOKUPS, 2);
+    end
+    stop_source();
+    wait_drained();
+    check_counters(0, "after LOOKUPS and HITS crossed a multiple of 65536");
   endtask
 
   task automatic test_seeds();
