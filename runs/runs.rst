@@ -45,3 +45,5 @@ Records
   gaps, layer adjustments and repair at global route.
 - r08_final_configuration.rst: depth 8 from a clean checkout with every fix,
   through global route into detailed routing.
+
+* r09_first_signoff.rst: first routed layout (0 router violations) and the first full sign-off run in both modes
