@@ -368,6 +368,13 @@ a cycle before launch, where it cannot fail, so no hold buffers are added to
 the 1,024 write-data nets. The assertion in ``hlu_subtable`` proves the
 condition in every testbench run.
 
+In shift mode the write-data registers are scan flops that shift on every
+edge, and the mode times their paths to ``wd_in`` in one cycle, with hold
+against the launch edge. The functional constraints cannot show that
+requirement, so the ECO stage (see Closure after routing) repairs hold on
+these paths as shift mode sees it, with delay buffers only where the routed
+layout misses.
+
 Throughput
 ----------
 
@@ -902,6 +909,42 @@ only near pins over the limit is upsized.
 
 Flops and clock buffers use LVT. SLVT is used only where timing needs it,
 for at most 32% of the cells, and RVT is not used.
+
+Closure after routing
+---------------------
+
+The routed database is mended by a scripted ECO stage (``make eco``:
+``flow/eco.sh`` runs ``flow/eco_extract.tcl``, ``flow/eco.tcl`` and
+``flow/eco_route.tcl``), timed on OpenRCX parasitics of the routed wires at
+the slow and the fast corner.
+
+- Extraction runs in a session of its own that writes no database, because it
+  reorders the wires and drops the detailed router's patches (the M2 end caps
+  around V1): a database written after it fails the deck's V1 enclosure rule.
+- Setup: the data-path cells of every path under 5 ps go from LVT to SLVT,
+  round by round. The twins share one layout, so no wire changes.
+- Ports: every signal port meets one buffer and nothing else. Where synthesis
+  or repair left logic on a port's net, a buffer goes beside the port, and an
+  output's other loads stay on the logic's side.
+- Slew: nets over the 320 ps limit on the routed wires get a buffer beside a
+  weak driver, and their far loads are grouped by place behind buffers.
+  repair_design is not used here, because on a routed database it sizes by
+  wire-load models and leaves the long lower-layer wires that cause the
+  misses (a scan-enable branch of 50 um on M2 and M3 reached 380 ps).
+- Clock pins over 60 ps at SS get a repeater or a group buffer; pins between
+  the tree's own limit and 60 ps are left, since a buffer after routing moves
+  a clock against its data.
+- Hold: delay buffers from repair_timing at both corners, with 5 ps of
+  margin, and with the write-data paths timed as in shift mode. Setup is not
+  given up for hold.
+- Only added and resized cells move in legalisation; every other cell is
+  locked. Nets whose pins, cells or places changed lose their wires and get
+  new guides from an incremental global route.
+- The detailed router is then run on the whole database, the old wires in
+  place. Its first iteration still visits every region, so an ECO route takes
+  tens of minutes, not seconds. It can stop with DRT-1231 (a pin without an
+  access point) on a register that the ECO did not touch; the stage then
+  clears every net of that cell and routes again, up to five attempts.
 
 Size
 ----

@@ -26,13 +26,13 @@ route: groute
 	  --out $(PNR_DIR)/5_route.odb -- \
 	  $(OPENROAD) -log $(PNR_LOGS)/5_route.log flow/droute.tcl
 
-# timing repair on extracted parasitics and a detailed route of what it changed or
-# the first route left
+# timing, slew and port repair on extracted parasitics, and a detailed route of what
+# it changed (flow/eco.sh runs flow/eco_extract.tcl, flow/eco.tcl and flow/eco_route.tcl)
 eco: route
-	@$(STAMP) $(BUILD)/stamps/eco --in flow/eco.tcl flow/config.tcl $(ROUTE_SDC) \
+	@$(STAMP) $(BUILD)/stamps/eco --in flow/eco.sh flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl flow/config.tcl $(ROUTE_SDC) \
 	  $(PNR_DIR)/5_route.odb $(BUILD)/stamps/platform --key threads=$(THREADS) \
 	  --out $(PNR_DIR)/5_eco.odb -- \
-	  $(OPENROAD) -log $(PNR_LOGS)/5_eco.log flow/eco.tcl
+	  env BUILD=$(BUILD) flow/eco.sh $(OPENROAD)
 
 final: eco
 	@$(STAMP) $(BUILD)/stamps/final --in flow/final.tcl flow/measure.tcl flow/config.tcl $(ROUTE_SDC) \

@@ -20,13 +20,19 @@ r06  Clock tree                8     -20.0    -242       +14.9 ..       ..    60
 r07a Global route              12    -14.6    -93        +11.5 0        ..    58,135  9,317      10.41%
 r07b Global route              12    -2.0     -2         +15.0 0        ..    62,227  9,597      9.52%
 r08  Global route              8     +0.6     ..         +15.0 0        ..    54,784  ..         ..
+r09  Detailed route, GDS       8     -31.6    -642       -4.3  0        0     54,938  8,870      9.42%
+r10  ECO, GDS, sign-off        8     +7.2     0          +1.0  0        0     55,139  8,891      9.57%
 ==== ========================= ===== ======== ========== ===== ======== ===== ======= ========== =======
 
-Detailed routing of r08 had not finished when it was recorded. The r03 slack is that of the functional paths; the scan controls' setup is
+Detailed routing of r08 had not finished when it was recorded. The r03 slack
+is that of the functional paths; the scan controls' setup is
 judged in the shift mode (r02). The r01 slack has ideal clocks and no wires.
 The r07 slack is taken after repair on global-route parasitics, without the
 reset ports, and the cells and area are those of the clock tree before that
-repair.
+repair. From r09 on, slack, hold and DRC are those of the final database with
+OpenRCX parasitics (hold at FF), DRC is the detailed router's count, and the
+sign-off figures are in each record (r10 at sign-off: setup +21.5 ps, hold
++3.5 ps).
 
 Records
 -------
@@ -45,5 +51,9 @@ Records
   gaps, layer adjustments and repair at global route.
 - r08_final_configuration.rst: depth 8 from a clean checkout with every fix,
   through global route into detailed routing.
-
-* r09_first_signoff.rst: first routed layout (0 router violations) and the first full sign-off run in both modes
+- r09_first_signoff.rst: first routed layout (0 router violations), GDS,
+  and the first full sign-off run in both modes.
+- r10_eco_signoff.rst: the ECO stage on r09's routed database (setup, hold
+  with shift mode's write data, slew, clock-pin slew, port buffers), its
+  route, the sign-off run that met timing, slew, clocks, DRC and LVS, the
+  drop maps, and the RTL freeze.
