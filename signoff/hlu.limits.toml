@@ -11,7 +11,10 @@ top_layer = "M7"               # seven-layer stack: no signal or clock above M7
 top_supply_layer = "M7"
 
 [power]
-macro_mw.fakeram7_256x256 = 8.0   # each macro at one access per cycle (estimate)
+# Each macro is taken at 8 mW in all (estimate, one access per cycle). Sign-off adds this
+# figure to the macro's own Liberty power, which is already 2.55 mW with the clock running
+# every cycle at 900 MHz (1.345 pJ per clock edge) and 0.129 mW of leakage.
+macro_mw.fakeram7_256x256 = 5.45
 
 # core at 900 MHz, register port at 250 MHz, both at 100 MHz in scan shift
 [[timing.clock]]
@@ -86,3 +89,9 @@ min = 1.4
 [[goal]]
 figure = "bench_latency_cycles"
 max = 10
+
+# outline fixed at RTL freeze: 1.5:1 at 48% starting utilization, die 406.62 x 271.08 um
+[[goal]]
+figure = "die_area_um2"
+min = 109700
+max = 110750
