@@ -17,9 +17,6 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$tech getDbUnitsPerMicron]
 
-# outline from measured areas
-set target_utilization 0.48
-set aspect 1.5
 foreach lib [[ord::get_db] getLibs] {
   if {[$lib findSite $site] ne "NULL"} {
     set row_site [$lib findSite $site]
@@ -41,27 +38,22 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The die is the core plus a margin of four rows on every side, which keeps the edge
-# rails' vias and the pins off the core boundary. The die has the aspect ratio, the core
-# has the utilization.
+# outline
+# The outline is fixed at RTL freeze (die 406.62 x 271.08 um, sized then at 48%
+# utilization and an aspect of 1.5) and no longer follows the netlist. The core keeps a
+# margin of four rows on every side, which keeps the edge rails' vias and the pins off
+# the core boundary.
+set die_width 406.62
+set die_height 271.08
 set margin [expr {4 * $row_height}]
-set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
-set exact_height [expr {(sqrt($margin * $margin + 4.0 * $aspect * $core_area) - $margin) / (2.0 * $aspect)}]
-set core_height [expr {ceil($exact_height / $row_height - 1e-6) * $row_height}]
-set die_height [expr {$core_height + 2 * $margin}]
-set die_width [expr {round($aspect * $die_height / $site_width) * $site_width}]
 set core_width [expr {$die_width - 2 * $margin}]
+set core_height [expr {$die_height - 2 * $margin}]
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 puts "outline: standard cells with scan flops [format %.1f $cell_area] um2,\
   [llength $macros] macros [format %.1f $macro_area] um2"
-puts "outline: core area ([format %.1f $cell_area] + [format %.1f $macro_area]) / $target_utilization\
-  = [format %.1f $core_area] um2"
-puts "outline: core height h from $aspect (h + 2m) - 2m = area / h with margin m = $margin um:\
-  [format %.3f $exact_height] um"
-puts "outline: core [format %.3f $core_width] x [format %.3f $core_height] um on rows and sites,\
-  utilization [format %.2f [expr {100.0 * $utilization}]]%"
 puts "outline: die [format %.3f $die_width] x [format %.3f $die_height] um,\
-  aspect [format %.4f [expr {$die_width / $die_height}]]"
+  core [format %.3f $core_width] x [format %.3f $core_height] um,\
+  utilization [format %.2f [expr {100.0 * $utilization}]]%"
 
 if {[llength $macros] != 16} {
   error "expected 16 fakeram7_256x256 macros, found [llength $macros]"

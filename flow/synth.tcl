@@ -1,5 +1,13 @@
 yosys -import
 source flow/config.tcl
+# A small case (tests/flop_polarity) goes through this same script with its own top and files.
+set rtl_files [lsort [glob rtl/*.sv]]
+if {[info exists ::env(SYNTH_TOP)]} {
+  set top $::env(SYNTH_TOP)
+  set rtl_files $::env(SYNTH_FILES)
+  set design_dir $build_dir/$top
+  set report_dir $design_dir/reports
+}
 file mkdir $design_dir $report_dir
 
 # libraries
@@ -18,7 +26,7 @@ set depth_override {}
 if {[info exists ::env(WINDOW_DEPTH)] && $::env(WINDOW_DEPTH) ne ""} {
   set depth_override [list -G WINDOW_DEPTH=$::env(WINDOW_DEPTH)]
 }
-read_slang {*}$depth_override --top $top {*}[lsort [glob rtl/*.sv]]
+read_slang {*}$depth_override --top $top {*}$rtl_files
 hierarchy -check -top $top
 
 # assertions and prints are for simulation only
@@ -54,13 +62,17 @@ opt -fast -purge
 splitnets
 yosys rename -wire -suffix _reg t:*DFF*
 
-# DFFHQN has only an inverted output. The inverter goes on D, where ABC folds it into the
-# logic that drives the flop, rather than on the output of every flop. Flops with an
-# asynchronous reset are left to dfflibmap.
+# DFFHQN has only an inverted output. The flop takes D as it is and stores the RTL
+# register's own value; the inverter goes on QN, where ABC folds it into the logic that the
+# register drives. (An inverter on D instead would make every flop store the complement of
+# its RTL register, which a register-by-register comparison with the RTL cannot pair:
+# tests/flop_polarity.) Flops with an asynchronous reset are left to dfflibmap.
 set dff_map $design_dir/dff_map.v
 set stream [open $dff_map w]
 puts $stream {module \$_DFF_P_ (input D, input C, output Q);}
-puts $stream {  DFFHQNx1_ASAP7_75t_L _TECHMAP_REPLACE_ (.CLK(C), .D(~D), .QN(Q));}
+puts $stream {  wire QN;}
+puts $stream {  DFFHQNx1_ASAP7_75t_L _TECHMAP_REPLACE_ (.CLK(C), .D(D), .QN(QN));}
+puts $stream {  assign Q = ~QN;}
 puts $stream {endmodule}
 close $stream
 dfflegalize -cell {$_DFF_P_} x -cell {$_DFF_PN0_} x -cell {$_DFF_PN1_} x
