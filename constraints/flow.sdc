@@ -25,3 +25,7 @@ set_false_path -setup -from $scan_controls
 source constraints/crossings.sdc
 source constraints/resets.sdc
 source constraints/write_data.sdc
+# Shift mode times the write data to the macros in one cycle, with hold at the launch
+# edge. The flow repairs both modes in this one view, so hold on these paths is taken
+# at the launch edge here; setup keeps its two cycles.
+set_multicycle_path -hold 1 -from $write_data -to $write_data_pins

@@ -202,6 +202,11 @@ detailed_placement -max_displacement $displacement
 # centre; a lone far pin gets a repeater halfway. Rounds repeat until no pin of the
 # tree sees more than 55 ps at SS on placement estimates, which keeps TT under 60 ps.
 set clock_slew_limit 55.0
+# A register, gate or macro pin more than 60 um of wire from its driver is treated as
+# far as well (the trunk's own buffers are left to the builder). The estimate
+# takes clock wires on M5, but a short gated leaf is routed lower: a reg_clk gate whose
+# ten registers spanned 97 um read 55 ps here and 86 ps on its routed wires.
+set clock_span_limit 60.0
 set clock_group_reach [expr {round(20.0 * $dbu)}]
 set clock_repair_buffer BUFx12_ASAP7_75t_L
 set clock_upsize {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
@@ -218,6 +223,7 @@ for {set round 1} {$round <= 4} {incr round} {
     if {$driver eq "NULL"} {
       continue
     }
+    lassign [$driver getAvgXY] found driver_x driver_y
     set far {}
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal] && [[$iterm getMTerm] getIoType] ne "INPUT"} {
@@ -228,7 +234,10 @@ for {set round 1} {$round <= 4} {incr round} {
         continue
       }
       set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-      if {$slew > $clock_slew_limit} {
+      lassign [$iterm getAvgXY] found x y
+      set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu)}]
+      set sink [expr {![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]}]
+      if {$slew > $clock_slew_limit || ($sink && $distance > $clock_span_limit)} {
         lappend far $iterm
       }
     }
@@ -326,7 +335,7 @@ write_db $design_dir/4_cts_tree.odb
 # arrival, so those paths lose the whole insertion delay and no cell change mends them.
 # Setup repair is cut off after a few passes so that it does not spin on them.
 set hold_margin 15
-repair_timing -setup -repair_tns 100 -max_passes 10 -skip_last_gasp
+repair_timing -setup -repair_tns 100 -max_passes 10 -skip_last_gasp -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
 detailed_placement -max_displacement $displacement
 check_placement -verbose

@@ -63,7 +63,11 @@ report_worst_slack -min -digits 1
 set hold_margin 15
 set displacement {80 50}
 global_route -start_incremental
-repair_timing -setup -repair_tns 100 -max_passes 10 -skip_last_gasp
+# The global route knows each wire's layers and length, which the placement estimate
+# did not. Slew and capacitance are repaired on it, with the margin of placement.
+repair_design -slew_margin 25 -cap_margin 10
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 100 -max_passes 10 -skip_last_gasp -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
 detailed_placement -max_displacement $displacement
 check_placement -verbose

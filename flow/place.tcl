@@ -95,11 +95,20 @@ if {[info exists ::env(PLACE_GLOBAL_ONLY)] && $::env(PLACE_GLOBAL_ONLY)} {
   exit
 }
 
+# port buffers
+# Every switching port meets a buffer and nothing else. Setup repair here and after
+# the tree runs with -skip_buffer_removal, which would otherwise take them out of
+# critical paths again (dont_touch on them stops repair_design with RSZ-3006).
+buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
+
 # electrical repair
+# Routed wires on M2 and M3 are slower than the placement estimate, and the long ones
+# (scan enable branches, enables that reach two subtables) ended over the 320 ps slew
+# limit after routing, so repair keeps a margin and splits wires longer than 100 um.
 repair_tie_fanout [join $tie_low_cell /]
 repair_tie_fanout [join $tie_high_cell /]
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 25 -cap_margin 10 -max_wire_length 100
 
 # Repair can leave a buffer over the middle of a back-to-back macro pair, 35 um from the
 # nearest row, beyond the legalizer's default reach of 27 um.
@@ -108,7 +117,7 @@ detailed_placement -max_displacement $displacement
 
 # setup repair at the slow corner
 estimate_parasitics -placement
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns 100 -skip_buffer_removal
 detailed_placement -max_displacement $displacement
 optimize_mirroring
 check_placement -verbose

@@ -11,13 +11,13 @@ ci:
 	@mkdir -p $(CI_DIR)
 	@rm -f $(CI_DIR)/steps $(CI_DIR)/*.outcome
 	@$(MAKE) --no-print-directory ci-step STEP=bench >$(CI_DIR)/bench.log 2>&1 & \
-	for step in place early floorplan; do \
+	for step in place early floorplan polarity; do \
 	  $(MAKE) --no-print-directory ci-step STEP=$$step; \
 	done; \
 	wait; \
 	cat $(CI_DIR)/bench.log
 	@cat $(CI_DIR)/bench.outcome $(CI_DIR)/place.outcome $(CI_DIR)/early.outcome \
-	  $(CI_DIR)/floorplan.outcome >$(CI_DIR)/steps
+	  $(CI_DIR)/floorplan.outcome $(CI_DIR)/polarity.outcome >$(CI_DIR)/steps
 	@! grep -q ' fail ' $(CI_DIR)/steps
 
 .PHONY: ci-step
@@ -27,7 +27,7 @@ ci-step:
 	echo "$(STEP) $$outcome $$(( $$(date +%s) - start ))" >$(CI_DIR)/$(STEP).outcome; \
 	echo "ci: $(STEP) $$outcome"
 
-.PHONY: ci-bench ci-early ci-floorplan
+.PHONY: ci-bench ci-early ci-floorplan ci-polarity
 ci-bench:
 	signoff run signoff/hlu.toml --only lock,design,bench,mutants,coverage --out $(CI_DIR)/bench
 
@@ -38,3 +38,6 @@ ci-early:
 ci-floorplan:
 	test -f $(CI_PLACED)
 	$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(CI_PLACED)
+
+ci-polarity:
+	$(MAKE) --no-print-directory flop-polarity

@@ -1,5 +1,5 @@
 SIGNOFF_DIR = $(BUILD)/signoff
-SIGNOFF_STEPS = flow handoff signoff scan-shift fourstate gds-layers measure clock-report abstract floorplan
+SIGNOFF_STEPS = flow handoff signoff scan-shift fourstate gds-layers measure clock-report abstract floorplan exceptions
 FINAL_DB = $(PNR_DIR)/final.odb
 FINAL_SPEF = $(PNR_DIR)/final.spef
 SLVT_LIMIT_PCT = 32
@@ -67,3 +67,11 @@ signoff-abstract:
 
 signoff-floorplan:
 	$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(FINAL_DB)
+
+# each timing exception of each mode with the endpoints it covers, for the run record
+signoff-exceptions:
+	@for mode in func shift; do \
+	  MODE=$$mode DB=$(FINAL_DB) OUT=$(SIGNOFF_DIR)/exceptions_$$mode.tsv \
+	    $(OPENROAD) -log $(SIGNOFF_DIR)/logs/exceptions_$$mode.log flow/exception_report.tcl || exit 1; \
+	  tail -n 1 $(SIGNOFF_DIR)/exceptions_$$mode.tsv; \
+	done

@@ -15,3 +15,8 @@ synth: platform
 	  yosys -q -l $(BUILD)/hlu/logs/1_synth.log -c flow/synth.tcl
 	@$(PYTHON) flow/report_cells.py $(SYNTH_OUT) --liberty $(SYNTH_LIBS) \
 	  --macro $(BUILD)/platform/lib/fakeram7_256x256.lib | tee $(BUILD)/hlu/reports/1_synth_cells.txt
+
+# the flop mapping of flow/synth.tcl on a small case, judged by sign-off's rtl check
+.PHONY: flop-polarity
+flop-polarity: platform
+	sh tests/flop_polarity/run.sh
