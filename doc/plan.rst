@@ -678,6 +678,14 @@ controlled from the pins. The reset synchronizer flops have an asynchronous
 clear and stay outside the chains. The macros are not scanned, and the
 capture registers behind them are.
 
+The plain flop that has a scan twin (``DFFHQNx1``) and the scan flop
+(``SDFHx1``) have only an inverted output. Synthesis connects D as it is and
+puts the inverter on QN, where ABC folds it into the logic that the register
+drives. Each flop therefore stores the value of its RTL register, which the
+register-by-register comparison with the RTL needs. The inverter on D that
+r09 and r10 used gave 4,866 fewer inverters (1,984 against 6,850 at
+synthesis) but made every flop store the complement of its register.
+
 The scan ports are declared in the RTL, where ``scan_out`` is driven to 0.
 Scan flops replace plain flops after synthesis, and the chains are stitched
 in placement order by the project's own script. No chain ends on the first
@@ -735,8 +743,10 @@ macro area, over the core area, and starts at 48%. The sixteen macros are
 16 × 33.25 um × 84 um = 44,688 um². With 8,000 um² of cells (estimate), the
 core area is (8,000 + 44,688) / 0.48 = 109,770 um², and with a width of 1.5
 times the height the core is about 406 um by 270 um. This outline is an
-estimate. It is fixed at RTL freeze from the cell area that synthesis
-measures.
+estimate. It was fixed at RTL freeze from the cell area that synthesis
+measured then: the die is 406.62 um by 271.08 um and the core 404.46 um by
+268.92 um, inside a margin of four rows. The floorplan script no longer sizes
+the outline from the netlist.
 
 Macro groups
 ~~~~~~~~~~~~
@@ -913,7 +923,17 @@ for at most 32% of the cells, and RVT is not used.
 Closure after routing
 ---------------------
 
-The routed database is mended by a scripted ECO stage (``make eco``:
+The main flow repairs what can be seen before routing. Every switching port
+gets a ``BUFx4`` at placement, and setup repair keeps it (``-skip_buffer_removal``).
+Placement repairs slew with a margin of 25 ps and splits wires longer than
+100 um, and slew is repaired again on the global route's parasitics, which
+know each wire's layers. The flow's constraints time the write data into the
+macros with hold at the launch edge, as shift mode does, so the repair after
+the tree covers both modes. At the tree, a register, gate or macro clock pin
+more than 60 um from its driver is split off behind a buffer, because a short
+gated leaf is routed on lower layers than the estimate assumes.
+
+What is left on the routed database is mended by a scripted ECO stage (``make eco``:
 ``flow/eco.sh`` runs ``flow/eco_extract.tcl``, ``flow/eco.tcl`` and
 ``flow/eco_route.tcl``), timed on OpenRCX parasitics of the routed wires at
 the slow and the fast corner.

@@ -1,5 +1,6 @@
 import glob
 import os
+import re
 import sys
 
 import klayout.db as db
@@ -21,6 +22,7 @@ config.produce_placement_blockages = True
 config.placement_blockage_layer = "BLOCKAGE : 101/0"
 config.produce_routing_blockages = True
 config.routing_blockage_suffix = ".BLK"
+config.instance_property_name = 1
 layout = db.Layout()
 layout.read(def_file, options)
 
@@ -38,9 +40,40 @@ macro_layer = layout.layer(db.LayerInfo(102, 0, "MACRO"))
 macro = layout.cell("fakeram7_256x256")
 if macro is None:
     sys.exit(f"picture: no fakeram7_256x256 in {def_file}")
+text_layer = layout.layer(db.LayerInfo(104, 0, "TEXT"))
+
+
+def label(text, point):
+    shape = db.Text(text, db.Trans(point))
+    shape.halign = db.Text.HAlignCenter
+    shape.valign = db.Text.VAlignCenter
+    top.shapes(text_layer).insert(shape)
+
+
+groups = {}
 for instance in top.each_inst():
     if instance.cell_index == macro.cell_index():
-        top.shapes(macro_layer).insert(instance.bbox())
+        box = instance.bbox()
+        top.shapes(macro_layer).insert(box)
+        numbers = re.findall(r"\d+", str(instance.property(1)))
+        if len(numbers) < 2:
+            sys.exit(f"picture: cannot read subtable and bank from {instance.property(1)}")
+        subtable, bank = numbers[0], numbers[1]
+        label(f"bank {bank}", box.center())
+        groups[subtable] = groups.get(subtable, db.Box()) + box
+
+# subtable groups, band and strip
+for subtable, box in groups.items():
+    north = box.center().y > top.bbox().center().y
+    edge = box.top if north else box.bottom
+    offset = -box.height() // 8 if north else box.height() // 8
+    label(f"subtable {subtable}", db.Point(box.center().x, edge + offset))
+band_layer = layout.find_layer(db.LayerInfo("M7.BLK"))
+if band_layer is not None:
+    band = db.Region(top.shapes(band_layer)).bbox()
+    label("M7 band (chip)", db.Point(band.center().x, band.top - band.height() // 12))
+die = top.bbox()
+label("logic strip", die.center())
 
 # die, soft blockages, M7 band, M7 supply straps, cells and macros, later ones on top;
 # the straps are pale and underneath, because the dense grid would hide the rest
@@ -51,6 +84,7 @@ styles = [
     ("M7", 0xf8dcc8, 0xf8dcc8, 0),
     ("OUTLINE", 0x2f6fb5, 0x2f6fb5, 0),
     ("MACRO", 0xb8b8b8, 0x505050, 0),
+    ("TEXT", 0x000000, 0x000000, 0),
 ]
 # drawing in the calling thread, or the image can be taken before the layers are drawn
 view = lay.LayoutView()
@@ -73,7 +107,10 @@ for name, fill, frame, pattern in styles:
 view.set_config("background-color", "#ffffff")
 view.set_config("inst-visible", "false")
 view.set_config("grid-visible", "false")
-view.set_config("text-visible", "false")
+view.set_config("text-visible", "true")
+view.set_config("default-text-size", "5")
+view.set_config("text-color", "#000000")
+view.set_config("apply-text-trans", "false")
 view.max_hier()
 view.zoom_fit()
 box = top.dbbox()
