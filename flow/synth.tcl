@@ -34,7 +34,9 @@ chformal -remove
 delete {t:$print}
 
 # coarse synthesis, flat
-synth -top $top -flatten -run begin:fine
+# FSM recoding is off: it renamed and re-encoded u_update's state and outcome registers,
+# which the register-by-register comparison with the RTL cannot pair.
+synth -top $top -flatten -nofsm -run begin:fine
 opt -full
 memory_map
 opt -full
