@@ -3,6 +3,7 @@ import argparse
 import hashlib
 import subprocess
 import sys
+import time
 from pathlib import Path
 
 
@@ -63,7 +64,9 @@ def main():
 
     # a failed or interrupted run must never look complete
     args.stamp.unlink(missing_ok=True)
+    start = time.monotonic()
     result = subprocess.run(command)
+    seconds = time.monotonic() - start
     if result.returncode != 0:
         sys.exit(result.returncode)
     absent = [name for name in args.outputs if not Path(name).exists()]
@@ -72,6 +75,9 @@ def main():
 
     args.stamp.parent.mkdir(parents=True, exist_ok=True)
     args.stamp.write_text("".join(f"{value} {name}\n" for name, value in current.items()))
+    # the stage's run time, for the run record's stage table
+    with open(args.stamp.parent / "times.tsv", "a") as stream:
+        stream.write(f"{args.stamp.stem}\t{seconds:.0f}\n")
 
 
 if __name__ == "__main__":
