@@ -146,7 +146,9 @@ module hlu_tb;
     end
   end
 
+  // read here, because the delay is taken at time 0
   initial begin
+    void'($value$plusargs("time_limit_us=%f", time_limit_us));
     #(time_limit_us * 1000.0);
     $fatal(1, "BENCH FAIL watchdog: run %s still going after %0.0f us", test_name, time_limit_us);
   end
@@ -422,6 +424,8 @@ module hlu_tb;
     // grant
     if (room_window.size() > room_window_most)
       room_window_most = room_window.size();
+    if (room_window.size() > window_depth - 1)
+      fail($sformatf("%0d keys in the window at edge %0d, more than %0d", room_window.size(), i, window_depth - 1));
     if (room_window.size() > 0) begin
       first = !room_blocked(room_window[0], block);
       for (int p = 0; p < room_window.size(); p++) begin
@@ -1896,7 +1900,6 @@ module hlu_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", run_seed));
     void'($value$plusargs("window_depth=%d", window_depth));
-    void'($value$plusargs("time_limit_us=%f", time_limit_us));
     random_state ^= {32'(run_seed), 32'(run_seed) * 32'h9E37_79B9};
     repeat (8)
       void'(random32());
