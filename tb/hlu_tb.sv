@@ -1465,10 +1465,27 @@ module hlu_tb;
     check_counters(-1, "counters after disabling with traffic");
   endtask
 
+  // seeds at zero: sixteen stored keys, each then replaced with an error in its own slot
+  task automatic bucket_zero_in_error();
+    key_t keys [$];
+    int slots [$];
+    for (int i = 0; i < 16; i++) begin
+      keys.push_back(random_key());
+      update_wait(OP_INSERT, keys[i], 16'(i), ST_INSERTED, "fill bucket 0");
+      slots.push_back(model.last_slot);
+    end
+    foreach (keys[i]) begin
+      write_register(REG_ERRINJ, 32'h100 | 32'(64 * slots[i] + 46));
+      update_wait(OP_INSERT, keys[i], 16'(i + 16), ST_REPLACED, "replace with an error in its own slot");
+    end
+    if (model.lookup(random_key()).errors != 16)
+      fail("the model does not hold sixteen slots in error");
+    check_counters(0, "after sixteen slots in error");
+  endtask
+
   task automatic test_parity();
     key_t keys [$];
     logic [31:0] value;
-    int slots [$];
 
     // seeds at zero: every key has bucket 0 in all four subtables
     enable_engine();
@@ -1553,19 +1570,7 @@ module hlu_tb;
     write_register(REG_CLEAR, 1);
     wait_drained();
     enable_engine();
-    keys.delete();
-    for (int i = 0; i < 16; i++) begin
-      keys.push_back(random_key());
-      update_wait(OP_INSERT, keys[i], 16'(i), ST_INSERTED, "fill bucket 0");
-      slots.push_back(model.last_slot);
-    end
-    foreach (keys[i]) begin
-      write_register(REG_ERRINJ, 32'h100 | 32'(64 * slots[i] + 46));
-      update_wait(OP_INSERT, keys[i], 16'(i + 16), ST_REPLACED, "replace with an error in its own slot");
-    end
-    if (model.lookup(random_key()).errors != 16)
-      fail("the model does not hold sixteen slots in error");
-    check_counters(0, "after sixteen slots in error");
+    bucket_zero_in_error();
 
     // both lanes add 32 to PARITY in every cycle
     start_traffic();
@@ -1896,6 +1901,26 @@ module hlu_tb;
     wait_drained();
   endtask
 
+  // PARITY rises by 32 in every cycle until it passes 2^29, which takes about
+  // 17 million cycles and far more than the sign-off runs may spend, so this run
+  // is started by hand with +time_limit_us=25000
+  task automatic test_counter_top();
+    logic [31:0] value;
+
+    enable_engine();
+    bucket_zero_in_error();
+    start_traffic();
+    while (model.parity_low < 32'h2000_0000 && errors == 0)
+      wait_cycles(65536);
+    stop_source();
+    wait_drained();
+    read_register(REG_PARITY, value);
+    $display("PARITY reads 0x%08h after %0d cycles", value, cycle);
+    if (value != model.parity_low)
+      fail($sformatf("PARITY reads 0x%08h, expected 0x%08h", value, model.parity_low));
+    check_counters(0, "after PARITY passed 2^29");
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", run_seed));
@@ -1917,6 +1942,7 @@ module hlu_tb;
       "seeds": test_seeds();
       "reset_traffic": test_reset_traffic();
       "reset_transfer": test_reset_transfer();
+      "counter_top": test_counter_top();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
