@@ -130,14 +130,15 @@ sixteen slots in error). Bit 29 is therefore first read as 1 after about
 cycles per second, so such a run takes about 15 minutes and cannot join the
 sign-off runs, which must finish within 40 seconds together.
 
-The run ``+test=counter_top`` reaches the bit and is started by hand on the
-``make bench`` build::
+The run ``+test=counter_top`` reaches the bit. ``make bench-counter-top``
+runs it on the ``make bench`` build, and ``make signoff`` runs it as one of
+its own steps::
 
    build/bench/obj/hlu_tb +test=counter_top +seed=10 +time_limit_us=25000 +period_ns=1.111
 
 It puts all sixteen slots of bucket 0 in error, keeps both lanes busy until
 ``PARITY`` passes 2^29, and reads it back exactly. It is not part of
-``make bench`` or of the mutation check, so the sign-off still counts this
+the sign-off bench or of the mutation check, so the sign-off still counts this
 mutant as a survivor.
 
 Mutant 21

@@ -84,3 +84,13 @@ fourstate-fails:
 	@if sh tests/fourstate/run.sh $(FOURSTATE_DIR)/bad tests/cases/fourstate_unreset_ready.sv; then \
 	  echo "fourstate passed a top with an unknown ready"; exit 1; \
 	else echo "fourstate rejected the top with an unknown ready, as it must"; fi
+
+# The PARITY counter's top bits are reached only after about 16.8 million cycles, which
+# is far beyond the bench's time, so this run stands apart (about 15 minutes).
+.PHONY: bench-counter-top
+bench-counter-top: $(BENCH_DIR)/obj/hlu_tb
+	@mkdir -p $(BENCH_DIR)/logs
+	timeout 3600 $(BENCH_DIR)/obj/hlu_tb +test=counter_top +seed=10 +time_limit_us=25000 \
+	  +period_ns=$(BENCH_PERIOD_NS) >$(BENCH_DIR)/logs/counter_top.log 2>&1 </dev/null || true
+	@tail -n 3 $(BENCH_DIR)/logs/counter_top.log
+	@$(call bench_verdict,$(BENCH_DIR)/logs/counter_top.log)

@@ -1,5 +1,5 @@
 SIGNOFF_DIR = $(BUILD)/signoff
-SIGNOFF_STEPS = flow handoff signoff scan-shift fourstate gds-layers measure clock-report abstract floorplan exceptions
+SIGNOFF_STEPS = flow handoff signoff scan-shift fourstate gds-layers measure clock-report abstract floorplan exceptions counter-top
 FINAL_DB = $(PNR_DIR)/final.odb
 FINAL_SPEF = $(PNR_DIR)/final.spef
 SLVT_LIMIT_PCT = 32
@@ -75,3 +75,6 @@ signoff-exceptions:
 	    $(OPENROAD) -log $(SIGNOFF_DIR)/logs/exceptions_$$mode.log flow/exception_report.tcl || exit 1; \
 	  tail -n 1 $(SIGNOFF_DIR)/exceptions_$$mode.tsv; \
 	done
+
+signoff-counter-top:
+	$(MAKE) --no-print-directory bench-counter-top
