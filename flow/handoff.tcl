@@ -16,17 +16,117 @@ set band_left [expr {round([$die xMin] + [$die dx] / 3.0) / double($dbu)}]
 set band_right [expr {round([$die xMin] + 2.0 * [$die dx] / 3.0) / double($dbu)}]
 write_abstract_lef -bloat_occupied_layers $out_dir/hlu.full.lef
 
+# supply pins
+# The chip reaches the grid only at the feed points of the sign-off IR analysis, so
+# each point becomes one pin shape on the strap end that it lies on: the strap's
+# width, reaching from the end to twice the point's distance from it, with the point
+# at its centre. The abstract's own supply pins, which cover whole straps, are dropped.
+set sources $::env(POWER_SOURCES)
+set points {}
+foreach line [split [exec $::env(PYTHON) $flow_dir/power_points.py $sources] \n] {
+  lassign $line net_name layer_name x y
+  dict lappend points $net_name [list $layer_name $x $y]
+}
+set supply_pins {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} && ![dict exists $points [$net getName]]} {
+    error "handoff: $sources gives the supply [$net getName] no feed point"
+  }
+}
+dict for {net_name net_points} $points {
+  set net [$block findNet $net_name]
+  if {$net eq "NULL" || [$net getSigType] ni {POWER GROUND}} {
+    error "handoff: $sources names $net_name, which is no supply net of the block"
+  }
+  set straps {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} {
+        dict lappend straps [[$box getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  set shapes {}
+  foreach point $net_points {
+    lassign $point layer_name x y
+    set x [expr {round($x * $dbu)}]
+    set y [expr {round($y * $dbu)}]
+    set best ""
+    set best_distance ""
+    foreach strap [expr {[dict exists $straps $layer_name] ? [dict get $straps $layer_name] : {}}] {
+      lassign $strap x_low y_low x_high y_high
+      if {$x < $x_low || $x > $x_high || $y < $y_low || $y > $y_high} {
+        continue
+      }
+      if {$y_high - $y_low >= $x_high - $x_low} {
+        set distance [expr {min($y - $y_low, $y_high - $y)}]
+        if {$y - $y_low <= $y_high - $y} {
+          set shape [list $x_low $y_low $x_high [expr {$y_low + 2 * $distance}]]
+        } else {
+          set shape [list $x_low [expr {$y_high - 2 * $distance}] $x_high $y_high]
+        }
+      } else {
+        set distance [expr {min($x - $x_low, $x_high - $x)}]
+        if {$x - $x_low <= $x_high - $x} {
+          set shape [list $x_low $y_low [expr {$x_low + 2 * $distance}] $y_high]
+        } else {
+          set shape [list [expr {$x_high - 2 * $distance}] $y_low $x_high $y_high]
+        }
+      }
+      if {$best eq "" || $distance < $best_distance} {
+        set best $shape
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      error "handoff: $net_name feed point $point lies on no $layer_name strap of $net_name"
+    }
+    if {$best_distance == 0} {
+      error "handoff: $net_name feed point $point lies on the end line of its strap, so it gives no pin area"
+    }
+    dict lappend shapes $layer_name [lmap value $best coordinate {x y x y} {
+      format %.3f [expr {($value - [$die ${coordinate}Min]) / double($dbu)}]
+    }]
+  }
+  set use [expr {[$net getSigType] eq "POWER" ? "POWER" : "GROUND"}]
+  lappend supply_pins "  PIN $net_name" "    DIRECTION INOUT ;" "    USE $use ;" "    PORT"
+  set counts {}
+  foreach layer_name [lsort [dict keys $shapes]] {
+    set layer_shapes [lsort -unique [dict get $shapes $layer_name]]
+    lappend supply_pins "      LAYER $layer_name ;"
+    foreach shape [lsort -real -index 0 [lsort -real -index 1 $layer_shapes]] {
+      lappend supply_pins "        RECT  [join $shape] ;"
+    }
+    lappend counts "[llength $layer_shapes] on $layer_name"
+  }
+  lappend supply_pins "    END" "  END $net_name"
+  puts "handoff: $net_name pins at [llength $net_points] feed points, [join $counts {, }]"
+}
+
 set source [open $out_dir/hlu.full.lef]
 set lines [split [read $source] \n]
 close $source
 set abstract {}
 set in_obstruction 0
+set in_supply ""
 set layer ""
 set cut 0
 foreach line $lines {
   set words [regexp -all -inline {\S+} $line]
+  if {$in_supply ne ""} {
+    if {$words eq [list END $in_supply]} {
+      set in_supply ""
+    }
+    continue
+  }
+  if {[lindex $words 0] eq "PIN" && [dict exists $points [lindex $words 1]]} {
+    set in_supply [lindex $words 1]
+    continue
+  }
   switch -- [lindex $words 0] {
     OBS {
+      lappend abstract {*}$supply_pins
+      set supply_pins {}
       set in_obstruction 1
     }
     END {
@@ -51,6 +151,9 @@ foreach line $lines {
 }
 if {$cut == 0} {
   error "handoff: the abstract has no M7 obstruction to cut back"
+}
+if {$supply_pins ne {}} {
+  error "handoff: the abstract has no obstruction section to put the supply pins ahead of"
 }
 set target [open $out_dir/hlu.lef w]
 puts -nonewline $target [join $abstract \n]

@@ -4,9 +4,10 @@ HANDOFF_SPEF ?= $(PNR_DIR)/final.spef
 HANDOFF_GDS ?= $(PNR_DIR)/final.gds
 HANDOFF_CORNERS = SS TT FF
 HANDOFF_STAMPS = $(HANDOFF_DIR)/stamps
+POWER_SOURCES = signoff/hlu_power_sources.toml
 CHECK_ABSTRACT = $(PYTHON) flow/check_abstract.py
 
-.PHONY: handoff handoff-views check-abstract check-abstract-fails
+.PHONY: handoff handoff-views check-abstract check-abstract-fails check-abstract-supply-fails
 
 handoff: gds
 	@$(MAKE) --no-print-directory handoff-views
@@ -15,12 +16,12 @@ handoff: gds
 # With HANDOFF_SPEF empty the timing models rest on placement estimates.
 handoff-views:
 	@mkdir -p $(HANDOFF_DIR)/logs
-	@$(STAMP) $(HANDOFF_STAMPS)/views --in flow/handoff.tcl $(PNR_SDC) $(HANDOFF_DB) \
+	@$(STAMP) $(HANDOFF_STAMPS)/views --in flow/handoff.tcl flow/power_points.py $(POWER_SOURCES) $(PNR_SDC) $(HANDOFF_DB) \
 	  --out $(HANDOFF_DIR)/hlu.lef $(HANDOFF_DIR)/hlu.v \
 	  $(HANDOFF_DIR)/hlu_func.sdc $(HANDOFF_DIR)/hlu_shift.sdc $(HANDOFF_DIR)/hlu_func_model.sdc -- \
-	  env DB=$(HANDOFF_DB) HANDOFF_DIR=$(HANDOFF_DIR) \
+	  env DB=$(HANDOFF_DB) HANDOFF_DIR=$(HANDOFF_DIR) POWER_SOURCES=$(POWER_SOURCES) PYTHON=$(PYTHON) \
 	  $(OPENROAD) -log $(HANDOFF_DIR)/logs/handoff.log flow/handoff.tcl
-	@$(CHECK_ABSTRACT) $(HANDOFF_DIR)/hlu.lef
+	@$(CHECK_ABSTRACT) $(HANDOFF_DIR)/hlu.lef --sources $(POWER_SOURCES)
 	@for corner in $(HANDOFF_CORNERS); do \
 	  $(STAMP) $(HANDOFF_STAMPS)/model_$$corner \
 	    --in flow/timing_model.tcl flow/config.tcl $(HANDOFF_DIR)/hlu_func_model.sdc $(HANDOFF_DB) $(HANDOFF_SPEF) \
@@ -32,8 +33,9 @@ handoff-views:
 	cp $(HANDOFF_GDS) $(HANDOFF_DIR)/hlu.gds
 	$(if $(HANDOFF_SPEF),cp $(HANDOFF_SPEF) $(HANDOFF_DIR)/hlu.spef,rm -f $(HANDOFF_DIR)/hlu.spef)
 
-check-abstract:
-	$(CHECK_ABSTRACT) $(HANDOFF_DIR)/hlu.lef
+# abstract: the M7 band and the supply pins at the feed points
+check-abstract: check-abstract-fails check-abstract-supply-fails
+	$(CHECK_ABSTRACT) $(HANDOFF_DIR)/hlu.lef --sources $(POWER_SOURCES)
 
 # the check must reject an abstract with an M7 supply strap and an M7 obstruction in the band
 check-abstract-fails:
@@ -44,3 +46,15 @@ check-abstract-fails:
 	@grep -q 'FAIL PIN VDD M7 200.112 ' $(BUILD)/tests/handoff_band_shapes.log
 	@grep -q 'FAIL OBS M7 270.000 ' $(BUILD)/tests/handoff_band_shapes.log
 	@echo "check_abstract rejected the bad abstract, as it must"
+
+# the check must reject supply pins that miss a feed point, have none, or hold another net's
+check-abstract-supply-fails:
+	@mkdir -p $(BUILD)/tests
+	@if $(CHECK_ABSTRACT) tests/cases/handoff_supply_pins.lef --sources tests/cases/handoff_supply_sources.toml \
+	  >$(BUILD)/tests/handoff_supply_pins.log 2>&1; then \
+	  cat $(BUILD)/tests/handoff_supply_pins.log; echo "check_abstract passed supply pins off the feed points"; exit 1; fi
+	@grep '^check_abstract: FAIL' $(BUILD)/tests/handoff_supply_pins.log
+	@grep -q 'FAIL VSS feed point M7 20.272 272.060 lies in 0 VSS pin shapes' $(BUILD)/tests/handoff_supply_pins.log
+	@grep -q 'FAIL VSS feed point M6 0.100 100.272 lies in a shape of PIN VDD' $(BUILD)/tests/handoff_supply_pins.log
+	@grep -q 'FAIL PIN VDD M6 0.000 100.000 0.200 100.544 holds 0 feed points' $(BUILD)/tests/handoff_supply_pins.log
+	@echo "check_abstract rejected the supply pins off the feed points, as it must"
