@@ -4,13 +4,17 @@ HANDOFF_SPEF ?= $(PNR_DIR)/final.spef
 HANDOFF_GDS ?= $(PNR_DIR)/final.gds
 HANDOFF_CORNERS = SS TT FF
 HANDOFF_STAMPS = $(HANDOFF_DIR)/stamps
+HANDOFF_CHECKS = $(HANDOFF_DIR)/checks
 POWER_SOURCES = signoff/hlu_power_sources.toml
 CHECK_ABSTRACT = $(PYTHON) flow/check_abstract.py
+CHECK_MODEL = $(PYTHON) flow/check_timing_model.py
 
-.PHONY: handoff handoff-views check-abstract check-abstract-fails check-abstract-supply-fails
+.PHONY: handoff handoff-views check-abstract check-abstract-fails check-abstract-supply-fails \
+  check-timing-model check-timing-model-compare check-timing-model-fails
 
 handoff: gds
 	@$(MAKE) --no-print-directory handoff-views
+	@$(MAKE) --no-print-directory check-timing-model
 
 # The views of whatever database HANDOFF_DB names, without the stages ahead of it.
 # With HANDOFF_SPEF empty the timing models rest on placement estimates.
@@ -24,10 +28,11 @@ handoff-views:
 	@$(CHECK_ABSTRACT) $(HANDOFF_DIR)/hlu.lef --sources $(POWER_SOURCES)
 	@for corner in $(HANDOFF_CORNERS); do \
 	  $(STAMP) $(HANDOFF_STAMPS)/model_$$corner \
-	    --in flow/timing_model.tcl flow/config.tcl $(HANDOFF_DIR)/hlu_func_model.sdc $(HANDOFF_DB) $(HANDOFF_SPEF) \
+	    --in flow/timing_model.tcl flow/model_outputs.py flow/check_timing_model.py flow/config.tcl \
+	    $(HANDOFF_DIR)/hlu_func_model.sdc $(HANDOFF_DB) $(HANDOFF_SPEF) \
 	    --out $(HANDOFF_DIR)/hlu_$$corner.lib -- \
 	    env CORNER=$$corner DB=$(HANDOFF_DB) SDC=$(HANDOFF_DIR)/hlu_func_model.sdc SPEF=$(HANDOFF_SPEF) \
-	    LIBERTY=$(HANDOFF_DIR)/hlu_$$corner.lib \
+	    LIBERTY=$(HANDOFF_DIR)/hlu_$$corner.lib PYTHON=$(PYTHON) \
 	    $(OPENROAD) -log $(HANDOFF_DIR)/logs/model_$$corner.log flow/timing_model.tcl || exit 1; \
 	done
 	cp $(HANDOFF_GDS) $(HANDOFF_DIR)/hlu.gds
@@ -58,3 +63,37 @@ check-abstract-supply-fails:
 	@grep -q 'FAIL VSS feed point M6 0.100 100.272 lies in a shape of PIN VDD' $(BUILD)/tests/handoff_supply_pins.log
 	@grep -q 'FAIL PIN VDD M6 0.000 100.000 0.200 100.544 holds 0 feed points' $(BUILD)/tests/handoff_supply_pins.log
 	@echo "check_abstract rejected the supply pins off the feed points, as it must"
+
+# timing models against the block's own timing, one corner a session
+check-timing-model:
+	@mkdir -p $(HANDOFF_CHECKS)
+	@for corner in $(HANDOFF_CORNERS); do \
+	  $(STAMP) $(HANDOFF_STAMPS)/arcs_$$corner \
+	    --in flow/model_arcs.tcl flow/config.tcl $(HANDOFF_DIR)/hlu_func_model.sdc $(HANDOFF_DB) $(HANDOFF_SPEF) \
+	    --out $(HANDOFF_CHECKS)/arcs_$$corner.tsv -- \
+	    env CORNER=$$corner DB=$(HANDOFF_DB) SDC=$(HANDOFF_DIR)/hlu_func_model.sdc SPEF=$(HANDOFF_SPEF) \
+	    OUT=$(HANDOFF_CHECKS)/arcs_$$corner.tsv \
+	    $(OPENROAD) -log $(HANDOFF_CHECKS)/arcs_$$corner.log flow/model_arcs.tcl || exit 1; \
+	done
+	@$(MAKE) --no-print-directory check-timing-model-compare
+	@$(MAKE) --no-print-directory check-timing-model-fails
+
+check-timing-model-compare:
+	@failed=0; \
+	for corner in $(HANDOFF_CORNERS); do \
+	  $(CHECK_MODEL) --corner $$corner --liberty $(HANDOFF_DIR)/hlu_$$corner.lib --arcs $(HANDOFF_CHECKS)/arcs_$$corner.tsv \
+	    --sdc $(HANDOFF_DIR)/hlu_func_model.sdc >$(HANDOFF_CHECKS)/model_$$corner.txt 2>&1 || failed=1; \
+	  cat $(HANDOFF_CHECKS)/model_$$corner.txt; \
+	done; \
+	exit $$failed
+
+# the check must reject the SS model with one hold arc moved by 2 ps
+check-timing-model-fails:
+	@mkdir -p $(BUILD)/tests
+	$(PYTHON) tests/cases/timing_model_altered_arc.py $(HANDOFF_DIR)/hlu_SS.lib $(BUILD)/tests/hlu_SS_altered.lib
+	@if $(CHECK_MODEL) --corner SS --liberty $(BUILD)/tests/hlu_SS_altered.lib --arcs $(HANDOFF_CHECKS)/arcs_SS.tsv \
+	  --sdc $(HANDOFF_DIR)/hlu_func_model.sdc >$(BUILD)/tests/timing_model_altered.log 2>&1; then \
+	  cat $(BUILD)/tests/timing_model_altered.log; echo "check_timing_model passed a model with an altered arc"; exit 1; fi
+	@grep 'check_timing_model: SS FAIL' $(BUILD)/tests/timing_model_altered.log
+	@grep -q 'FAIL lk0_key\[0\] rise hold_rising clk: model 262.0' $(BUILD)/tests/timing_model_altered.log
+	@echo "check_timing_model rejected the altered model, as it must"
