@@ -5,16 +5,23 @@ HANDOFF_GDS ?= $(PNR_DIR)/final.gds
 HANDOFF_CORNERS = SS TT FF
 HANDOFF_STAMPS = $(HANDOFF_DIR)/stamps
 HANDOFF_CHECKS = $(HANDOFF_DIR)/checks
+HANDOFF_VIEWS = hlu.gds hlu.lef hlu.v hlu.spef hlu_func.sdc hlu_shift.sdc hlu_func_model.sdc \
+  $(foreach corner,$(HANDOFF_CORNERS),hlu_$(corner).lib)
 POWER_SOURCES = signoff/hlu_power_sources.toml
 CHECK_ABSTRACT = $(PYTHON) flow/check_abstract.py
 CHECK_MODEL = $(PYTHON) flow/check_timing_model.py
+MANIFEST = $(PYTHON) flow/manifest.py
+RUN ?=
 
-.PHONY: handoff handoff-views check-abstract check-abstract-fails check-abstract-supply-fails \
-  check-timing-model check-timing-model-compare check-timing-model-fails
+.PHONY: handoff handoff-views handoff-checks handoff-manifest check-abstract check-abstract-fails \
+  check-abstract-supply-fails check-handoff-gds check-timing-model check-timing-model-compare \
+  check-timing-model-fails check-manifest check-manifest-fails
 
+# The manifest is written last, once every view is built and checked.
 handoff: gds
 	@$(MAKE) --no-print-directory handoff-views
-	@$(MAKE) --no-print-directory check-timing-model
+	@$(MAKE) --no-print-directory handoff-checks
+	@$(MAKE) --no-print-directory handoff-manifest
 
 # The views of whatever database HANDOFF_DB names, without the stages ahead of it.
 # With HANDOFF_SPEF empty the timing models rest on placement estimates.
@@ -25,7 +32,6 @@ handoff-views:
 	  $(HANDOFF_DIR)/hlu_func.sdc $(HANDOFF_DIR)/hlu_shift.sdc $(HANDOFF_DIR)/hlu_func_model.sdc -- \
 	  env DB=$(HANDOFF_DB) HANDOFF_DIR=$(HANDOFF_DIR) POWER_SOURCES=$(POWER_SOURCES) PYTHON=$(PYTHON) \
 	  $(OPENROAD) -log $(HANDOFF_DIR)/logs/handoff.log flow/handoff.tcl
-	@$(CHECK_ABSTRACT) $(HANDOFF_DIR)/hlu.lef --sources $(POWER_SOURCES)
 	@for corner in $(HANDOFF_CORNERS); do \
 	  $(STAMP) $(HANDOFF_STAMPS)/model_$$corner \
 	    --in flow/timing_model.tcl flow/model_outputs.py flow/check_timing_model.py flow/config.tcl \
@@ -37,6 +43,18 @@ handoff-views:
 	done
 	cp $(HANDOFF_GDS) $(HANDOFF_DIR)/hlu.gds
 	$(if $(HANDOFF_SPEF),cp $(HANDOFF_SPEF) $(HANDOFF_DIR)/hlu.spef,rm -f $(HANDOFF_DIR)/hlu.spef)
+
+# Every check runs even when an earlier one fails.
+handoff-checks:
+	@failed=0; \
+	for check in check-abstract check-handoff-gds check-timing-model; do \
+	  $(MAKE) --no-print-directory $$check || failed=1; \
+	done; \
+	exit $$failed
+
+handoff-manifest:
+	$(MANIFEST) $(HANDOFF_DIR) --run "$(RUN)" --views $(HANDOFF_VIEWS)
+	@$(MAKE) --no-print-directory check-manifest
 
 # abstract: the M7 band and the supply pins at the feed points
 check-abstract: check-abstract-fails check-abstract-supply-fails
@@ -63,6 +81,10 @@ check-abstract-supply-fails:
 	@grep -q 'FAIL VSS feed point M6 0.100 100.272 lies in a shape of PIN VDD' $(BUILD)/tests/handoff_supply_pins.log
 	@grep -q 'FAIL PIN VDD M6 0.000 100.000 0.200 100.544 holds 0 feed points' $(BUILD)/tests/handoff_supply_pins.log
 	@echo "check_abstract rejected the supply pins off the feed points, as it must"
+
+# layers of the GDS as handed off
+check-handoff-gds: check-gds-layers-fails
+	$(CHECK_GDS_LAYERS) $(HANDOFF_DIR)/hlu.gds
 
 # timing models against the block's own timing, one corner a session
 check-timing-model:
@@ -97,3 +119,19 @@ check-timing-model-fails:
 	@grep 'check_timing_model: SS FAIL' $(BUILD)/tests/timing_model_altered.log
 	@grep -q 'FAIL lk0_key\[0\] rise hold_rising clk: model 262.0' $(BUILD)/tests/timing_model_altered.log
 	@echo "check_timing_model rejected the altered model, as it must"
+
+# every file of the hand-off folder against its manifest
+check-manifest: check-manifest-fails
+	$(MANIFEST) $(HANDOFF_DIR) --check
+
+# the check must reject a folder in which one file changed after the manifest was written
+check-manifest-fails:
+	@rm -rf $(BUILD)/tests/manifest
+	@mkdir -p $(BUILD)/tests/manifest
+	@printf 'module hlu;\nendmodule\n' >$(BUILD)/tests/manifest/hlu.v
+	@$(MANIFEST) $(BUILD)/tests/manifest --run test --views hlu.v >/dev/null
+	@printf '// changed\n' >>$(BUILD)/tests/manifest/hlu.v
+	@if $(MANIFEST) $(BUILD)/tests/manifest --check >$(BUILD)/tests/manifest.log 2>&1; then \
+	  cat $(BUILD)/tests/manifest.log; echo "the manifest check passed a changed file"; exit 1; fi
+	@grep -q 'manifest: FAIL hlu.v differs from the manifest' $(BUILD)/tests/manifest.log
+	@echo "the manifest check rejected the changed file, as it must"
