@@ -138,7 +138,7 @@ def main():
         failed = failed or bool(failures)
 
     if failed:
-        print("check_abstract: FAIL")
+        print(f"check_abstract: FAIL {args.lef}")
         return 1
     print("check_abstract: PASS")
     return 0

@@ -14,7 +14,7 @@ MANIFEST = $(PYTHON) flow/manifest.py
 RUN ?=
 
 .PHONY: handoff handoff-views handoff-checks handoff-manifest check-abstract check-abstract-fails \
-  check-abstract-supply-fails check-handoff-gds check-timing-model check-timing-model-compare \
+  check-abstract-supply-fails check-handoff-gds check-handoff-gds-layers check-timing-model check-timing-model-compare \
   check-timing-model-fails check-manifest check-manifest-fails
 
 # The manifest is written last, once every view is built and checked.
@@ -83,7 +83,9 @@ check-abstract-supply-fails:
 	@echo "check_abstract rejected the supply pins off the feed points, as it must"
 
 # layers of the GDS as handed off
-check-handoff-gds: check-gds-layers-fails
+check-handoff-gds: check-gds-layers-fails check-handoff-gds-layers
+
+check-handoff-gds-layers:
 	$(CHECK_GDS_LAYERS) $(HANDOFF_DIR)/hlu.gds
 
 # timing models against the block's own timing, one corner a session

@@ -60,3 +60,47 @@ scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
 modes = ["func"]
 reason = "each reset asserts asynchronously and is released through a two-flop hlu_reset_sync on its own clock"
+
+# hand-off checks
+[[fault]]
+name = "supply_pin_off_feed_point"
+build = "python3 tests/faults/move_supply_pin.py build/handoff/hlu.lef"
+command = "make check-abstract"
+says = "check_abstract: FAIL build/handoff/hlu.lef"
+
+[[fault]]
+name = "timing_model_arc_moved"
+build = "python3 tests/cases/timing_model_altered_arc.py build/handoff/hlu_SS.lib build/handoff/hlu_SS.lib"
+command = "make check-timing-model-compare HANDOFF_CORNERS=SS"
+says = "FAIL lk0_key[0] rise hold_rising clk"
+
+[[fault]]
+name = "handoff_view_changed"
+build = "python3 tests/faults/change_view.py build/handoff/hlu_func.sdc"
+command = "make check-manifest"
+says = "hlu_func.sdc differs from the manifest"
+
+[[fault]]
+name = "handoff_gds_on_m8"
+build = "python3 tests/faults/gds_shape_on_m8.py build/handoff/hlu.gds"
+command = "make check-handoff-gds-layers"
+says = "shapes on M8"
+needs = ["build/handoff/hlu.gds"]
+
+[[fault]]
+name = "platform_keeps_m8"
+build = "python3 tests/faults/platform_keeps_m8.py build/platform/lef/asap7_tech_7m.lef"
+command = "make platform"
+says = "names M8"
+
+# Hand-off views, once a signed-off run's views are committed under views/. The GDS,
+# netlist and SPEF are not committed.
+# [[rebuilt]]
+# committed = "views/hlu.lef"
+# built = "build/handoff/hlu.lef"
+# [[rebuilt]]
+# committed = "views/hlu_*.lib"
+# built = "build/handoff/hlu_*.lib"
+# [[rebuilt]]
+# committed = "views/hlu_*.sdc"
+# built = "build/handoff/hlu_*.sdc"
