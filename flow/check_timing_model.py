@@ -25,6 +25,8 @@ The model leaves out:
   them, so the model's setup and hold arcs are short by the derated difference above;
 - early clock to output: each output has one clock-to-output arc per transition,
   the latest, which a chip uses for hold as well;
+- the slew at each output pin: the model gives its driver's slew into a lumped load,
+  which is faster than the slew at the end of a long port wire in the block;
 - the asserting edge of each reset (bounded by set_max_delay, without a clock) and
   the scan ports, which the functional constraints hold constant or leave false;
 - a timing view of the macro at this corner: the kit has a typical view only, which
