@@ -4,36 +4,61 @@ HANDOFF_SPEF ?= $(PNR_DIR)/final.spef
 HANDOFF_GDS ?= $(PNR_DIR)/final.gds
 HANDOFF_CORNERS = SS TT FF
 HANDOFF_STAMPS = $(HANDOFF_DIR)/stamps
+HANDOFF_CHECKS = $(HANDOFF_DIR)/checks
+HANDOFF_VIEWS = hlu.gds hlu.lef hlu.v hlu.spef hlu_func.sdc hlu_shift.sdc hlu_func_model.sdc \
+  $(foreach corner,$(HANDOFF_CORNERS),hlu_$(corner).lib)
+POWER_SOURCES = signoff/hlu_power_sources.toml
 CHECK_ABSTRACT = $(PYTHON) flow/check_abstract.py
+CHECK_MODEL = $(PYTHON) flow/check_timing_model.py
+MANIFEST = $(PYTHON) flow/manifest.py
+RUN ?=
 
-.PHONY: handoff handoff-views check-abstract check-abstract-fails
+.PHONY: handoff handoff-views handoff-checks handoff-manifest check-abstract check-abstract-fails \
+  check-abstract-supply-fails check-handoff-gds check-handoff-gds-layers check-timing-model check-timing-model-compare \
+  check-timing-model-fails check-manifest check-manifest-fails
 
+# The manifest is written last, once every view is built and checked.
 handoff: gds
 	@$(MAKE) --no-print-directory handoff-views
+	@$(MAKE) --no-print-directory handoff-checks
+	@$(MAKE) --no-print-directory handoff-manifest
 
 # The views of whatever database HANDOFF_DB names, without the stages ahead of it.
 # With HANDOFF_SPEF empty the timing models rest on placement estimates.
 handoff-views:
 	@mkdir -p $(HANDOFF_DIR)/logs
-	@$(STAMP) $(HANDOFF_STAMPS)/views --in flow/handoff.tcl $(PNR_SDC) $(HANDOFF_DB) \
+	@$(STAMP) $(HANDOFF_STAMPS)/views --in flow/handoff.tcl flow/power_points.py $(POWER_SOURCES) $(PNR_SDC) $(HANDOFF_DB) \
 	  --out $(HANDOFF_DIR)/hlu.lef $(HANDOFF_DIR)/hlu.v \
 	  $(HANDOFF_DIR)/hlu_func.sdc $(HANDOFF_DIR)/hlu_shift.sdc $(HANDOFF_DIR)/hlu_func_model.sdc -- \
-	  env DB=$(HANDOFF_DB) HANDOFF_DIR=$(HANDOFF_DIR) \
+	  env DB=$(HANDOFF_DB) HANDOFF_DIR=$(HANDOFF_DIR) POWER_SOURCES=$(POWER_SOURCES) PYTHON=$(PYTHON) \
 	  $(OPENROAD) -log $(HANDOFF_DIR)/logs/handoff.log flow/handoff.tcl
-	@$(CHECK_ABSTRACT) $(HANDOFF_DIR)/hlu.lef
 	@for corner in $(HANDOFF_CORNERS); do \
 	  $(STAMP) $(HANDOFF_STAMPS)/model_$$corner \
-	    --in flow/timing_model.tcl flow/config.tcl $(HANDOFF_DIR)/hlu_func_model.sdc $(HANDOFF_DB) $(HANDOFF_SPEF) \
+	    --in flow/timing_model.tcl flow/model_outputs.py flow/check_timing_model.py flow/config.tcl \
+	    $(HANDOFF_DIR)/hlu_func_model.sdc $(HANDOFF_DB) $(HANDOFF_SPEF) \
 	    --out $(HANDOFF_DIR)/hlu_$$corner.lib -- \
 	    env CORNER=$$corner DB=$(HANDOFF_DB) SDC=$(HANDOFF_DIR)/hlu_func_model.sdc SPEF=$(HANDOFF_SPEF) \
-	    LIBERTY=$(HANDOFF_DIR)/hlu_$$corner.lib \
+	    LIBERTY=$(HANDOFF_DIR)/hlu_$$corner.lib PYTHON=$(PYTHON) \
 	    $(OPENROAD) -log $(HANDOFF_DIR)/logs/model_$$corner.log flow/timing_model.tcl || exit 1; \
 	done
 	cp $(HANDOFF_GDS) $(HANDOFF_DIR)/hlu.gds
 	$(if $(HANDOFF_SPEF),cp $(HANDOFF_SPEF) $(HANDOFF_DIR)/hlu.spef,rm -f $(HANDOFF_DIR)/hlu.spef)
 
-check-abstract:
-	$(CHECK_ABSTRACT) $(HANDOFF_DIR)/hlu.lef
+# Every check runs even when an earlier one fails.
+handoff-checks:
+	@failed=0; \
+	for check in check-abstract check-handoff-gds check-timing-model; do \
+	  $(MAKE) --no-print-directory $$check || failed=1; \
+	done; \
+	exit $$failed
+
+handoff-manifest:
+	$(MANIFEST) $(HANDOFF_DIR) --run "$(RUN)" --views $(HANDOFF_VIEWS)
+	@$(MAKE) --no-print-directory check-manifest
+
+# abstract: the M7 band and the supply pins at the feed points
+check-abstract: check-abstract-fails check-abstract-supply-fails
+	$(CHECK_ABSTRACT) $(HANDOFF_DIR)/hlu.lef --sources $(POWER_SOURCES)
 
 # the check must reject an abstract with an M7 supply strap and an M7 obstruction in the band
 check-abstract-fails:
@@ -44,3 +69,71 @@ check-abstract-fails:
 	@grep -q 'FAIL PIN VDD M7 200.112 ' $(BUILD)/tests/handoff_band_shapes.log
 	@grep -q 'FAIL OBS M7 270.000 ' $(BUILD)/tests/handoff_band_shapes.log
 	@echo "check_abstract rejected the bad abstract, as it must"
+
+# the check must reject supply pins that miss a feed point, have none, or hold another net's
+check-abstract-supply-fails:
+	@mkdir -p $(BUILD)/tests
+	@if $(CHECK_ABSTRACT) tests/cases/handoff_supply_pins.lef --sources tests/cases/handoff_supply_sources.toml \
+	  >$(BUILD)/tests/handoff_supply_pins.log 2>&1; then \
+	  cat $(BUILD)/tests/handoff_supply_pins.log; echo "check_abstract passed supply pins off the feed points"; exit 1; fi
+	@grep '^check_abstract: FAIL' $(BUILD)/tests/handoff_supply_pins.log
+	@grep -q 'FAIL VSS feed point M7 20.272 272.060 lies in 0 VSS pin shapes' $(BUILD)/tests/handoff_supply_pins.log
+	@grep -q 'FAIL VSS feed point M6 0.100 100.272 lies in a shape of PIN VDD' $(BUILD)/tests/handoff_supply_pins.log
+	@grep -q 'FAIL PIN VDD M6 0.000 100.000 0.200 100.544 holds 0 feed points' $(BUILD)/tests/handoff_supply_pins.log
+	@echo "check_abstract rejected the supply pins off the feed points, as it must"
+
+# layers of the GDS as handed off
+check-handoff-gds: check-gds-layers-fails check-handoff-gds-layers
+
+check-handoff-gds-layers:
+	$(CHECK_GDS_LAYERS) $(HANDOFF_DIR)/hlu.gds
+
+# timing models against the block's own timing, one corner a session
+check-timing-model:
+	@mkdir -p $(HANDOFF_CHECKS)
+	@for corner in $(HANDOFF_CORNERS); do \
+	  $(STAMP) $(HANDOFF_STAMPS)/arcs_$$corner \
+	    --in flow/model_arcs.tcl flow/config.tcl $(HANDOFF_DIR)/hlu_func_model.sdc $(HANDOFF_DB) $(HANDOFF_SPEF) \
+	    --out $(HANDOFF_CHECKS)/arcs_$$corner.tsv -- \
+	    env CORNER=$$corner DB=$(HANDOFF_DB) SDC=$(HANDOFF_DIR)/hlu_func_model.sdc SPEF=$(HANDOFF_SPEF) \
+	    OUT=$(HANDOFF_CHECKS)/arcs_$$corner.tsv \
+	    $(OPENROAD) -log $(HANDOFF_CHECKS)/arcs_$$corner.log flow/model_arcs.tcl || exit 1; \
+	done
+	@$(MAKE) --no-print-directory check-timing-model-compare
+	@$(MAKE) --no-print-directory check-timing-model-fails
+
+check-timing-model-compare:
+	@failed=0; \
+	for corner in $(HANDOFF_CORNERS); do \
+	  $(CHECK_MODEL) --corner $$corner --liberty $(HANDOFF_DIR)/hlu_$$corner.lib --arcs $(HANDOFF_CHECKS)/arcs_$$corner.tsv \
+	    --sdc $(HANDOFF_DIR)/hlu_func_model.sdc >$(HANDOFF_CHECKS)/model_$$corner.txt 2>&1 || failed=1; \
+	  cat $(HANDOFF_CHECKS)/model_$$corner.txt; \
+	done; \
+	exit $$failed
+
+# the check must reject the SS model with one hold arc moved by 2 ps
+check-timing-model-fails:
+	@mkdir -p $(BUILD)/tests
+	$(PYTHON) tests/cases/timing_model_altered_arc.py $(HANDOFF_DIR)/hlu_SS.lib $(BUILD)/tests/hlu_SS_altered.lib
+	@if $(CHECK_MODEL) --corner SS --liberty $(BUILD)/tests/hlu_SS_altered.lib --arcs $(HANDOFF_CHECKS)/arcs_SS.tsv \
+	  --sdc $(HANDOFF_DIR)/hlu_func_model.sdc >$(BUILD)/tests/timing_model_altered.log 2>&1; then \
+	  cat $(BUILD)/tests/timing_model_altered.log; echo "check_timing_model passed a model with an altered arc"; exit 1; fi
+	@grep 'check_timing_model: SS FAIL' $(BUILD)/tests/timing_model_altered.log
+	@grep -q 'FAIL lk0_key\[0\] rise hold_rising clk: model 262.0' $(BUILD)/tests/timing_model_altered.log
+	@echo "check_timing_model rejected the altered model, as it must"
+
+# every file of the hand-off folder against its manifest
+check-manifest: check-manifest-fails
+	$(MANIFEST) $(HANDOFF_DIR) --check
+
+# the check must reject a folder in which one file changed after the manifest was written
+check-manifest-fails:
+	@rm -rf $(BUILD)/tests/manifest
+	@mkdir -p $(BUILD)/tests/manifest
+	@printf 'module hlu;\nendmodule\n' >$(BUILD)/tests/manifest/hlu.v
+	@$(MANIFEST) $(BUILD)/tests/manifest --run test --views hlu.v >/dev/null
+	@printf '// changed\n' >>$(BUILD)/tests/manifest/hlu.v
+	@if $(MANIFEST) $(BUILD)/tests/manifest --check >$(BUILD)/tests/manifest.log 2>&1; then \
+	  cat $(BUILD)/tests/manifest.log; echo "the manifest check passed a changed file"; exit 1; fi
+	@grep -q 'manifest: FAIL hlu.v differs from the manifest' $(BUILD)/tests/manifest.log
+	@echo "the manifest check rejected the changed file, as it must"
