@@ -1,106 +1,105 @@
 set flow_dir [file dirname [info script]]
 source $flow_dir/config.tcl
-file mkdir $report_dir
 
-read_db $design_dir/3_place.odb
+# DB, IR_DIR and SOURCES let a trial grid be judged apart from the flow's own files
+set database [expr {[info exists ::env(DB)] ? $::env(DB) : "$design_dir/3_place.odb"}]
+set ir_dir [expr {[info exists ::env(IR_DIR)] ? $::env(IR_DIR) : $report_dir}]
+file mkdir $ir_dir
+read_db $database
 suppress_message STA 1212
-foreach lib [concat $libs(SS) [list $macro_lib]] {
+foreach lib [concat $libs(TT) [list $macro_lib]] {
   read_liberty $lib
 }
 source $rc_tcl
 
 set block [ord::get_db_block]
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set supply 0.7
 set limit_mv [expr {0.03 * $supply * 1000.0}]
 
 # analyze_power_grid adds the power given here to the power that STA finds for each
 # instance. With the default activity STA gives about 2.9 W (the macro's Liberty alone
 # 136 mW each), so every switching density is set to zero and only leakage is left.
+# The TT libraries keep that leakage near the sign-off corner's.
 set_power_activity -global -density 0.0
 set_power_activity -input -density 0.0
 
 # power budget
-# Each macro draws 8 mW at one access a cycle. The logic's 40 mW is spread over the
-# standard cells in proportion to their area, since no activity is known yet.
-set macro_power 8.0e-3
-set logic_power 40.0e-3
+# Each macro draws 8 mW in all, the specification's figure, of which STA already gives
+# the Liberty leakage. The logic takes the 8.5 mW that sign-off found on the workload in
+# r10 (177.9 mW less 169.4 mW of macros), spread over the standard cells by area.
+set macros {}
 set logic_cells {}
 set logic_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
-    set_pdnsim_inst_power -inst [$inst getName] -power $macro_power
+    lappend macros [$inst getName]
   } elseif {![regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
     set area [expr {double([$master getWidth]) * [$master getHeight]}]
     lappend logic_cells [$inst getName] $area
     set logic_area [expr {$logic_area + $area}]
+  } else {
+    set_pdnsim_inst_power -inst [$inst getName] -power 0.0
   }
+}
+utl::teeStringBegin
+report_power
+set report [utl::teeStringEnd]
+if {![regexp {\nMacro +\S+ +\S+ +(\S+)} $report -> macro_leakage]
+    || ![regexp {\nTotal +\S+ +\S+ +(\S+)} $report -> leakage]} {
+  error "ir: no leakage in report_power"
+}
+set macro_power [expr {8.0e-3 - $macro_leakage / [llength $macros]}]
+set logic_power 8.5e-3
+foreach name $macros {
+  set_pdnsim_inst_power -inst $name -power $macro_power
 }
 foreach {name area} $logic_cells {
   set_pdnsim_inst_power -inst $name -power [expr {$logic_power * $area / $logic_area}]
 }
-utl::teeStringBegin
-report_power
-set leakage 0.0
-regexp {\nTotal +\S+ +\S+ +(\S+)} [utl::teeStringEnd] -> leakage
-puts [format "ir: %.1f mW budget plus %.1f mW of leakage from the SS libraries" \
-  [expr {1000.0 * (16 * $macro_power + $logic_power)}] [expr {1000.0 * $leakage}]]
+puts [format "ir: macros %.3f mW each plus %.3f mW of Liberty leakage, logic %.1f mW plus %.2f mW" \
+  [expr {1000.0 * $macro_power}] [expr {1000.0 * $macro_leakage / [llength $macros]}] \
+  [expr {1000.0 * $logic_power}] [expr {1000.0 * ($leakage - $macro_leakage)}]]
 
 # feed points
-# On a seven-layer chip nothing lies above M7 to feed a strap along its length, so each
-# M7 strap is fed only at its north and south ends, by a source as wide as the strap.
-# IR_FEED=m6_edges also feeds the west and east ends of every M6 strap, which assumes a
-# chip M6 mesh that abuts the block and is not part of the plan.
-set feed [expr {[info exists ::env(IR_FEED)] ? $::env(IR_FEED) : "m7_ends"}]
-if {$feed ni {m7_ends m6_edges}} {
-  error "ir: IR_FEED must be m7_ends or m6_edges"
-}
-set die [$block getDieArea]
+# The sign-off feed points are used as they stand. analyze_power_grid attaches every
+# source to the nearest node of the top layer, whatever layer it names, so the grid is
+# written out with write_pg_spice and solved again by flow/ir_map.py with each point on
+# its own layer. The M7 points only give write_pg_spice the sources that it needs.
+set sources_toml [expr {[info exists ::env(SOURCES)] ? $::env(SOURCES) \
+  : "[file dirname $flow_dir]/signoff/hlu_power_sources.toml"}]
+set macro_model [expr {[info exists ::env(IR_MACRO)] ? $::env(IR_MACRO) : "tied"}]
+set stream [open $sources_toml]
+set toml [read $stream]
+close $stream
 foreach {net voltage} [list VDD $supply VSS 0.0] {
   set_pdnsim_net_voltage -net $net -voltage $voltage
-  set sources $report_dir/3_ir_$net.vsrc
-  set stream [open $sources w]
-  set count 0
-  foreach swire [[$block findNet $net] getSWires] {
-    foreach box [$swire getWires] {
-      if {[$box isVia]} {
-        continue
-      }
-      set layer [[$box getTechLayer] getName]
-      if {$layer eq "M7"} {
-        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-        set width [expr {[$box getDX] / double($dbu)}]
-        foreach y [list [expr {[$die yMin] / double($dbu) + $width / 2}] \
-                        [expr {[$die yMax] / double($dbu) - $width / 2}]] {
-          puts $stream [format "%.3f,%.3f,%.3f,%.3f" $x $y $width $voltage]
-          incr count
-        }
-      } elseif {$layer eq "M6" && $feed eq "m6_edges"} {
-        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-        set width [expr {[$box getDY] / double($dbu)}]
-        foreach x [list [expr {[$box xMin] / double($dbu) + $width / 2}] \
-                        [expr {[$box xMax] / double($dbu) - $width / 2}]] {
-          puts $stream [format "%.3f,%.3f,%.3f,%.3f" $x $y $width $voltage]
-          incr count
-        }
-      }
-    }
+  if {![regexp "sources\\.$net = \\\[(.*?)\n\\\]" $toml -> entries]} {
+    error "ir: no sources.$net in $sources_toml"
+  }
+  set placeholder $ir_dir/3_ir_$net.vsrc
+  set stream [open $placeholder w]
+  foreach {- x y} [regexp -all -inline {\["M7", ([-0-9.]+), ([-0-9.]+)\]} $entries] {
+    puts $stream "$x,$y,0.544,$voltage"
   }
   close $stream
-  if {$count == 0} {
-    error "ir: no M7 straps on $net"
-  }
 
-  set voltages $report_dir/3_ir_$net.voltage.csv
-  utl::teeStringBegin
-  analyze_power_grid -net $net -vsrc $sources -voltage_file $voltages
-  set log [utl::teeStringEnd]
-  if {![regexp {Worstcase IR drop: *([-0-9.e+]+) V} $log -> drop]} {
-    error "ir: no worst-case drop in the report for $net"
+  # write_pg_spice stops with map::at unless the grid has been analyzed first
+  analyze_power_grid -net $net -vsrc $placeholder
+  set deck $ir_dir/3_ir_$net.sp
+  write_pg_spice -net $net -vsrc $placeholder $deck
+  set voltages $ir_dir/3_ir_$net.voltage.csv
+  exec python3 $flow_dir/ir_map.py $voltages $net $supply --deck $deck --sources $sources_toml \
+    --macro $macro_model >@ stdout
+  set worst_mv 0.0
+  set stream [open $voltages]
+  gets $stream
+  while {[gets $stream line] >= 0} {
+    set value [lindex [split $line ,] 5]
+    set drop_mv [expr {1000.0 * ($net eq "VDD" ? $supply - $value : $value)}]
+    set worst_mv [expr {max($worst_mv, $drop_mv)}]
   }
-  set drop_mv [expr {1000.0 * $drop}]
-  puts [format "ir: %s worst drop %.2f mV from %d sources (%s), limit %.1f mV (3%% of %.2f V)" \
-    $net $drop_mv $count $feed $limit_mv $supply]
-  exec python3 $flow_dir/ir_map.py $voltages $net $supply >@ stdout
+  close $stream
+  puts [format "ir: %s worst drop %.2f mV (%.2f%%), %s macro model, limit %.1f mV (3%% of %.2f V)" \
+    $net $worst_mv [expr {100.0 * $worst_mv / 1000.0 / $supply}] $macro_model $limit_mv $supply]
 }
