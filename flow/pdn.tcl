@@ -21,7 +21,7 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 # macros sideways from the M7 pairs at the band edges. They are 0.544 um wide at 7.168 um
 # for each net across the whole width, so that every M6 strap is one straight run.
 add_pdn_stripe -grid core -layer M6 -width 0.544 -spacing 3.04 -pitch 7.168 -offset 0.528 \
-  -snap_to_grid
+  -snap_to_grid -extend_to_boundary
 
 # M7 straps stand only in the outer thirds, each set worked outward from its band edge,
 # so that a VDD and VSS pair stands at each edge of the band. They run the full height
@@ -60,6 +60,44 @@ add_pdn_connect -grid macro -layers {M4 M5}
 add_pdn_connect -grid macro -layers {M5 M6}
 
 pdngen
+
+# feed stubs under the band
+# The chip can reach the band only from below its own M7, so every M5 strap in the band
+# is carried on to the north and south die edges, where the chip's ring meets it. The
+# M6 straps reach the west and east edges through -extend_to_boundary above.
+set die [$block getDieArea]
+set band_low [expr {round($band_left * $dbu)}]
+set band_high [expr {round($band_right * $dbu)}]
+set reach [expr {round(2.0 * $dbu)}]
+set m5 [[ord::get_db_tech] findLayer M5]
+set stubs 0
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  set ends {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $m5} {
+        continue
+      }
+      set middle [expr {([$box xMin] + [$box xMax]) / 2}]
+      if {$middle < $band_low || $middle > $band_high} {
+        continue
+      }
+      if {[$box yMin] > [$die yMin] && [$box yMin] - [$die yMin] < $reach} {
+        lappend ends [list [$box xMin] [$die yMin] [$box xMax] [$box yMin]]
+      }
+      if {[$box yMax] < [$die yMax] && [$die yMax] - [$box yMax] < $reach} {
+        lappend ends [list [$box xMin] [$box yMax] [$box xMax] [$die yMax]]
+      }
+    }
+  }
+  set swire [odb::dbSWire_create $net ROUTED]
+  foreach end $ends {
+    odb::dbSBox_create $swire $m5 {*}$end STRIPE
+    incr stubs
+  }
+}
+puts "pdn: $stubs M5 feed stubs to the north and south edges under the band"
 
 # every supply net in one piece, every macro supply pin on the grid
 set failed 0
