@@ -139,17 +139,20 @@ def solve(deck, sources_path, net, macro, out_csv):
     if not voltages:
         sys.exit(f"ir_map: ngspice gave no voltages for {net}")
 
+    # every M1 and M4 node, which takes in the cell pins, the rails and the macro bars
     loads = set(currents) | (set(macro_nodes) if macro == "tied" else bar_nodes)
     with open(out_csv, "w", newline="") as stream:
         writer = csv.writer(stream)
         writer.writerow(["Instance", "Terminal", "Layer", "X location", "Y location", "Voltage"])
-        for node in loads:
-            match = re.search(r"_(M\d+)_(\d+)_(\d+)$", node)
-            value = voltages.get(node.lower())
-            if match and value is not None:
-                kind = "macro" if node in macro_nodes or node in bar_nodes else "cell"
-                writer.writerow([kind, net, match.group(1), f"{int(match.group(2)) / DBU:.3f}",
-                                 f"{int(match.group(3)) / DBU:.3f}", f"{value:.6f}"])
+        for name, value in voltages.items():
+            match = re.search(r"_(m\d+)_(\d+)_(\d+)$", name)
+            if not match or match.group(1) not in ("m1", "m4"):
+                continue
+            node = ("ITermNode" if name.startswith("itermnode") else "Node") + name[name.index("_"):]
+            node = node[:node.index("_") + 1] + "M" + node[node.index("_") + 2:]
+            kind = "macro" if node in macro_nodes or node in bar_nodes else "cell" if node in loads else "grid"
+            writer.writerow([kind, net, match.group(1).upper(), f"{int(match.group(2)) / DBU:.3f}",
+                             f"{int(match.group(3)) / DBU:.3f}", f"{value:.6f}"])
 
 
 def draw(path, net, supply):

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Static IR drop map as a PNG, from sign-off's ir/NET.voltage.csv.
+"""Static IR drop map as a PNG, from the voltage CSV of sign-off's ir check or of the estimate.
 
 usage: ir_picture.py VOLTAGE_CSV NET SUPPLY_V OUT.png [--scale-mv MV]
 
