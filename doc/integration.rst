@@ -84,17 +84,39 @@ supply straps, which screen most of the block's signals from them.
 Supply
 ------
 
-``VDD`` and ``VSS`` are at 0.7 V typical. The block's supply pins are its M7
-straps, which run from the south edge to the north edge outside the band,
-with a ``VDD`` and ``VSS`` pair at each band edge. Because nothing lies above
-M7, the chip can reach these straps only at their ends. The chip must hold
-every M7 strap end on the north and south edges at its supply, by M7 straps
-of its own that meet them at the edge.
+``VDD`` and ``VSS`` are at 0.7 V typical. The block draws about 195 mA per
+rail (estimate), with each macro at 8 mW and the logic at the 8.5 mW that
+sign-off measured on the workload in run r10.
 
-The block's static IR drop is counted from those strap ends, against the
-specification's limit of 3% per rail (21 mV). The chip's drop to the strap
-ends is the chip's own budget and adds to the block's. The block draws about
-240 mA per rail (estimate), with each macro at 8 mW.
+Because nothing lies above M7, the chip can reach the block's grid only at its
+edges, where the supply straps end. The chip must hold every one of the
+following strap ends at its supply, with a wire of its own on the same layer
+that meets the end at the die edge:
+
+============ ====== =============== ========== ===================================
+Edges        Layer  Ends per net    Width      Position
+============ ====== =============== ========== ===================================
+North, south M7     160 on each     0.544 um   Every M7 strap, outside the band
+West, east   M6     75 on each      0.544 um   Every M6 strap, over the full height
+North, south M5     25 on each      0.408 um   Every M5 strap under the band
+============ ====== =============== ========== ===================================
+
+The centre of every end is listed, 0.1 um inside the die edge, as the feed
+points (``sources``) of the block's sign-off configuration. The abstract's
+supply pins must be drawn at exactly these ends and nowhere else.
+
+A supply ring around the block reaches them. On the north and south edges the
+ring runs on M6 just outside the block, for the full width. Outside the band
+it joins the chip's M7 straps that meet the block's M7 ends, and under the
+band it carries short M5 stubs up to the block's M5 ends, while the chip's
+cross-pipe buses pass over it on M7. On the west and east edges the ring runs
+on M7 outside the block and carries M6 stubs up to the block's M6 ends. The
+block's signal pins on those edges are on M4 and pass beneath the stubs.
+
+The block's static IR drop is counted from these strap ends against the
+specification's limit of 3% per rail (21 mV). The chip's own drop from its
+supply to the strap ends is not part of that figure and comes on top of it,
+so the chip must budget it within its own share of the supply tolerance.
 
 Port timing budgets
 -------------------
