@@ -31,21 +31,48 @@ Constraints       ``hlu_func.sdc``,       Block constraints for each mode
 Model constraints ``hlu_func_model.sdc``  Functional constraints without
                                           ``set_driving_cell``, as read for
                                           the timing models
+Manifest          ``MANIFEST``            Size and SHA-256 of each view, with
+                                          the run and commit that made it
 ================= ======================= ===================================
 
 There is one SPEF, because the kit has one set of extraction rules for every
 corner.
 
 The abstract obstructs M1 to M6 over the whole block with one rectangle per
-layer, inside which the pins are drawn, and M7 outside the band. It has no M7 obstruction in the band. The supply
-pins are the M7 straps, each drawn as a pin over its full length.
+layer, inside which the pins are drawn, and M7 outside the band. It has no M7
+obstruction in the band. The supply pins are the strap ends listed under
+Supply, each drawn as wide as its strap and reaching 0.2 um in from the die
+edge. The abstract check compares them one to one with the feed points of
+the sign-off configuration.
 
 Each timing model is written by OpenSTA in a session of its own, with one
 corner's cell libraries and parasitics, because a session that holds several
 corners can mix them. The constraints read for the model leave out
 ``set_driving_cell``, so that the chip's own drivers set the input slews and
-no block-side driver is folded into the arcs. The macro has a typical-only
-Liberty view, so every arc through a macro is an estimate.
+no block-side driver is folded into the arcs. ``write_timing_model`` lumps
+each output's wire into its load and missed the block's own clock-to-output
+by up to 14.8 ps at SS, so every clock-to-output arc is shifted to the arrival
+that the block's timing gives at the 5 fF port load.
+
+``make handoff`` compares every boundary arc of each model with the block's
+own timing on its parasitics, at each corner, and fails on a difference over
+1 ps. The models leave out:
+
+- paths inside the block and the crossings between ``clk`` and ``reg_clk``;
+- the block's on-chip variation derates, which the model's arcs do not carry.
+  With them the block's own timing was worse than the model by up to 32.5 ps
+  for input setup, 28.0 ps for input hold and 44.3 ps for clock to output at
+  SS (21.1, 17.4 and 26.5 ps at FF, run r10), and the chip must hold that
+  margin, above all for hold;
+- the earliest clock-to-output, which lies up to 205 ps before the modelled
+  arc at SS (r10), so hold at the chip's capturing registers must not rest on
+  the model's arc;
+- the output slew at the pin, 135 ps at SS on ``res0_hit`` against the
+  model's 30 ps (r10);
+- the asserting edge of the resets, and the scan ports.
+
+The macro has a typical-only Liberty view, so every arc through a macro is an
+estimate.
 
 The kit has no layout for ``fakeram7_256x256``. The block's GDS places the
 macros as references to that cell, which the chip's GDS merge must supply.
