@@ -835,23 +835,36 @@ The supplies are ``VDD`` and ``VSS``, at 0.7 V typical.
 Layer  Direction    Use
 ====== ============ ==========================================================
 M1, M2 Horizontal   Rails along every cell row
-M5     Vertical     Straps over the logic, and over every macro, where they
-                    meet the macro's M4 supply bars
-M6     Horizontal   Straps. In and near the band they are 0.544 um wide at a
-                    pitch of at most 7.5 um for each net.
+M5     Vertical     Straps over the logic, 0.12 um wide, and 0.408 um wide in
+                    the band and over every macro, where they meet the
+                    macro's M4 supply bars. Under the band they run to the
+                    north and south die edges.
+M6     Horizontal   Straps of 0.544 um in ``VDD`` and ``VSS`` pairs at a pitch
+                    of 3.584 um, over the full width to the west and east die
+                    edges
 M7     Vertical     Straps outside the band, with a ``VDD`` and ``VSS`` pair
-                    at each band edge. These are the block's supply pins.
+                    at each band edge
 ====== ============ ==========================================================
 
 Feed points
 ~~~~~~~~~~~
 
-On the seven-layer stack nothing lies above M7, and no chip wire can contact
-an M7 strap along its length. The chip's supply reaches the block only at the
-ends of its M7 straps, on the north and south block edges. The static IR
-analysis therefore places its sources only at those strap ends, and the grid
-is sized from that run before the outline is fixed at RTL freeze. The chip's
-own drop to the strap ends is the chip's share of the supply budget.
+On the seven-layer stack nothing lies above M7, so no chip wire can contact
+a strap along its length. The chip's supply reaches the block only at its
+edges, through a ring around it, where the straps end: the M7 straps on the
+north and south edges outside the band, the M5 straps on the same edges under
+the band, and the M6 straps on the west and east edges. These strap ends are
+the block's supply pins and the sources of the static IR analysis, and the
+HLU integration notes give the ring. The chip's own drop to the strap ends is
+the chip's share of the supply budget.
+
+The M5 ends under the band carry most of the benefit, because they feed the
+band centre and the inner macros directly instead of over up to 67 um of M6
+from the band-edge M7 pairs. With M7 and M6 ends alone the estimate stayed at
+24 mV. The M6 straps were once placed with ``VSS`` half a pitch from
+``VDD``, which left ``VSS`` one strap short and 3.6 um further from the fed
+edges, and made ``VSS`` about 2 mV worse everywhere. The pairs remove that
+(run r11 IR attempts).
 
 Budget
 ~~~~~~
