@@ -44,14 +44,16 @@ stage = "layout"
 reason = "scan flops replace plain flops after synthesis and the chains are stitched after global placement"
 
 # register port handshake
+# Registers go by their flops' instance names, since each flop's QN net is internal
+# and its inverter drives the register's wire.
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regport.held_request", "u_regport.core_acknowledge"]
+from = ["u_regport.held_request_reg", "u_regport.core_acknowledge_reg"]
 reason = "four-phase request and acknowledge, each into a two-flop hlu_sync on the other clock"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_regport.held_address", "u_regport.held_wdata", "u_regport.held_write", "u_regport.core_rdata"]
+from = ["u_regport.held_address[*]_reg", "u_regport.held_wdata[*]_reg", "u_regport.held_write_reg", "u_regport.core_rdata[*]_reg"]
 reason = "held unchanged by the handshake; the command registers load on the synchronized request and the port read data on the synchronized acknowledge"
 
 # resets
