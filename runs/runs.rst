@@ -22,6 +22,7 @@ r07b Global route              12    -2.0     -2         +15.0 0        ..    62
 r08  Global route              8     +0.6     ..         +15.0 0        ..    54,784  ..         ..
 r09  Detailed route, GDS       8     -31.6    -642       -4.3  0        0     54,938  8,870      9.42%
 r10  ECO, GDS, sign-off        8     +7.2     0          +1.0  0        0     55,139  8,891      9.57%
+r11t ECO, GDS, sign-off        8     +10.3    0          +4.8  0        0     62,560  9,257      10.25%
 ==== ========================= ===== ======== ========== ===== ======== ===== ======= ========== =======
 
 Detailed routing of r08 had not finished when it was recorded. The r03 slack
@@ -57,3 +58,8 @@ Records
   with shift mode's write data, slew, clock-pin slew, port buffers), its
   route, the sign-off run that met timing, slew, clocks, DRC and LVS, the
   drop maps, and the RTL freeze.
+- r11_ir_attempts.rst: three attempts at the static IR limit (feed points,
+  grid, floorplan) judged by an estimate on placed databases (r11a to r11d).
+- r11t_trial.rst: trial of the closure flow (flop mapping, port and slew
+  repair before routing, shift-mode hold after the tree), its small ECO, the
+  exception table and a full sign-off run.
