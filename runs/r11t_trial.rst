@@ -175,10 +175,13 @@ shift        +907 ps    +25.5 ps   +997 ps    +5.3 ps
 - ``power``: the macros' own Liberty power is 2.574 to 2.588 mW each in
   ``power/instances.tsv``, so with the 5.45 mW that sign-off adds each macro
   is taken at 8.02 to 8.04 mW, at least the specification's 8.0 mW.
-- The ``routing``, ``goals``, ``faults`` and ``record`` checks had not
-  printed when this record was written. ``faults`` cannot pass here, since
-  the trial built no hand-off views, and ``record`` compares with r10's
-  figures, which the new macro power moves.
+- The verdict was ``SIGNOFF FAIL hlu (not signed off): 25 passed; failed:
+  crossings, faults, record; open: rtl, ir``, with ``goals`` passing (the
+  die-area goal among them) and the total power at 137.17 mW. ``faults``
+  could not run its four hand-off faults, since the trial built no hand-off
+  views ("the command fails without the fault"), and ``record`` compares
+  with r10's figures (power 177.87 mW at the old macro power, cell area
+  8,891 um2, 46,607 synthesized cells), which r11 records again.
 
 What this trial did not cover
 -----------------------------
