@@ -36,9 +36,11 @@ signoff-flow:
 signoff-handoff:
 	$(MAKE) --no-print-directory handoff
 
-# OPEN exits 0, FAIL and ERROR do not
+# OPEN exits 0, FAIL and ERROR do not. SIGNOFF_FLAGS=--record writes the run's
+# figures to runs/signoff.csv in the same run.
+SIGNOFF_FLAGS ?=
 signoff-signoff:
-	signoff run signoff/hlu.toml --out $(SIGNOFF_DIR)/hlu
+	signoff run signoff/hlu.toml --out $(SIGNOFF_DIR)/hlu $(SIGNOFF_FLAGS)
 
 # own checks on the final layout
 signoff-scan-shift:
