@@ -13,9 +13,11 @@ read_sdc [file dirname $flow_dir]/constraints/flow.sdc
 source $rc_tcl
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   read_spef $::env(SPEF)
+  puts "clock_report: $corner database $::env(DB), parasitics $::env(SPEF)"
 } else {
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement
+  puts "clock_report: $corner database $::env(DB), parasitics estimated from placement"
 }
 
 # The kit's limit is the Liberty max_transition of the cells, 320 ps at SS.
@@ -71,6 +73,8 @@ set worst 0.0
 set worst_pin ""
 set over 0
 foreach clock {clk reg_clk} {
+  set clock_worst 0.0
+  set clock_worst_pin ""
   # the port's net carries the port's name
   set nets [get_nets -quiet $clock]
   set seen {}
@@ -84,9 +88,9 @@ foreach clock {clk reg_clk} {
     foreach pin [get_pins -quiet -of_objects $net] {
       set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
       incr pins
-      if {$slew > $worst} {
-        set worst $slew
-        set worst_pin [get_full_name $pin]
+      if {$slew > $clock_worst} {
+        set clock_worst $slew
+        set clock_worst_pin [get_full_name $pin]
       }
       if {$slew > $slew_limit} {
         incr over
@@ -101,9 +105,9 @@ foreach clock {clk reg_clk} {
         foreach output [get_pins -of_objects $cell -filter "direction == output"] {
           set slew [expr {max([get_property $output slew_max_rise], [get_property $output slew_max_fall])}]
           incr pins
-          if {$slew > $worst} {
-            set worst $slew
-            set worst_pin [get_full_name $output]
+          if {$slew > $clock_worst} {
+            set clock_worst $slew
+            set clock_worst_pin [get_full_name $output]
           }
           if {$slew > $slew_limit} {
             incr over
@@ -116,6 +120,16 @@ foreach clock {clk reg_clk} {
         }
       }
     }
+  }
+  set root none
+  if {[get_clocks -quiet $clock] ne ""} {
+    set root [join [lmap source [get_property [get_clocks $clock] sources] {get_full_name $source}] ,]
+  }
+  puts [format "clock_report: %s %s root %s, worst tree slew %.1f ps at %s" \
+    $corner $clock $root $clock_worst $clock_worst_pin]
+  if {$clock_worst > $worst} {
+    set worst $clock_worst
+    set worst_pin $clock_worst_pin
   }
 }
 if {$pins == 0} {
