@@ -38,6 +38,16 @@ Manifest          ``MANIFEST``            Size and SHA-256 of each view, with
 There is one SPEF, because the kit has one set of extraction rules for every
 corner.
 
+The pin map, the clock trees and the Vt mix below are generated from a
+finished run's build and name that run in their captions. They are written
+again from the abstract, the final database and its parasitics with
+
+::
+
+   make integration-tables RUN=name
+
+which starts no flow stage and stops when one of those files is missing.
+
 The abstract obstructs M1 to M6 over the whole block with one rectangle per
 layer, inside which the pins are drawn, and M7 outside the band. It has no M7
 obstruction in the band. The supply pins are the strap ends listed under
@@ -108,6 +118,16 @@ wire below M7 and no V6 in the band. The block's parasitics do not include
 the chip's wires in the band. Under the band the block's M6 is mostly wide
 supply straps, which screen most of the block's signals from them.
 
+Pin map
+-------
+
+Every signal pin lies on the die edge, on one layer. The span of a group is
+taken along its edge, as x on the north and south edges and as y on the west
+and east edges, from the block's lower left corner. The supply pins are the
+strap ends described under Supply and are summarized per net, edge and layer.
+
+.. include:: generated/pin_map.rst
+
 Supply
 ------
 
@@ -144,6 +164,16 @@ The block's static IR drop is counted from these strap ends against the
 specification's limit of 3% per rail (21 mV). The chip's own drop from its
 supply to the strap ends is not part of that figure and comes on top of it,
 so the chip must budget it within its own share of the supply tolerance.
+
+Vt mix
+------
+
+The block uses the kit's SLVT and LVT cells. The specification's SLVT limit
+is a share of the logic cells by count, which include the clock, repair and
+tie cells. Taps, end caps, fill and decap are counted as physical cells, and
+the macros apart from both.
+
+.. include:: generated/vt_mix.rst
 
 Port timing budgets
 -------------------
@@ -204,6 +234,15 @@ Either reset can be applied alone, and the HLU interface gives the outcome
 of every access that it meets. After ``rst_n`` the engine clears its table
 for 256 core cycles and stays disabled until software enables it.
 
+Each clock tree is measured on the final layout with its extracted
+parasitics, one corner per session. Insertion delay runs from the root port
+to the clock pins of the registers. Setup skew is the worst that OpenSTA
+finds between a launching and a capturing clock pin on a timed path, clock
+gates included, and it contains the setup uncertainty. Slew is the worst at
+any pin of the tree.
+
+.. include:: generated/clocks.rst
+
 Scan
 ----
 
@@ -221,6 +260,14 @@ pins, so both resets must be held deasserted during shift. ``scan_en`` is 1
 while shifting and enables every clock gate. Both clocks shift at up to 100
 MHz, and capture is timed as in functional mode. The macros are not scanned.
 In functional operation ``scan_en`` and ``scan_mode`` are tied to 0.
+
+Register map
+------------
+
+The register port's registers, with their addresses, access, fields and
+reset values, are specified in the HLU interface, section Registers. What a
+reset of either domain does to an access in progress is given there under
+Resets.
 
 Register programming after reset
 --------------------------------
