@@ -13,8 +13,6 @@ set cell_area 0.0
 set physical_area 0.0
 set macros 0
 set macro_area 0.0
-set flavours {SLVT 0 LVT 0 RVT 0 other 0}
-set flavour_areas {SLVT 0.0 LVT 0.0 RVT 0.0 other 0.0}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
@@ -32,12 +30,6 @@ foreach inst [$block getInsts] {
     if {[string match *_ASAP7_75t_SL $name]} {
       incr slvt
     }
-    set flavour other
-    if {[regexp {_ASAP7_75t_(SL|L|R)$} $name -> suffix]} {
-      set flavour [dict get {SL SLVT L LVT R RVT} $suffix]
-    }
-    dict incr flavours $flavour
-    dict set flavour_areas $flavour [expr {[dict get $flavour_areas $flavour] + $area}]
   }
 }
 
@@ -56,8 +48,3 @@ puts [format "measure: cells %d (%.1f um2), macros %d (%.1f um2), taps and end c
 puts [format "measure: utilization %.2f%% (cells and macros), %.2f%% with taps and end caps" \
   $utilization $with_physical]
 puts [format "measure: SLVT %d of %d cells, %.2f%%" $slvt $cells $slvt_share]
-dict for {flavour count} $flavours {
-  if {$count > 0 || $flavour ne "other"} {
-    puts [format "measure: vt %s %d cells, %.1f um2" $flavour $count [dict get $flavour_areas $flavour]]
-  }
-}

@@ -30,9 +30,9 @@ $(TABLES_CLOCK_LOGS): $(TABLES_DIR)/clock_%.log: $(TABLES_DB) $(TABLES_SPEF) flo
 	CORNER=$* DB=$(TABLES_DB) SPEF=$(TABLES_SPEF) $(OPENROAD) -log $@.part flow/clock_report.tcl
 	@mv $@.part $@
 
-$(TABLES_DIR)/measure.log: $(TABLES_DB) flow/measure.tcl
+$(TABLES_DIR)/measure.log: $(TABLES_DB) flow/measure.tcl flow/vt_count.tcl
 	@mkdir -p $(TABLES_DIR)
-	DB=$(TABLES_DB) $(OPENROAD) -log $@.part flow/measure.tcl
+	DB=$(TABLES_DB) $(OPENROAD) -log $@.part flow/vt_count.tcl
 	@mv $@.part $@
 
 # each generator must reject its bad inputs
