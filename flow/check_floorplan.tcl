@@ -338,15 +338,19 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# Placement can put ten or more repair buffers on the long wire from the last flop to
+# its scan_out pin, so the walk allows 32 in a row. Its work is bounded by the buffer
+# trees that hang off each flop's output, not by this depth.
+set buffer_depth 32
 if {$stitched} {
   set on_chain 0
   for {set chain 0} {$chain < 8} {incr chain} {
     set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-    set step [chain_step $net "scan_out\[$chain\]" 8]
+    set step [chain_step $net "scan_out\[$chain\]" $buffer_depth]
     set length 0
     while {$step ne "" && $step ne "out" && $length <= $scan_flops} {
       incr length
-      set step [chain_step [[$step findITerm QN] getNet] "scan_out\[$chain\]" 8]
+      set step [chain_step [[$step findITerm QN] getNet] "scan_out\[$chain\]" $buffer_depth]
     }
     check [expr {$step eq "out"}] "scan chain $chain does not reach scan_out\[$chain\]"
     incr on_chain $length
