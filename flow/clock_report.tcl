@@ -81,7 +81,11 @@ foreach clock {clk reg_clk} {
       continue
     }
     dict set seen [get_full_name $net] 1
+    # the driver's output was read with its cell
     foreach pin [get_pins -quiet -of_objects $net] {
+      if {[get_property $pin direction] ne "input"} {
+        continue
+      }
       set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
       incr pins
       if {$slew > $worst} {
@@ -91,9 +95,6 @@ foreach clock {clk reg_clk} {
       if {$slew > $slew_limit} {
         incr over
         puts [format "clock_report: FAIL %s slew %.1f ps" [get_full_name $pin] $slew]
-      }
-      if {[get_property $pin direction] ne "input"} {
-        continue
       }
       set cell [get_cells -of_objects $pin]
       set master [get_property $cell ref_name]
