@@ -38,15 +38,19 @@ CHECK_DB ?= $(PNR_DIR)/3_place.odb
 check-floorplan:
 	DB=$(CHECK_DB) $(OPENROAD) flow/check_floorplan.tcl
 
-# The check must fail on a copy of the grid with a turned macro, clk on the west edge
-# and an M7 strap in the band, and name each fault.
+# The check must fail on a copy of the grid with a turned macro, clk on the west edge,
+# an M7 strap in the band and a netlist grown by 1% of the core, and name each fault.
+# The copy stands in for the floorplan checkpoint too, since utilization is read there.
 check-floorplan-fails: pdn
 	GOOD_DB=$(PNR_DIR)/2_pdn.odb BAD_DB=$(PNR_DIR)/floorplan_bad.odb \
 	  $(OPENROAD) tests/cases/floorplan_bad.tcl
-	@if DB=$(PNR_DIR)/floorplan_bad.odb $(OPENROAD) flow/check_floorplan.tcl \
-	  >$(PNR_LOGS)/floorplan_bad.log 2>&1; then \
+	GOOD_DB=$(PNR_DIR)/floorplan_bad.odb BAD_DB=$(PNR_DIR)/floorplan_bad.odb \
+	  $(OPENROAD) tests/cases/floorplan_grown.tcl
+	@if DB=$(PNR_DIR)/floorplan_bad.odb FLOORPLAN_DB=$(PNR_DIR)/floorplan_bad.odb \
+	  $(OPENROAD) flow/check_floorplan.tcl >$(PNR_LOGS)/floorplan_bad.log 2>&1; then \
 	  echo "check_floorplan passed a bad floorplan"; exit 1; fi
 	@grep '^FAIL' $(PNR_LOGS)/floorplan_bad.log
+	@grep -q '^FAIL: floorplan utilization ' $(PNR_LOGS)/floorplan_bad.log
 	@grep -q 'read-data pins face south' $(PNR_LOGS)/floorplan_bad.log
 	@grep -q '^FAIL: clk is on the west edge' $(PNR_LOGS)/floorplan_bad.log
 	@grep -q 'VDD M7 shapes inside the band' $(PNR_LOGS)/floorplan_bad.log

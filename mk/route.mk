@@ -5,7 +5,7 @@ KIT_CELL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/
 GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
 CHECK_GDS_LAYERS = $(GDS_PYTHON) flow/check_gds_layers.py --lyt $(KIT_LYT) --lyp $(KIT_LYP) --top hlu
 
-.PHONY: cts groute route eco final gds clock-report check-gds-layers check-gds-layers-fails
+.PHONY: cts groute route eco final gds clock-report clock-report-fails check-gds-layers check-gds-layers-fails
 
 cts: place
 	@$(STAMP) $(BUILD)/stamps/cts --in flow/cts.tcl flow/measure.tcl flow/config.tcl $(ROUTE_SDC) \
@@ -64,8 +64,26 @@ check-gds-layers-fails:
 
 # one corner a session
 CLOCK_CORNERS = slow fast
-clock-report:
-	@for corner in $(CLOCK_CORNERS); do \
-	  CORNER=$$corner DB=$(CLOCK_DB) $(OPENROAD) -log $(PNR_LOGS)/clock_$$corner.log flow/clock_report.tcl || exit 1; \
-	done
 CLOCK_DB ?= $(PNR_DIR)/4_cts.odb
+CLOCK_LOGS ?= $(PNR_LOGS)
+clock-report:
+	@mkdir -p $(CLOCK_LOGS)
+	@for corner in $(CLOCK_CORNERS); do \
+	  CORNER=$$corner DB=$(CLOCK_DB) $(OPENROAD) -log $(CLOCK_LOGS)/clock_$$corner.log flow/clock_report.tcl || exit 1; \
+	done
+
+# The report must fail at the slow corner on a copy of the tree in which the buffer on
+# the longest clock net is the kit's weakest, and name that buffer's output.
+CLOCK_BAD = $(BUILD)/tests/clock_weak_buffer
+clock-report-fails: cts
+	@mkdir -p $(CLOCK_BAD)
+	GOOD_DB=$(PNR_DIR)/4_cts.odb BAD_DB=$(CLOCK_BAD).odb \
+	  $(OPENROAD) -log $(CLOCK_BAD)/build.log tests/cases/clock_weak_buffer.tcl >/dev/null
+	@if SPEF= $(MAKE) --no-print-directory clock-report CLOCK_DB=$(CLOCK_BAD).odb CLOCK_CORNERS=slow \
+	  CLOCK_LOGS=$(CLOCK_BAD) >$(CLOCK_BAD)/make.log 2>&1; then \
+	  cat $(CLOCK_BAD)/make.log; echo "clock_report passed a tree with a weak buffer"; exit 1; fi
+	@grep '^clock_report: FAIL' $(CLOCK_BAD)/clock_slow.log
+	@buffer=$$(sed -n 's/^clock_weak_buffer: \([^ ]*\) .*/\1/p' $(CLOCK_BAD)/build.log | tr -d '\\'); \
+	  test -n "$$buffer" && grep -qF "clock_report: FAIL $$buffer/Y slew" $(CLOCK_BAD)/clock_slow.log
+	@grep -q 'clock_report: slow fails' $(CLOCK_BAD)/make.log
+	@echo "clock_report rejected the tree with a weak buffer, as it must"

@@ -1,5 +1,6 @@
 SIGNOFF_DIR = $(BUILD)/signoff
-SIGNOFF_STEPS = flow handoff signoff scan-shift fourstate gds-layers measure clock-report abstract floorplan exceptions counter-top
+SIGNOFF_STEPS = flow handoff signoff scan-shift fourstate gds-layers measure clock-report abstract floorplan exceptions \
+  counter-top check-fails
 FINAL_DB = $(PNR_DIR)/final.odb
 FINAL_SPEF = $(PNR_DIR)/final.spef
 SLVT_LIMIT_PCT = 32
@@ -53,13 +54,7 @@ signoff-gds-layers:
 	$(MAKE) --no-print-directory check-gds-layers
 
 signoff-measure:
-	DB=$(FINAL_DB) $(OPENROAD) -log $(SIGNOFF_DIR)/measure.log flow/measure.tcl
-	@awk -v limit=$(SLVT_LIMIT_PCT) ' \
-	  /^measure: SLVT / { found = 1; share = $$NF; sub(/%/, "", share); \
-	    over = share + 0 > limit } \
-	  END { if (!found) { print "signoff: FAIL no SLVT share in the measure log"; exit 1 } \
-	    print "signoff: " (over ? "FAIL " : "") "SLVT " share "% of cells, limit " limit "%"; exit over }' \
-	  $(SIGNOFF_DIR)/measure.log
+	$(MAKE) --no-print-directory check-slvt SLVT_DB=$(FINAL_DB) SLVT_LOG=$(SIGNOFF_DIR)/measure.log
 
 signoff-clock-report:
 	SPEF=$(FINAL_SPEF) $(MAKE) --no-print-directory clock-report CLOCK_DB=$(FINAL_DB)
@@ -80,3 +75,51 @@ signoff-exceptions:
 
 signoff-counter-top:
 	$(MAKE) --no-print-directory bench-counter-top
+
+signoff-check-fails:
+	$(MAKE) --no-print-directory own-check-fails
+
+# SLVT share of the logic cells
+# The share is taken from the counts, not from the rounded percentage, so that one
+# cell over the limit fails.
+SLVT_DB ?= $(FINAL_DB)
+SLVT_LOG ?= $(SIGNOFF_DIR)/measure.log
+.PHONY: check-slvt check-slvt-fails
+check-slvt:
+	@mkdir -p $(dir $(SLVT_LOG))
+	@rm -f $(SLVT_LOG)
+	DB=$(SLVT_DB) $(OPENROAD) -log $(SLVT_LOG) flow/measure.tcl
+	@awk -v limit=$(SLVT_LIMIT_PCT) -v file=$(SLVT_LOG) ' \
+	  /^measure: SLVT / { lines++; slvt = $$3; cells = $$5 } \
+	  END { if (lines != 1 || slvt !~ /^[0-9]+$$/ || cells !~ /^[1-9][0-9]*$$/) { \
+	      print "check_slvt: FAIL no single readable SLVT line in " file; exit 1 } \
+	    share = 100.0 * slvt / cells; over = share > limit + 0; \
+	    printf "check_slvt: %sSLVT %d of %d cells, %.3f%%, limit %s%%\n", over ? "FAIL " : "", slvt, cells, share, limit; \
+	    exit over }' \
+	  $(SLVT_LOG)
+
+# the check must reject the floorplan database with one cell over the limit swapped to SLVT
+check-slvt-fails: floorplan
+	@mkdir -p $(BUILD)/tests
+	GOOD_DB=$(PNR_DIR)/2_floorplan.odb BAD_DB=$(BUILD)/tests/slvt_over_limit.odb SHARE=$(SLVT_LIMIT_PCT) \
+	  $(OPENROAD) -log $(BUILD)/tests/slvt_over_limit_build.log tests/cases/slvt_over_limit.tcl >/dev/null
+	@if $(MAKE) --no-print-directory check-slvt SLVT_DB=$(BUILD)/tests/slvt_over_limit.odb \
+	  SLVT_LOG=$(BUILD)/tests/slvt_over_limit.log >$(BUILD)/tests/check_slvt_over_limit.log 2>&1; then \
+	  cat $(BUILD)/tests/check_slvt_over_limit.log; echo "check_slvt passed a database over the SLVT limit"; exit 1; fi
+	@grep '^check_slvt: FAIL SLVT' $(BUILD)/tests/check_slvt_over_limit.log
+	@echo "check_slvt rejected the database over the SLVT limit, as it must"
+
+# failing cases of the project's own checks
+# Every case runs even when an earlier one does not fail as it must.
+OWN_CHECK_FAILS = platform-check-fails fourstate-fails check-floorplan-fails check-slvt-fails scan-shift-fails \
+  clock-report-fails check-gds-layers-fails check-abstract-fails check-abstract-supply-fails \
+  check-timing-model-fails check-manifest-fails
+.PHONY: own-check-fails
+own-check-fails:
+	@missed=; \
+	for case in $(OWN_CHECK_FAILS); do \
+	  echo "own-check-fails: $$case"; \
+	  $(MAKE) --no-print-directory $$case || missed="$$missed $$case"; \
+	done; \
+	if [ -n "$$missed" ]; then echo "own-check-fails: FAIL$$missed"; exit 1; fi; \
+	echo "own-check-fails: all $(words $(OWN_CHECK_FAILS)) checks rejected their bad inputs"

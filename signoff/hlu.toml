@@ -95,6 +95,28 @@ build = "python3 tests/faults/platform_keeps_m8.py build/platform/lef/asap7_tech
 command = "make platform"
 says = "names M8"
 
+# own checks on the final layout
+[[fault]]
+name = "slvt_over_limit"
+build = "env GOOD_DB=build/hlu/final.odb BAD_DB=build/hlu/final.odb SHARE=32 openroad -threads 2 -no_init -no_splash -exit tests/cases/slvt_over_limit.tcl"
+command = "make signoff-measure THREADS=2"
+says = "check_slvt: FAIL SLVT"
+needs = ["build/hlu/final.odb"]
+
+[[fault]]
+name = "netlist_grown_under_outline"
+build = "env GOOD_DB=build/hlu/2_floorplan.odb BAD_DB=build/hlu/2_floorplan.odb openroad -threads 2 -no_init -no_splash -exit tests/cases/floorplan_grown.tcl"
+command = "make signoff-floorplan THREADS=2"
+says = "FAIL: floorplan utilization"
+needs = ["build/hlu/2_floorplan.odb", "build/hlu/final.odb"]
+
+[[fault]]
+name = "clock_buffer_weakened"
+build = "env GOOD_DB=build/hlu/final.odb BAD_DB=build/hlu/final.odb openroad -threads 2 -no_init -no_splash -exit tests/cases/clock_weak_buffer.tcl"
+command = "make signoff-clock-report THREADS=2"
+says = "clock_report: FAIL clkbuf_macro_2/Y slew"
+needs = ["build/hlu/final.odb", "build/hlu/final.spef", "build/platform/lib/*.lib"]
+
 # Hand-off views, once a signed-off run's views are committed under views/. The GDS,
 # netlist and SPEF are not committed.
 # [[rebuilt]]
