@@ -38,6 +38,7 @@ ci-early:
 ci-floorplan:
 	test -f $(CI_PLACED)
 	$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(CI_PLACED)
+	$(MAKE) --no-print-directory check-floorplan-fails
 
 ci-polarity:
 	$(MAKE) --no-print-directory flop-polarity
