@@ -72,9 +72,11 @@ clock-report:
 	  CORNER=$$corner DB=$(CLOCK_DB) $(OPENROAD) -log $(CLOCK_LOGS)/clock_$$corner.log flow/clock_report.tcl || exit 1; \
 	done
 
-# The report must fail at the slow corner on a copy of the tree in which the buffer on
-# the longest clock net is the kit's weakest, and name that buffer's output.
+# The report must fail at the slow corner on two copies of the tree. In the first the
+# buffer on the longest clock net is the kit's weakest, and the report must name that
+# buffer's output. In the second the reg_clk port drives nothing.
 CLOCK_BAD = $(BUILD)/tests/clock_weak_buffer
+CLOCK_CUT = $(BUILD)/tests/clock_port_cut
 clock-report-fails: cts
 	@mkdir -p $(CLOCK_BAD)
 	GOOD_DB=$(PNR_DIR)/4_cts.odb BAD_DB=$(CLOCK_BAD).odb \
@@ -86,4 +88,12 @@ clock-report-fails: cts
 	@buffer=$$(sed -n 's/^clock_weak_buffer: \([^ ]*\) .*/\1/p' $(CLOCK_BAD)/build.log | tr -d '\\'); \
 	  test -n "$$buffer" && grep -qF "clock_report: FAIL $$buffer/Y slew" $(CLOCK_BAD)/clock_slow.log
 	@grep -q 'clock_report: slow fails' $(CLOCK_BAD)/make.log
-	@echo "clock_report rejected the tree with a weak buffer, as it must"
+	@mkdir -p $(CLOCK_CUT)
+	GOOD_DB=$(PNR_DIR)/4_cts.odb BAD_DB=$(CLOCK_CUT).odb \
+	  $(OPENROAD) -log $(CLOCK_CUT)/build.log tests/cases/clock_port_cut.tcl >/dev/null
+	@if SPEF= $(MAKE) --no-print-directory clock-report CLOCK_DB=$(CLOCK_CUT).odb CLOCK_CORNERS=slow \
+	  CLOCK_LOGS=$(CLOCK_CUT) >$(CLOCK_CUT)/make.log 2>&1; then \
+	  cat $(CLOCK_CUT)/make.log; echo "clock_report passed a reg_clk that reaches no register"; exit 1; fi
+	@grep '^clock_report: FAIL' $(CLOCK_CUT)/clock_slow.log
+	@grep -q '^clock_report: FAIL reg_clk reaches no register' $(CLOCK_CUT)/clock_slow.log
+	@echo "clock_report rejected the tree with a weak buffer and the cut reg_clk port, as it must"
