@@ -20,7 +20,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-set target [expr {int(ceil([llength $cells] * $::env(SHARE) / 100.0))}]
+set target [expr {int(floor([llength $cells] * $::env(SHARE) / 100.0))}]
 set swapped 0
 foreach inst $cells {
   if {$slvt > $target} {
