@@ -39,6 +39,7 @@ ci-floorplan:
 	test -f $(CI_PLACED)
 	$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(CI_PLACED)
 	$(MAKE) --no-print-directory platform-check-fails platform-sums-fails
+	$(MAKE) --no-print-directory check-floorplan-fails
 
 ci-polarity:
 	$(MAKE) --no-print-directory flop-polarity
