@@ -1,8 +1,8 @@
 HLU integration notes
 =====================
 
-The HLU is delivered as a hard block for each packet pipe. It is about
-406 um by 270 um (estimate, fixed at RTL freeze), holds sixteen
+The HLU is delivered as a hard block for each packet pipe. Its die is
+406.62 um by 271.08 um, fixed at RTL freeze. It holds sixteen
 ``fakeram7_256x256`` macros, and uses metal M1 to M7 for its signals and
 supply. The middle third of its width is left free on M7 for the chip's
 cross-pipe buses. Its ports, registers and behaviour are defined in the HLU
@@ -108,9 +108,9 @@ M7 band
 -------
 
 M7 is vertical, so the band runs north to south over the middle third of the
-block's width, from x = W/3 to x = 2W/3 for a block of width W (135.3 um to
-270.7 um at the estimated outline). The block has no shape on M7 in the
-band.
+block's width, from x = W/3 to x = 2W/3 for a block of width W (135.54 um
+to 271.08 um from the block's lower left corner). The block has no shape on
+M7 in the band.
 
 The chip may route its cross-pipe signals on M7 in the band, along M7's
 preferred direction. Nothing else of the chip may lie over the block: no
@@ -131,9 +131,13 @@ strap ends described under Supply and are summarized per net, edge and layer.
 Supply
 ------
 
-``VDD`` and ``VSS`` are at 0.7 V typical. The block draws about 195 mA per
-rail (estimate), with each macro at 8 mW and the logic at the 8.5 mW that
-sign-off measured on the workload in run r10.
+``VDD`` and ``VSS`` are at 0.7 V typical. On the testbench workload at TT
+the block draws 137.2 mW, about 196 mA per rail (run r11t, an estimate). Of
+this the logic takes 8.6 mW and the sixteen macros 128.6 mW. Each macro's
+own Liberty power is 2.57 to 2.60 mW, and sign-off adds the specification's
+5.45 mW to each, so every macro is taken at 8.02 to 8.05 mW. The design
+clocks every macro on every core cycle, so these figures hold for any
+traffic.
 
 Because nothing lies above M7, the chip can reach the block's grid only at its
 edges, where the supply straps end. The chip must hold every one of the
@@ -292,3 +296,32 @@ To change the seeds in service, write 0 to ``CTRL``, wait for ``IDLE``
 (bit 1 of ``STATUS``), write the seeds, set ``ENABLE`` again and wait for
 ``OPEN``. The seed writes erase the table, so the table manager must load
 every entry again.
+
+What was not checked
+--------------------
+
+The sign-off run of r11t judged the block alone. The following lie outside
+it or were only estimated:
+
+- The macro has a typical-only timing view and no layout. Every arc through a
+  macro is an estimate at SS and FF, DRC and LVS take the macros as black
+  boxes from their LEF pins, and the chip's GDS merge must supply their
+  layout.
+- The macros' power is their Liberty figure plus the specification's
+  5.45 mW each, so power and IR drop are estimates. The workload activity
+  comes from a simulation without cell delays, so glitch power is left out.
+- The DRC deck ran on 230 of the die's 1,148 windows, drawn at random, and
+  the rules that stock blocks of the kit also break are not judged. The kit has
+  no LVS deck, so LVS traced the GDS metal and vias to the cells' pins and
+  extracted no devices. The kit has no antenna rules.
+- Only static IR drop was analysed, from the feed points. Dynamic drop,
+  electromigration (the kit gives no current limits) and crosstalk were not
+  analysed, and the block's parasitics leave out the chip's wires in the
+  band.
+- The crossings between ``clk`` and ``reg_clk`` were checked for structure,
+  not for mean time between failures.
+- Scan was checked by simulating a shift through every chain. No test
+  patterns or fault coverage were produced.
+- The block has not been timed flat with the chip. The timing models leave
+  out what is listed under Hand-off views, so the chip must keep the margins
+  given there.
