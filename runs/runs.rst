@@ -23,6 +23,7 @@ r08  Global route              8     +0.6     ..         +15.0 0        ..    54
 r09  Detailed route, GDS       8     -31.6    -642       -4.3  0        0     54,938  8,870      9.42%
 r10  ECO, GDS, sign-off        8     +7.2     0          +1.0  0        0     55,139  8,891      9.57%
 r11t ECO, GDS, sign-off        8     +10.3    0          +4.8  0        0     62,560  9,257      10.25%
+r11  Detailed route, running 8       +0.3     ..         +15.0 0        2     62,883  9,287      10.65%
 ==== ========================= ===== ======== ========== ===== ======== ===== ======= ========== =======
 
 Detailed routing of r08 had not finished when it was recorded. The r03 slack
@@ -33,7 +34,9 @@ reset ports, and the cells and area are those of the clock tree before that
 repair. From r09 on, slack, hold and DRC are those of the final database with
 OpenRCX parasitics (hold at FF), DRC is the detailed router's count, and the
 sign-off figures are in each record (r10 at sign-off: setup +21.5 ps, hold
-+3.5 ps).
++3.5 ps). r11's row gives the global-route slack, the clock-tree database's cells and
+the router's count after its 48th iteration, since it had not ended when it
+was recorded.
 
 Records
 -------
@@ -63,3 +66,6 @@ Records
 - r11t_trial.rst: trial of the closure flow (flop mapping, port and slew
   repair before routing, shift-mode hold after the tree), its small ECO, the
   exception table and a full sign-off run.
+- r11_clean_run.rst: the clean rebuild with the new grid, whose detailed
+  route converged slowly (2 violations after 48 iterations, about five
+  hours).
