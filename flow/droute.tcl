@@ -9,8 +9,11 @@ read_guides $design_dir/5_route.guide
 # the layers of the global route: signals on M2 to M7, the clock on M4 and above
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 
+# At most 24 iterations: r11's router spent its last 30 iterations and three hours on
+# its last 9 violations, and the ECO stage (flow/eco_route.tcl) reroutes what is left
+# with the violating nets cleared.
 set_thread_count [ord::thread_count]
-detailed_route -output_drc $report_dir/5_route_drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $report_dir/5_route_drc.rpt -droute_end_iter 24 -verbose 1
 
 if {![file exists $report_dir/5_route_drc.rpt]} {
   error "droute: the router wrote no violation report"

@@ -16,28 +16,24 @@ define_pdn_grid -name core -voltage_domains CORE -pins M7 -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 
-# In the band M5 is the only vertical supply layer and carries the current from the
-# north and south feed points, so its straps there are 3.4 times as wide as over the
-# outer thirds, where M7 does that work. Strap offsets count from the core edge.
+# M5 straps of 0.12 um at 5.4 um over the whole core. Run r11 had 0.408 um straps in
+# the band and over the macros, with M6 pairs at half the pitch below; its detailed
+# route needed 48 iterations and five hours and still left two violations (M4 and V4,
+# runs/r11_clean_run.rst), where r11t, with this M5 and as much M6, took 12. With
+# the feed points at the M5 and M6 strap ends, r11a's estimate of such a grid was
+# 15.6 mV VDD and 16.1 mV VSS (runs/r11_ir_attempts.rst), within the 21 mV limit.
 set band_left [expr {$die_width / 3.0}]
 set band_right [expr {2.0 * $die_width / 3.0}]
-set m5_pitch 5.4
-set m5_offset 0.3
-set west_straps [expr {int(ceil(($band_left - $core_left - $m5_offset) / $m5_pitch))}]
-set band_straps [expr {int(ceil(($band_right - $core_left - $m5_offset) / $m5_pitch)) - $west_straps}]
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch \
-  -offset $m5_offset -number_of_straps $west_straps
-add_pdn_stripe -grid core -layer M5 -width 0.408 -spacing 0.072 -pitch $m5_pitch \
-  -offset [expr {$m5_offset + $west_straps * $m5_pitch}] -number_of_straps $band_straps
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch \
-  -offset [expr {$m5_offset + ($west_straps + $band_straps) * $m5_pitch}]
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 
 # Under the band the M6 straps carry the current of the logic and of the four inner
 # macros sideways from the M7 pairs at the band edges. They run the whole width, one
-# straight run each, as VDD and VSS pairs 0.072 um apart at 3.584 um. Pairs give both
-# nets the same count and the same distance to the fed north and south edges. With the
-# nets half a pitch apart, VSS met M6 3.6 um further from the edges and lost a strap.
-add_pdn_stripe -grid core -layer M6 -width 0.544 -spacing 0.072 -pitch 3.584 -offset 0.528 \
+# straight run each, as VDD and VSS pairs 0.072 um apart at 7.168 um, 15% of M6 as in
+# r11t. Pairs give both nets the same count and the same distance to the fed north and
+# south edges. With the nets half a pitch apart, VSS met M6 3.6 um further from the
+# edges and lost a strap (runs/r11_ir_attempts.rst). Pairs at 3.584 um (r11) doubled
+# the M6 metal and its V5 cuts and took a fifth of M6's routing resource.
+add_pdn_stripe -grid core -layer M6 -width 0.544 -spacing 0.072 -pitch 7.168 -offset 0.528 \
   -snap_to_grid -extend_to_boundary
 
 # M7 straps stand only in the outer thirds, each set worked outward from its band edge,
@@ -67,12 +63,10 @@ add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 
 # macro grid
-# M5 straps over each macro cross its M4 supply pins and reach the M6 straps above. They
-# are as wide as the band's, because each macro's 8 mW passes through their V4 and V5
-# cuts, and over the inner macros they also carry the current from the feed points.
+# M5 straps over each macro cross its M4 supply pins and reach the M6 straps above.
 define_pdn_grid -name macro -macro -cells fakeram7_256x256 -voltage_domains CORE \
   -halo {2.0 2.0 2.0 2.0} -grid_over_boundary
-add_pdn_stripe -grid macro -layer M5 -width 0.408 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid macro -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_connect -grid macro -layers {M4 M5}
 add_pdn_connect -grid macro -layers {M5 M6}
 
