@@ -29,7 +29,7 @@ route: groute
 # timing, slew and port repair on extracted parasitics, and a detailed route of what
 # it changed (flow/eco.sh runs flow/eco_extract.tcl, flow/eco.tcl and flow/eco_route.tcl)
 eco: route
-	@$(STAMP) $(BUILD)/stamps/eco --in flow/eco.sh flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl flow/config.tcl $(ROUTE_SDC) \
+	@$(STAMP) $(BUILD)/stamps/eco --in flow/eco.sh flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl flow/drc_nets.tcl flow/config.tcl $(ROUTE_SDC) \
 	  $(PNR_DIR)/5_route.odb $(BUILD)/stamps/platform --key threads=$(THREADS) \
 	  --out $(PNR_DIR)/5_eco.odb -- \
 	  env BUILD=$(BUILD) flow/eco.sh $(OPENROAD)
