@@ -148,8 +148,8 @@ that meets the end at the die edge:
 Edges        Layer  Ends per net    Width      Position
 ============ ====== =============== ========== ===================================
 North, south M7     160 on each     0.544 um   Every M7 strap, outside the band
-West, east   M6     75 on each      0.544 um   Every M6 strap, over the full height
-North, south M5     25 on each      0.408 um   Every M5 strap under the band
+West, east   M6     38 on each      0.544 um   Every M6 strap, over the full height
+North, south M5     25 on each      0.12 um    Every M5 strap under the band
 ============ ====== =============== ========== ===================================
 
 The centre of every end is listed, 0.1 um inside the die edge, as the feed

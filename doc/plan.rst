@@ -835,12 +835,11 @@ The supplies are ``VDD`` and ``VSS``, at 0.7 V typical.
 Layer  Direction    Use
 ====== ============ ==========================================================
 M1, M2 Horizontal   Rails along every cell row
-M5     Vertical     Straps over the logic, 0.12 um wide, and 0.408 um wide in
-                    the band and over every macro, where they meet the
-                    macro's M4 supply bars. Under the band they run to the
-                    north and south die edges.
+M5     Vertical     Straps of 0.12 um at 5.4 um, over the logic and over
+                    every macro, where they meet the macro's M4 supply bars.
+                    Under the band they run to the north and south die edges.
 M6     Horizontal   Straps of 0.544 um in ``VDD`` and ``VSS`` pairs at a pitch
-                    of 3.584 um, over the full width to the west and east die
+                    of 7.168 um, over the full width to the west and east die
                     edges
 M7     Vertical     Straps outside the band, with a ``VDD`` and ``VSS`` pair
                     at each band edge
