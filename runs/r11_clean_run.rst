@@ -81,15 +81,24 @@ and M4 tracks next to it. That is the likely cause, and it is to be checked
 against the report: the remedy would keep the straps wide for current and
 limit the cuts of the M2 to M5 connection under them.
 
-State at this record
---------------------
+End of the run
+--------------
 
-At 08:15 both runs were at the router's 49th iteration, about 4 h 55 min
-into detailed route, each on a single thread. The router stops at 0
-violations or after 64 iterations, so r11 is at least an hour from the ECO
-stage and about four hours from its sign-off verdict. No ECO, final
-database, GDS, hand-off view or sign-off figure of r11 exists yet, and no
-figure in the README comes from r11.
+Both runs died with the working session at about 08:40, still in detailed
+route. Their last log lines are the 53rd iteration, with the two violations
+of the 44th still there. The router had not written its violation report, so
+the places of the last violations are not known. No ECO, final database,
+GDS, hand-off view or sign-off figure of r11 exists, and no figure in the
+README comes from r11.
+
+The cause was not confirmed. Against r11t, the first iteration had three
+times as many M3 shorts (2,373 against 821) and V5 cut spacings (220 against
+74), and the grid had twice as much M6 (pairs at 3.584 um) and M5 straps
+3.4 times as wide in the band and over the macros. The next run, r12, keeps
+the new feed points but goes back to r11t's amount of supply metal on M5 and
+M6 (0.12 um M5 straps, M6 pairs at 7.168 um), and stops detailed route after
+24 iterations, leaving what is left to the ECO stage, which now routes the
+nets of the remaining violations afresh.
 
 What this run did not cover
 ---------------------------

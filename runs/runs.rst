@@ -23,7 +23,7 @@ r08  Global route              8     +0.6     ..         +15.0 0        ..    54
 r09  Detailed route, GDS       8     -31.6    -642       -4.3  0        0     54,938  8,870      9.42%
 r10  ECO, GDS, sign-off        8     +7.2     0          +1.0  0        0     55,139  8,891      9.57%
 r11t ECO, GDS, sign-off        8     +10.3    0          +4.8  0        0     62,560  9,257      10.25%
-r11  Detailed route, running 8       +0.3     ..         +15.0 0        2     62,883  9,287      10.65%
+r11  Died in detailed route    8     +0.3     ..         +15.0 0        2     62,883  9,287      10.65%
 ==== ========================= ===== ======== ========== ===== ======== ===== ======= ========== =======
 
 Detailed routing of r08 had not finished when it was recorded. The r03 slack
@@ -35,8 +35,8 @@ repair. From r09 on, slack, hold and DRC are those of the final database with
 OpenRCX parasitics (hold at FF), DRC is the detailed router's count, and the
 sign-off figures are in each record (r10 at sign-off: setup +21.5 ps, hold
 +3.5 ps). r11's row gives the global-route slack, the clock-tree database's cells and
-the router's count after its 48th iteration, since it had not ended when it
-was recorded.
+the router's count after its 48th iteration; the run died in detailed route
+with the working session.
 
 Records
 -------
