@@ -12,8 +12,10 @@ CHECK_ABSTRACT = $(PYTHON) flow/check_abstract.py
 CHECK_MODEL = $(PYTHON) flow/check_timing_model.py
 MANIFEST = $(PYTHON) flow/manifest.py
 RUN ?=
+# the small views that are committed under views/ and compared by sign-off's rebuilt check
+VIEWS_COMMITTED = hlu.lef hlu_SS.lib hlu_TT.lib hlu_FF.lib hlu_func.sdc hlu_shift.sdc hlu_func_model.sdc
 
-.PHONY: handoff handoff-views handoff-checks handoff-manifest check-abstract check-abstract-fails \
+.PHONY: views handoff handoff-views handoff-checks handoff-manifest check-abstract check-abstract-fails \
   check-abstract-supply-fails check-handoff-gds check-handoff-gds-layers check-timing-model check-timing-model-compare \
   check-timing-model-fails check-manifest check-manifest-fails
 
@@ -119,7 +121,7 @@ check-timing-model-fails:
 	  --sdc $(HANDOFF_DIR)/hlu_func_model.sdc >$(BUILD)/tests/timing_model_altered.log 2>&1; then \
 	  cat $(BUILD)/tests/timing_model_altered.log; echo "check_timing_model passed a model with an altered arc"; exit 1; fi
 	@grep 'check_timing_model: SS FAIL' $(BUILD)/tests/timing_model_altered.log
-	@grep -q 'FAIL lk0_key\[0\] rise hold_rising clk: model 262.0' $(BUILD)/tests/timing_model_altered.log
+	@grep -Eq 'FAIL lk0_key\[0\] rise hold_rising clk: model [0-9.]+ ps, block [0-9.]+ ps, \+2\.000 ps' $(BUILD)/tests/timing_model_altered.log
 	@echo "check_timing_model rejected the altered model, as it must"
 
 # every file of the hand-off folder against its manifest
@@ -137,3 +139,11 @@ check-manifest-fails:
 	  cat $(BUILD)/tests/manifest.log; echo "the manifest check passed a changed file"; exit 1; fi
 	@grep -q 'manifest: FAIL hlu.v differs from the manifest' $(BUILD)/tests/manifest.log
 	@echo "the manifest check rejected the changed file, as it must"
+
+# Copies the small views of a finished hand-off into views/. Sign-off's rebuilt check
+# then compares each committed view with the one that the next build writes.
+views:
+	@for view in $(VIEWS_COMMITTED); do \
+	  test -f $(HANDOFF_DIR)/$$view || { echo "views: no $(HANDOFF_DIR)/$$view" >&2; exit 1; }; \
+	done
+	cp $(addprefix $(HANDOFF_DIR)/,$(VIEWS_COMMITTED)) views/
