@@ -10,8 +10,10 @@ file mkdir $report_dir
 # repair (flow/cts.tcl) can leave a leaf behind a chain of repeaters, so that its
 # registers come late: in r12, three repeaters put six lk1_key capture registers
 # 63 ps after the mean at SS against 55.6 ps. Each port register later or earlier
-# than the mean by more than half the limit is moved to the nearest leaf of the same
-# clock whose registers lie within a quarter of the limit of the mean, and clock
+# than the mean by more than three quarters of the limit is moved to the nearest leaf
+# of the same tree whose registers lie within a quarter of the limit of the mean (a
+# register behind a clock gate, which cannot move, stops the stage only if it is
+# over the limit itself), and clock
 # buffers left driving nothing are removed. Hold is then repaired as in the ECO and
 # the changed nets are routed again. With nothing to move the database passes
 # through unchanged.
@@ -46,7 +48,7 @@ foreach corner {slow fast} {
 
 set period 1111.0
 set limit [expr {0.05 * $period}]
-set move_over [expr {0.5 * $limit}]
+set move_over [expr {0.75 * $limit}]
 set leaf_within [expr {0.25 * $limit}]
 set max_sinks 16
 set port_pattern {^(lk0_|lk1_|res0_|res1_|upd_)}
@@ -169,7 +171,11 @@ foreach {pin off} $moves {
   # only leaves of the same tree (clknet_leaf_N_TREE), so that a register never moves
   # behind a clock gate or onto another clock
   if {![regexp {^clknet_leaf_\d+_(.+)$} [$old_net getName] -> tree]} {
-    error "skew: $pin is on [$old_net getName], not on a leaf of a tree"
+    if {abs($off) > $limit} {
+      error "skew: $pin is [format %+.1f $off] ps off the mean on [$old_net getName], not on a leaf of a tree"
+    }
+    puts [format "skew: %s (%+.1f ps) is on %s, behind a clock gate, and stays" $pin $off [$old_net getName]]
+    continue
   }
   set best ""
   set best_distance 0
@@ -194,6 +200,12 @@ foreach {pin off} $moves {
   dict set old_nets [$old_net getName] 1
   puts [format "skew: %s (%+.1f ps) moved from %s to %s (%.1f ps, %.1f um away)" $pin $off \
     [$old_net getName] $best [lindex [dict get $leaves $best] 0] [expr {double($best_distance) / $dbu}]]
+}
+
+if {[dict size $old_nets] == 0} {
+  puts "skew: no port register could move; nothing changed"
+  write_db $design_dir/5_skew.odb
+  exit
 }
 
 # clock buffers that now drive nothing, up the chain
