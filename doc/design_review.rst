@@ -89,7 +89,8 @@ Findings on the reviewed plan
      - An M7 pair stands at each band edge, and in and near the band the M6
        straps are 0.544 um wide at a pitch of at most 7.5 um for each net.
        The feed points are set by later case 2.
-     - ``signoff ir``, with the drop map committed
+     - ``signoff ir`` in run r12 (17.0 mV on ``VDD``, 16.9 mV on ``VSS``),
+       with the drop maps in ``runs/r12_clean_run.rst``
    * - 9
      - Slot 2 holds a flipped result bit. An insert into slot 3 recomputes
        parity over the whole bucket, and slot 2 then hits with a wrong
@@ -104,21 +105,23 @@ Findings on the reviewed plan
      - Minor
      - The placed count is compared, and the depth must also hold 1.4 keys
        per cycle and meet the one-cycle grant.
-     - The trial synthesis and placement records in runs/
+     - ``runs/r01_trial_synthesis.rst``, ``runs/r02_first_placement.rst``
+       and ``runs/r03_window_depth.rst``
    * - 11
      - About five hold buffers on each of some 1,200 macro input nets add
        about 6,000 cells that no budget holds.
      - Minor
      - The write data is timed as a two-cycle path, checked by an assertion
        in ``hlu_subtable``, and only addresses and enables get hold buffers.
-     - Hold repair counts in the routed run record, and the assertion in
-       every testbench run
+     - Hold repair counts in ``runs/r12_clean_run.rst`` (2,455 hold buffers
+       in all), and the assertion in every testbench run
    * - 12
      - The update outputs need about 0.41 ns from the middle of the strip to
        the west pins, of the 0.466 ns that the 610 ps budget leaves.
      - Minor
      - Every port's registers are placed at its pins.
-     - Placed port timing in the trial run record
+     - Sign-off's ``slack`` check with the port budgets, in run r12
+       (output setup +86 ps at SS, to ``upd_ready``)
 
 Cases found later
 -----------------
@@ -147,9 +150,10 @@ Reading the plan against the specification afterwards found three more.
        On a seven-layer chip nothing lies above M7, so the straps can only be
        fed at their ends, and the drop was understated.
      - Serious
-     - The analysis places its sources only at the strap ends on the north
-       and south edges, and the grid is sized from that run.
-     - ``signoff ir`` with those sources (not yet run)
+     - The analysis places its sources only at the strap ends that a chip
+       supply ring can reach: M7 and M5 on the north and south edges, M6 on
+       the west and east edges. The grid is sized from that analysis.
+     - ``signoff ir`` with those sources in run r12 (2.43% and 2.41%)
    * - 3
      - A slot with a parity error could never be matched, overwritten or
        reclaimed, so it stayed lost until the whole table was erased.

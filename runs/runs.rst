@@ -24,6 +24,7 @@ r09  Detailed route, GDS       8     -31.6    -642       -4.3  0        0     54
 r10  ECO, GDS, sign-off        8     +7.2     0          +1.0  0        0     55,139  8,891      9.57%
 r11t ECO, GDS, sign-off        8     +10.3    0          +4.8  0        0     62,560  9,257      10.25%
 r11  Died in detailed route    8     +0.3     ..         +15.0 0        2     62,883  9,287      10.65%
+r12  ECO, GDS, sign-off        8     +16.0    0          +6.4  0        0     62,607  9,267      10.74%
 ==== ========================= ===== ======== ========== ===== ======== ===== ======= ========== =======
 
 Detailed routing of r08 had not finished when it was recorded. The r03 slack
@@ -36,7 +37,8 @@ OpenRCX parasitics (hold at FF), DRC is the detailed router's count, and the
 sign-off figures are in each record (r10 at sign-off: setup +21.5 ps, hold
 +3.5 ps). r11's row gives the global-route slack, the clock-tree database's cells and
 the router's count after its 48th iteration; the run died in detailed route
-with the working session.
+with the working session. r12 at sign-off: setup +29.0 ps, hold +7.2 ps, one
+clock item open (port-register skew, ``runs/r12_clean_run.rst``).
 
 Records
 -------
@@ -69,3 +71,7 @@ Records
 - r11_clean_run.rst: the clean rebuild with the new grid, whose detailed
   route converged slowly (2 violations after 48 iterations, about five
   hours).
+- r12_clean_run.rst: the clean rebuild with r11's feed points and r11t's
+  amount of supply metal, routed in nine iterations, signed off with one
+  clock item open (port-register skew), and the skew stage that mends it
+  (r12s).

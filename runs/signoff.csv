@@ -3,17 +3,17 @@ hlu,bench_keys_per_cycle,1.654
 hlu,bench_latency_cycles,8
 hlu,bench_workload_end_ns,50677.2
 hlu,bench_workload_start_ns,44011.2
-hlu,cell_area_um2,8891.04
+hlu,cell_area_um2,9266.93
 hlu,core_area_um2,108767
 hlu,die_area_um2,110227
 hlu,excepted_endpoints,8440
 hlu,exceptions,19
-hlu,hold_slack_ns,0.003541
+hlu,hold_slack_ns,0.007165
 hlu,max_delays_ns,5.111
 hlu,multicycles,4
 hlu,period_ns,1.111
-hlu,power_mw,177.865
-hlu,setup_slack_ns,0.021459
-hlu,synth_cells,46607
-hlu,timed_endpoints,41074
-hlu,wire_length_um,1.14414e+06
+hlu,power_mw,136.991
+hlu,setup_slack_ns,0.028959
+hlu,synth_cells,52375
+hlu,timed_endpoints,41046
+hlu,wire_length_um,1.15248e+06
