@@ -173,6 +173,44 @@ endpoints), routing, power (137.0 mW on the workload at TT, the macros
 128.6 mW) and the 8 faults. ``runs/signoff.csv`` was written in the same
 run.
 
+Timing exceptions
+-----------------
+
+``flow/exception_report.tcl`` (step ``exceptions`` of ``make signoff``)
+takes each exception off again in the timer and counts the endpoints of its
+own paths on r12's final database at SS.
+
+============================== =============================== ========= ================================================
+Exception                      Kind                            Endpoints Reason
+============================== =============================== ========= ================================================
+func.sdc:12                    false path from ``scan_in``     8         With ``scan_en`` held at 0 no flop takes SI
+func.sdc:15                    false path to ``scan_out``      8         The last flop's functional data leaves
+                                                                         through the design's own outputs
+crossings.sdc:10, 12           max delay, no hold              1         Request into its two-flop synchronizer
+crossings.sdc:17, 19           max delay, no hold              1         Acknowledge into its two-flop synchronizer
+crossings.sdc:26, 28           max delay, no hold              21        Held command, stable whenever the command
+                                                                         registers load
+crossings.sdc:35, 37           max delay, no hold              32        Core read data, stable whenever the port read
+                                                                         data loads
+resets.sdc:7, 9                max delay, no removal           2         ``rst_n`` at the clear pins of its synchronizer
+resets.sdc:11, 13              max delay, no removal           2         ``reg_rst_n`` at the clear pins of its
+                                                                         synchronizer
+write_data.sdc:12, 17          multicycle, setup 2, hold 2     4,096     Write data registers into the macros' ``wd_in``,
+                                                                         held two cycles by the assertion in
+                                                                         ``hlu_subtable``
+============================== =============================== ========= ================================================
+
+In functional mode 16 exceptions cover 4,171 of 20,532 endpoints that the
+timer reaches: the 16 macros' 256 ``wd_in`` pins each, the widths of the held
+address, data and write flag (21) and of the read data (32), and one
+synchronizer input or clear pin each for the rest. In shift mode the eight
+crossing exceptions apply and cover 2 endpoints, since the command and
+read-data captures take SI there. Sign-off counts exceptions and endpoints
+its own way over both modes: 19 exceptions and 8,440 excepted endpoints. The
+limits of this count that r11t's record gives (no clock edge through a clock
+gate whose SE is held at 1 in shift mode; no timing through the clear arc by
+default) hold here too.
+
 Static IR drop
 --------------
 
