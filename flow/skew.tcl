@@ -15,8 +15,9 @@ file mkdir $report_dir
 # register behind a clock gate, which cannot move, stops the stage only if it is
 # over the limit itself), and clock
 # buffers left driving nothing are removed. Hold is then repaired as in the ECO and
-# the changed nets are routed again. With nothing to move the database passes
-# through unchanged.
+# the changed nets get new guides; flow/skew_route.tcl routes them in a session of
+# its own, as the ECO does. With nothing to move the database passes through
+# unchanged.
 read_db $design_dir/5_eco.odb
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -38,10 +39,8 @@ set write_data [get_cells {g_subtable*.u_subtable.*write_data[*}]
 set write_data_pins [get_pins {g_subtable*.u_subtable.g_bank*.u_sram.u_macro/wd_in*}]
 set_multicycle_path -hold 1 -from $write_data -to $write_data_pins
 
-# parasitics of the routed wires
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $design_dir/5_skew_before.spef
+# parasitics of the routed wires, extracted in a session of their own (first step of
+# the stage in mk/route.mk), as flow/eco_extract.tcl does for the ECO
 foreach corner {slow fast} {
   read_spef -corner $corner $design_dir/5_skew_before.spef
 }
@@ -97,7 +96,7 @@ foreach pin $pins {
 }
 if {$moves eq {}} {
   puts "skew: no port register is more than [format %.1f $move_over] ps off the mean; nothing changed"
-  write_db $design_dir/5_skew.odb
+  write_db $design_dir/5_skew_placed.odb
   exit
 }
 
@@ -204,7 +203,7 @@ foreach {pin off} $moves {
 
 if {[dict size $old_nets] == 0} {
   puts "skew: no port register could move; nothing changed"
-  write_db $design_dir/5_skew.odb
+  write_db $design_dir/5_skew_placed.odb
   exit
 }
 
@@ -295,13 +294,4 @@ foreach net [$block getNets] {
 }
 puts "skew: [llength $changed] nets to route again: [join $changed {, }]"
 global_route -end_incremental -verbose
-
-set_thread_count [ord::thread_count]
-detailed_route -output_drc $report_dir/5_skew_drc.rpt -droute_end_iter 24 -verbose 1
-set stream [open $report_dir/5_skew_drc.rpt]
-set violations [regexp -all -line {^\s*violation type:} [read $stream]]
-close $stream
-puts "skew: $violations violations after the route"
-set antennas [check_antennas -report_file $report_dir/5_skew_antenna.rpt]
-puts "skew: $antennas antenna violations"
-write_db $design_dir/5_skew.odb
+write_db $design_dir/5_skew_placed.odb

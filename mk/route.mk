@@ -34,13 +34,16 @@ eco: route
 	  --out $(PNR_DIR)/5_eco.odb -- \
 	  env BUILD=$(BUILD) flow/eco.sh $(OPENROAD)
 
-# port-register skew on the routed database (flow/skew.tcl); passes the database on
-# unchanged when no port register is far from the mean
+# port-register skew on the routed database: extraction, the changes and their route,
+# each in a session of its own (flow/skew_extract.tcl, skew.tcl, skew_route.tcl); the
+# database passes on unchanged when no port register is far from the mean
 skew: eco
-	@$(STAMP) $(BUILD)/stamps/skew --in flow/skew.tcl flow/port_registers.tcl flow/config.tcl $(ROUTE_SDC) \
-	  $(PNR_DIR)/5_eco.odb $(BUILD)/stamps/platform --key threads=$(THREADS) \
+	@$(STAMP) $(BUILD)/stamps/skew --in flow/skew_extract.tcl flow/skew.tcl flow/skew_route.tcl flow/port_registers.tcl \
+	  flow/config.tcl $(ROUTE_SDC) $(PNR_DIR)/5_eco.odb $(BUILD)/stamps/platform --key threads=$(THREADS) \
 	  --out $(PNR_DIR)/5_skew.odb -- \
-	  $(OPENROAD) -log $(PNR_LOGS)/5_skew.log flow/skew.tcl
+	  sh -c '$(OPENROAD) -log $(PNR_LOGS)/5_skew_extract.log flow/skew_extract.tcl && \
+	  $(OPENROAD) -log $(PNR_LOGS)/5_skew.log flow/skew.tcl && \
+	  $(OPENROAD) -log $(PNR_LOGS)/5_skew_route.log flow/skew_route.tcl'
 
 final: skew
 	@$(STAMP) $(BUILD)/stamps/final --in flow/final.tcl flow/measure.tcl flow/config.tcl $(ROUTE_SDC) \
