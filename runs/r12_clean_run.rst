@@ -22,11 +22,12 @@ violations left by detailed route; read from the ECO stage on) and be727ca
 by the hand-off views and sign-off). No stage ran before a file that it
 reads was changed, and the stage stamps show each stage's inputs.
 
-.. image:: r12_final.png
+.. image:: r12s_final.png
 
-The picture is the final layout of r12 (``flow/picture.py``): the M7 band in
-the middle, the four subtables' macros in the corners (banks 0 to 3 of each),
-and the logic strip between the macro rows.
+The picture is the final layout of r12s, r12 after the skew stage
+(``flow/picture.py``): the M7 band in the middle, the four subtables' macros
+in the corners (banks 0 to 3 of each), and the logic strip between the macro
+rows.
 
 The grid
 --------
@@ -279,5 +280,110 @@ the mean, while the
 stage moved registers from half the limit on; it now moves them from three
 quarters, and a gated register stops it only if it is over the limit.
 
-At this record the stage was routing its two nets. r12s has no sign-off
-verdict yet.
+The first route of the two nets ran in the session that had extracted and
+edited the database, and its router counted millions of violations; the
+stage now extracts, edits and routes in three sessions, as the ECO does, and
+the route then reached 0 violations after ten iterations (34 minutes). The
+final database of r12s has 62,603 cells (four clock buffers fewer than r12)
+and gives setup +21.3 ps and hold +6.2 ps in the flow's timing.
+
+Sign-off of r12s
+----------------
+
+r12s ran the steps of ``make signoff`` one at a time with ``make
+signoff-step`` (flow and hand-off, then the sign-off run with ``--record``
+beside the project's own checks), at 7 threads, from a clean checkout of
+commit 9a6def0 with r12's build folder copied in. Its verdict:
+
+::
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 46 s
+   PASS  structure    7 of 7 items passed, 51 s
+   PASS  design       14 of 14 items passed, 55 s
+   PASS  equiv        6 of 6 items passed, 81 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  bench        13 of 13 items passed, 294 s
+   PASS  coverage     3 of 3 items passed, 296 s
+   PASS  rtl          6 of 6 items passed, 310 s
+   PASS  mutants      2 of 2 items passed, 435 s
+   PASS  gatesim      18 of 18 items passed, 498 s
+   PASS  crossings    5 of 5 items passed, 598 s
+   PASS  drc          3 of 3 items passed, 1096 s
+   PASS  grid         7 of 7 items passed, 1654 s
+   PASS  placement    4 of 4 items passed, 1663 s
+   PASS  macros       7 of 7 items passed, 1667 s
+   PASS  parasitics   3 of 3 items passed, 1816 s
+   PASS  electrical   13 of 13 items passed, 1816 s
+   PASS  slack        39 of 39 items passed, 1816 s
+   PASS  corners      11 of 11 items passed, 1816 s
+   PASS  lvs          7 of 7 items passed, 1876 s
+   PASS  power        4 of 4 items passed, 1994 s
+   PASS  clocks       16 of 16 items passed, 2432 s
+   PASS  constrained  19 of 19 items passed, 2432 s
+   PASS  exceptions   3 of 3 items passed, 2432 s
+   PASS  sdc          21 of 21 items passed, 2432 s
+   PASS  ir           2 of 2 items passed, 2952 s
+   PASS  routing      7 of 7 items passed, 3235 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        4 of 4 items passed, 0 s
+   ERROR faults       6 of 8 items passed, 197 s
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL hlu (not signed off): 28 passed; failed: faults; not applicable: frozen, antenna, rebuilt, levels, record
+
+- Every check of the design and the layout passes, ``clocks`` with it: the
+  port registers of ``clk`` now lie within 33.3 ps of their mean at SS
+  (limit 55.6 ps). Setup is +40.9 ps at SS and hold +7.0 ps at FF in
+  functional mode (shift mode +890 ps and +7.0 ps); the worst setup path
+  improved from r12's +29.0 ps because its launching registers, the moved
+  lane 1 key registers, are now clocked earlier. Static IR drop is 17.0 mV on
+  ``VDD`` (2.43%) and 16.9 mV on ``VSS`` (2.41%), power 137.0 mW on the
+  workload at TT, with each macro at 8.02 to 8.05 mW in
+  ``power/instances.tsv``. ``rtl`` passes 6 of 6 items and ``signoff/pending``
+  is empty.
+- ``faults`` stopped on two of its eight entries with "the command fails
+  without the fault": r12s's project folder is over 3 GB (r12's build copied
+  in, with the skew stage's extra parasitics), so sign-off's copies lacked
+  the built files of over 1 MB that those two hand-off checks read
+  (``build/handoff/checks/arcs_SS.tsv``; ``hlu.gds``, ``hlu.spef`` and
+  ``hlu.v`` for the manifest). Both entries now name those files under
+  ``needs``. This is the only reason for the verdict FAIL; r12 passed all
+  eight faults.
+- ``runs/signoff.csv`` was written by this run: setup +40.9 ps, hold
+  +7.0 ps, 9,266 um2 of cells, 137.0 mW.
+
+The project's own checks on r12s's final layout, as ``build/signoff/steps``
+and each step's last line give them:
+
+::
+
+   scan-shift    pass  161 s  scan-shift: 8 chains in 127 s
+   fourstate     pass    1 s
+   gds-layers    pass   84 s  check_gds_layers: pass, 40 layers in use, none of M8 M9 V7 V8 V9 Pad
+   measure       pass   18 s  check_slvt: SLVT 6725 of 62603 cells, 10.742%, limit 32%
+   clock-report  pass  114 s  clock_report: fast slew at 11661 clock-tree pins, worst 61.6 ps at clkbuf_macro_3/A, 0 over 320 ps
+   abstract      pass    2 s  check_abstract: PASS
+   floorplan     pass   26 s  check_floorplan: 612 passed, 0 failed (build/hlu/final.odb)
+   exceptions    pass  498 s
+   counter-top   pass  969 s
+   check-fails   pass  166 s  own-check-fails: all 11 checks rejected their bad inputs
+
+The hand-off step wrote the views and checked them: the abstract against the
+feed points (892 supply pin shapes, 0 mismatches), the GDS layers, and each
+timing model against the block's own timing within 1 ps at SS, TT and FF
+(886 arcs each).
+
+What this run did not cover
+---------------------------
+
+- r12s is not one uninterrupted ``make signoff`` from one clean checkout:
+  its stages up to the ECO ran in r12's checkout of 3ea358f (with the ECO
+  scripts of 415cf62), the skew stage and later in a checkout of 9a6def0
+  with r12's build copied in. Every stage's inputs are in its stamp, and no
+  stage ran before a file that it reads had changed.
+- The tree step's slew repair that made the late leaf is unchanged; the next
+  full rebuild still builds the leaf behind repeaters and relies on the skew
+  stage to undo it.
+- r12r, the repeat, was not carried on through the skew stage.

@@ -25,6 +25,7 @@ r10  ECO, GDS, sign-off        8     +7.2     0          +1.0  0        0     55
 r11t ECO, GDS, sign-off        8     +10.3    0          +4.8  0        0     62,560  9,257      10.25%
 r11  Died in detailed route    8     +0.3     ..         +15.0 0        2     62,883  9,287      10.65%
 r12  ECO, GDS, sign-off        8     +16.0    0          +6.4  0        0     62,607  9,267      10.74%
+r12s Skew stage, sign-off      8     +21.3    0          +6.2  0        0     62,603  9,266      10.74%
 ==== ========================= ===== ======== ========== ===== ======== ===== ======= ========== =======
 
 Detailed routing of r08 had not finished when it was recorded. The r03 slack
@@ -38,7 +39,9 @@ sign-off figures are in each record (r10 at sign-off: setup +21.5 ps, hold
 +3.5 ps). r11's row gives the global-route slack, the clock-tree database's cells and
 the router's count after its 48th iteration; the run died in detailed route
 with the working session. r12 at sign-off: setup +29.0 ps, hold +7.2 ps, one
-clock item open (port-register skew, ``runs/r12_clean_run.rst``).
+clock item open (port-register skew, ``runs/r12_clean_run.rst``); r12s, r12
+after the skew stage: setup +40.9 ps, hold +7.0 ps, every design and layout
+check passing.
 
 Records
 -------

@@ -75,12 +75,14 @@ name = "timing_model_arc_moved"
 build = "python3 tests/cases/timing_model_altered_arc.py build/handoff/hlu_SS.lib build/handoff/hlu_SS.lib"
 command = "make check-timing-model-compare HANDOFF_CORNERS=SS"
 says = "FAIL lk0_key[0] rise hold_rising clk"
+needs = ["build/handoff/checks/arcs_SS.tsv"]
 
 [[fault]]
 name = "handoff_view_changed"
 build = "python3 tests/faults/change_view.py build/handoff/hlu_func.sdc"
 command = "make check-manifest"
 says = "hlu_func.sdc differs from the manifest"
+needs = ["build/handoff/hlu.gds", "build/handoff/hlu.spef", "build/handoff/hlu.v"]
 
 [[fault]]
 name = "handoff_gds_on_m8"
@@ -117,14 +119,14 @@ command = "make signoff-clock-report THREADS=2"
 says = "clock_report: FAIL"
 needs = ["build/hlu/final.odb", "build/hlu/final.spef", "build/platform/lib/*.lib"]
 
-# Hand-off views, once a signed-off run's views are committed under views/. The GDS,
-# netlist and SPEF are not committed.
-# [[rebuilt]]
-# committed = "views/hlu.lef"
-# built = "build/handoff/hlu.lef"
-# [[rebuilt]]
-# committed = "views/hlu_*.lib"
-# built = "build/handoff/hlu_*.lib"
-# [[rebuilt]]
-# committed = "views/hlu_*.sdc"
-# built = "build/handoff/hlu_*.sdc"
+# Hand-off views of the signed-off run, committed under views/ by make views. The GDS,
+# netlist and SPEF are built by make handoff and not committed.
+[[rebuilt]]
+committed = "views/hlu.lef"
+built = "build/handoff/hlu.lef"
+[[rebuilt]]
+committed = "views/hlu_*.lib"
+built = "build/handoff/hlu_*.lib"
+[[rebuilt]]
+committed = "views/hlu_*.sdc"
+built = "build/handoff/hlu_*.sdc"
