@@ -350,7 +350,10 @@ commit 9a6def0 with r12's build folder copied in. Its verdict:
   (``build/handoff/checks/arcs_SS.tsv``; ``hlu.gds``, ``hlu.spef`` and
   ``hlu.v`` for the manifest). Both entries now name those files under
   ``needs``. This is the only reason for the verdict FAIL; r12 passed all
-  eight faults.
+  eight faults. With the two entries changed, ``signoff run signoff/hlu.toml
+  --only faults --out build/signoff/faults-only`` on r12s's build gave
+  ``PASS  faults       8 of 8 items passed, 215 s`` (verdict PARTIAL, as
+  for any ``--only`` run).
 - ``runs/signoff.csv`` was written by this run: setup +40.9 ps, hold
   +7.0 ps, 9,266 um2 of cells, 137.0 mW.
 
