@@ -89,8 +89,8 @@ Findings on the reviewed plan
      - An M7 pair stands at each band edge, and in and near the band the M6
        straps are 0.544 um wide at a pitch of at most 7.5 um for each net.
        The feed points are set by later case 2.
-     - ``signoff ir`` in run r12 (17.0 mV on ``VDD``, 16.9 mV on ``VSS``),
-       with the drop maps in ``runs/r12_clean_run.rst``
+     - ``signoff ir`` in run r13 (17.0 mV on ``VDD``, 16.9 mV on ``VSS``),
+       with the drop maps in ``runs/r13_clean_run.rst``
    * - 9
      - Slot 2 holds a flipped result bit. An insert into slot 3 recomputes
        parity over the whole bucket, and slot 2 then hits with a wrong
@@ -120,7 +120,7 @@ Findings on the reviewed plan
        the west pins, of the 0.466 ns that the 610 ps budget leaves.
      - Minor
      - Every port's registers are placed at its pins.
-     - Sign-off's ``slack`` check with the port budgets, in run r12
+     - Sign-off's ``slack`` check with the port budgets, in run r13
        (output setup +86 ps at SS, to ``upd_ready``)
 
 Cases found later
@@ -153,7 +153,7 @@ Reading the plan against the specification afterwards found three more.
      - The analysis places its sources only at the strap ends that a chip
        supply ring can reach: M7 and M5 on the north and south edges, M6 on
        the west and east edges. The grid is sized from that analysis.
-     - ``signoff ir`` with those sources in run r12 (2.43% and 2.41%)
+     - ``signoff ir`` with those sources in run r13 (2.43% and 2.41%)
    * - 3
      - A slot with a parity error could never be matched, overwritten or
        reclaimed, so it stayed lost until the whole table was erased.

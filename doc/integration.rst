@@ -72,10 +72,10 @@ own timing on its parasitics, at each corner, and fails on a difference over
 - the block's on-chip variation derates, which the model's arcs do not carry.
   With them the block's own timing was worse than the model by up to 29.2 ps
   for input setup, 28.7 ps for input hold and 43.3 ps for clock to output at
-  SS (17.8, 17.2 and 26.0 ps at FF, run r12s), and the chip must hold that
+  SS (17.8, 17.2 and 26.0 ps at FF, run r13), and the chip must hold that
   margin, above all for hold;
 - the earliest clock-to-output, which lies up to 257 ps before the modelled
-  arc at SS (167 ps at FF, r12s), so hold at the chip's capturing registers
+  arc at SS (167 ps at FF, r13), so hold at the chip's capturing registers
   must not rest on the model's arc;
 - the output slew at the pin, 135 ps at SS on ``res0_hit`` against the
   model's 30 ps (r10);
@@ -132,7 +132,7 @@ Supply
 ------
 
 ``VDD`` and ``VSS`` are at 0.7 V typical. On the testbench workload at TT
-the block draws 137.0 mW, about 196 mA per rail (run r12, an estimate). Of
+the block draws 137.0 mW, about 196 mA per rail (run r13, an estimate). Of
 this the logic takes 8.4 mW and the sixteen macros 128.6 mW. Each macro's
 own Liberty power is 2.57 to 2.60 mW, and sign-off adds the specification's
 5.45 mW to each, so every macro is taken at 8.02 to 8.05 mW. The design
@@ -300,8 +300,8 @@ every entry again.
 What was not checked
 --------------------
 
-The sign-off run of r12s judged the block alone. The following lie outside
-it or were only estimated:
+The sign-off runs of r13 and of r13r, the release run, judged the block
+alone. The following lie outside them or were only estimated:
 
 - The macro has a typical-only timing view and no layout. Every arc through a
   macro is an estimate at SS and FF, DRC and LVS take the macros as black

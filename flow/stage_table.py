@@ -14,6 +14,7 @@ STAGES = [
     ("groute", "5_1_global.log"),
     ("route", "5_route.log"),
     ("eco", "5_eco.log"),
+    ("skew", "5_skew.log"),
     ("final", "6_final.log"),
 ]
 
@@ -48,6 +49,12 @@ def row(stage, text):
         hold = last(r"^eco: after the changes worst slack .* hold (\S+) ps", text)
         changed = last(r"^eco: (\d+) cells added or resized", text)
         other = f"{changed} cells changed"
+    elif stage == "skew":
+        setup = last(r"^skew: after the changes worst slack setup (\S+) ps", text)
+        hold = last(r"^skew: after the changes worst slack .* hold (\S+) ps", text)
+        moved = len(re.findall(r"^skew: \S+ \(\S+ ps\) moved from", text, re.M))
+        removed = last(r"^skew: (\d+) clock buffers removed", text)
+        other = f"{moved} registers moved, {removed or 0} clock buffers removed"
     if stage in ("place", "cts", "final"):
         cells = last(r"^measure: cells (\d+) \(", text)
         area = last(r"^measure: cells \d+ \((\S+) um2\)", text)

@@ -67,9 +67,9 @@ from the depth 12 netlist through floorplan, grid, placement with the gap
 blockages and scan stitching, and the clock tree (62,227 cells, 6,881 hold
 buffers, most of them on the scan shift paths).
 
-=============================== ============== ============ ============
-Figure                          Old settings   Run a        Run b
-=============================== ============== ============ ============
+================================ ============= ============ ============
+Figure                           Old settings  Run a        Run b
+================================ ============= ============ ============
 Overflow before extra iterations 58,980        ..           ..
 Extra iterations to no overflow  over 15 (7)   13           2
 Global-route time                16:46         10:17        0:43
@@ -79,7 +79,7 @@ Setup before repair (ps)         ..            -60.9        -44.3
 Hold before repair (ps)          ..            -30.1        +1.7
 Setup after repair (ps)          ..            -14.6        -2.0
 Hold after repair (ps)           ..            +11.5        +15.0
-=============================== ============== ============ ============
+================================ ============= ============ ============
 
 Setup figures leave out the reset ports (+138 ps and more). Repair at global
 route added 53 buffers and 233 hold buffers in run a, and 25 buffers and 208

@@ -26,6 +26,8 @@ r11t ECO, GDS, sign-off        8     +10.3    0          +4.8  0        0     62
 r11  Died in detailed route    8     +0.3     ..         +15.0 0        2     62,883  9,287      10.65%
 r12  ECO, GDS, sign-off        8     +16.0    0          +6.4  0        0     62,607  9,267      10.74%
 r12s Skew stage, sign-off      8     +21.3    0          +6.2  0        0     62,603  9,266      10.74%
+r13  Clean run, sign-off PASS  8     +21.3    0          +6.2  0        0     62,603  9,266      10.74%
+r13r Repeat, release PASS      8     +21.3    0          +6.2  0        0     62,603  9,266      10.74%
 ==== ========================= ===== ======== ========== ===== ======== ===== ======= ========== =======
 
 Detailed routing of r08 had not finished when it was recorded. The r03 slack
@@ -78,3 +80,6 @@ Records
   amount of supply metal, routed in nine iterations, signed off with one
   clock item open (port-register skew), and the skew stage that mends it
   (r12s).
+- r13_clean_run.rst: one uninterrupted ``make signoff`` from a clean
+  checkout that ended ``SIGNOFF PASS``, with its repeat r13r, whose
+  ``signoff run --release`` passed against the record.
