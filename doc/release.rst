@@ -1,7 +1,7 @@
 HLU release 1.0
 ===============
 
-Release 1.0 is the HLU block at the commit that adds these notes, the d-left
+Release 1.0 is the HLU block at commit 8b74f39, the d-left
 exact-match lookup engine of one packet pipe, built flat in ASAP7 on metal M1
 to M7 with the middle third of M7 left to the chip, at 900 MHz at the SS
 corner. Its layout was built by one ``make signoff`` from a clean checkout,
@@ -27,8 +27,13 @@ The release commit differs from e4e7fe6 only in documents, run records and
 pictures, the generated integration tables and ``flow/stage_table.py``,
 which prints a run record's stage table; none of them is read by the flow
 or by sign-off. The 26 project files that r13r's sign-off report lists as
-its inputs have the same SHA-256 at the release commit. The full run record
-is ``runs/r13_clean_run.rst``.
+its inputs have the same SHA-256 at the release commit.
+
+At the release commit itself, ``signoff run signoff/hlu.toml --release
+--out build/signoff/release`` on r13r's build (its checkout brought up to
+8b74f39, nothing rebuilt) ended ``SIGNOFF PASS hlu: 31 passed; not
+applicable: frozen, antenna, levels``, with ``record`` 20 of 20 and
+``faults`` 8 of 8. The full run record is ``runs/r13_clean_run.rst``.
 
 Contents
 --------
@@ -37,7 +42,8 @@ The repository holds the RTL (frozen at commit 2f4b6df), the constraints of
 both modes, the flow scripts from synthesis to the hand-off views, the
 testbench, the sign-off configuration with the locked limits, the committed
 small views and the run records. ``make signoff RUN=NAME THREADS=7`` builds
-everything else from a clean checkout in about five and a half hours.
+everything else from a clean checkout in about four and a half hours at
+7 threads (r13: 4 hours 36 minutes, with a second build beside it).
 
 ``make handoff`` writes the views for pipe integration to
 ``build/handoff/`` and lists each file with its size, SHA-256, run and

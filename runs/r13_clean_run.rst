@@ -33,6 +33,11 @@ Outcome
   levels``, with ``--release``. Its ``record`` check passed 20 of 20 items
   against r12s's record, and its ``faults`` check planted all eight faults.
 - ``signoff/pending`` is empty, so nothing was open in either run.
+- Release commit 8b74f39 adds this record and the release notes to
+  e4e7fe6. ``signoff run signoff/hlu.toml --release --out
+  build/signoff/release`` at 8b74f39 on r13r's build, with nothing rebuilt,
+  ended ``SIGNOFF PASS hlu: 31 passed; not applicable: frozen, antenna,
+  levels`` (``record`` 20 of 20, ``faults`` 8 of 8).
 
 Stage table
 -----------
