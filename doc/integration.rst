@@ -38,6 +38,17 @@ Manifest          ``MANIFEST``            Size and SHA-256 of each view, with
 There is one SPEF, because the kit has one set of extraction rules for every
 corner.
 
+The constraint views hold every command that the block's constraints give
+their mode, and read no other file. The block's own constraints count each
+port budget from the mean clock arrival at the registers, which the sign-off
+tools find once the clock tree is built. In the views the clocks are
+propagated, and each budget is set against the clock pin of one register,
+the one nearest that mean at SS, TT and FF together. A comment above it
+gives the mean at each corner. On the r13 layout that register lies within
+0.3 ps of the mean at every corner, in both modes. ``make handoff`` reads
+each SDC view in a plain OpenSTA session, with the netlist, the SS Liberty
+and the SPEF, and fails on any error or warning.
+
 The pin map, the clock trees and the Vt mix below are generated from a
 finished run's build and name that run in their captions. They are written
 again from the abstract, the final database and its parasitics with

@@ -182,14 +182,30 @@ puts "handoff: netlist without [join $physical {, }]"
 # constraints
 # Each mode's SDC is written out whole, with the files it sources from
 # constraints/ read in, so that the views do not depend on this checkout.
-proc inline_sdc {root path} {
+# Pipe integration has no sign-off scripts either. The line that sources them
+# becomes set_propagated_clock, as they propagate the clocks of a built tree, and
+# each at_mean_arrival becomes the clock and reference pin that
+# flow/handoff_arrival.tcl found with it on this layout.
+proc inline_sdc {root path arrivals} {
   set source [open $root/$path]
   set text [read $source]
   close $source
   set lines {}
   foreach line [split [string trimright $text \n] \n] {
     if {[regexp {^\s*source\s+(constraints/\S+)\s*$} $line -> included]} {
-      lappend lines "# $included" [inline_sdc $root $included]
+      lappend lines "# $included" [inline_sdc $root $included $arrivals]
+    } elseif {[regexp {^\s*source\s+\S+/sdc\.tcl\s*$} $line]} {
+      lappend lines "# clocks of the built tree" "set_propagated_clock \[all_clocks\]"
+    } elseif {[regexp {\[at_mean_arrival\s+(\w+)\]} $line call clock]} {
+      if {![dict exists $arrivals $clock]} {
+        error "handoff: $path measures $clock, which has no reference pin"
+      }
+      set means [lmap {corner mean} [dict get $arrivals $clock means] {format "%s ps at %s" $mean $corner}]
+      set words [list -clock $clock -reference_pin [dict get $arrivals $clock pin]]
+      lappend lines "# register nearest the mean $clock arrival ([join $means {, }])" \
+        [string map [list $call "{$words}"] $line]
+    } elseif {[regexp {^\s*source\s} $line] || [regexp {^[^#]*mean_clock_arrival} $line]} {
+      error "handoff: $path has a line that no view can carry: $line"
     } else {
       lappend lines $line
     }
@@ -197,9 +213,22 @@ proc inline_sdc {root path} {
   return [join $lines \n]
 }
 
+set sdc {}
 foreach mode {func shift} {
+  set arrivals {}
+  set stream [open $::env(ARRIVALS)/$mode.tsv]
+  foreach line [split [string trim [read $stream]] \n] {
+    lassign [split $line \t] clock pin corner mean
+    dict set arrivals $clock pin $pin
+    dict set arrivals $clock means $corner $mean
+  }
+  close $stream
+  dict set sdc $mode [inline_sdc $root constraints/$mode.sdc $arrivals]
+  dict for {clock values} $arrivals {
+    puts "handoff: hlu_$mode.sdc counts $clock budgets from [dict get $values pin]"
+  }
   set target [open $out_dir/hlu_$mode.sdc w]
-  puts $target [inline_sdc $root constraints/$mode.sdc]
+  puts $target [dict get $sdc $mode]
   close $target
 }
 
@@ -208,7 +237,7 @@ foreach mode {func shift} {
 # into every arc, and the chip's own drivers must set the input slews.
 set kept {}
 set dropped 0
-foreach line [split [inline_sdc $root constraints/func.sdc] \n] {
+foreach line [split [dict get $sdc func] \n] {
   if {[regexp {^\s*set_driving_cell\s} $line]} {
     incr dropped
   } else {

@@ -5,19 +5,24 @@ HANDOFF_GDS ?= $(PNR_DIR)/final.gds
 HANDOFF_CORNERS = SS TT FF
 HANDOFF_STAMPS = $(HANDOFF_DIR)/stamps
 HANDOFF_CHECKS = $(HANDOFF_DIR)/checks
-HANDOFF_VIEWS = hlu.gds hlu.lef hlu.v hlu.spef hlu_func.sdc hlu_shift.sdc hlu_func_model.sdc \
+HANDOFF_ARRIVALS = $(HANDOFF_DIR)/arrivals
+HANDOFF_MODES = func shift
+HANDOFF_SDC = hlu_func.sdc hlu_shift.sdc hlu_func_model.sdc
+HANDOFF_VIEWS = hlu.gds hlu.lef hlu.v hlu.spef $(HANDOFF_SDC) \
   $(foreach corner,$(HANDOFF_CORNERS),hlu_$(corner).lib)
 POWER_SOURCES = signoff/hlu_power_sources.toml
 CHECK_ABSTRACT = $(PYTHON) flow/check_abstract.py
 CHECK_MODEL = $(PYTHON) flow/check_timing_model.py
 MANIFEST = $(PYTHON) flow/manifest.py
+CHECK_HANDOFF_SDC = $(PYTHON) flow/check_handoff_sdc.py
+HANDOFF_SDC_LIBERTY = $(wildcard $(BUILD)/platform/lib/asap7sc7p5t_*_SS_nldm_*.lib) $(BUILD)/platform/lib/fakeram7_256x256.lib
 RUN ?=
 # the small views that are committed under views/ and compared by sign-off's rebuilt check
 VIEWS_COMMITTED = hlu.lef hlu_SS.lib hlu_TT.lib hlu_FF.lib hlu_func.sdc hlu_shift.sdc hlu_func_model.sdc
 
 .PHONY: views handoff handoff-views handoff-checks handoff-manifest check-abstract check-abstract-fails \
   check-abstract-supply-fails check-handoff-gds check-handoff-gds-layers check-timing-model check-timing-model-compare \
-  check-timing-model-fails check-manifest check-manifest-fails
+  check-timing-model-fails check-manifest check-manifest-fails check-handoff-sdc check-handoff-sdc-fails
 
 # The manifest is written last, once every view is built and checked.
 handoff: gds
@@ -26,14 +31,22 @@ handoff: gds
 	@$(MAKE) --no-print-directory handoff-manifest
 
 # The views of whatever database HANDOFF_DB names, without the stages ahead of it.
-# With HANDOFF_SPEF empty the timing models rest on placement estimates.
+# With HANDOFF_SPEF empty the timing models and the SDCs' reference pins rest on
+# placement estimates.
 handoff-views:
-	@mkdir -p $(HANDOFF_DIR)/logs
+	@mkdir -p $(HANDOFF_DIR)/logs $(HANDOFF_ARRIVALS)
+	@for mode in $(HANDOFF_MODES); do \
+	  $(STAMP) $(HANDOFF_STAMPS)/arrival_$$mode \
+	    --in flow/handoff_arrival.tcl flow/config.tcl $(PNR_SDC) $(HANDOFF_DB) $(HANDOFF_SPEF) \
+	    --out $(HANDOFF_ARRIVALS)/$$mode.tsv -- \
+	    env MODE=$$mode DB=$(HANDOFF_DB) SPEF=$(HANDOFF_SPEF) OUT=$(HANDOFF_ARRIVALS)/$$mode.tsv \
+	    $(OPENROAD) -log $(HANDOFF_DIR)/logs/arrival_$$mode.log flow/handoff_arrival.tcl || exit 1; \
+	done
 	@$(STAMP) $(HANDOFF_STAMPS)/views --in flow/handoff.tcl flow/power_points.py $(POWER_SOURCES) $(PNR_SDC) $(HANDOFF_DB) \
-	  --out $(HANDOFF_DIR)/hlu.lef $(HANDOFF_DIR)/hlu.v \
-	  $(HANDOFF_DIR)/hlu_func.sdc $(HANDOFF_DIR)/hlu_shift.sdc $(HANDOFF_DIR)/hlu_func_model.sdc -- \
-	  env DB=$(HANDOFF_DB) HANDOFF_DIR=$(HANDOFF_DIR) POWER_SOURCES=$(POWER_SOURCES) PYTHON=$(PYTHON) \
-	  $(OPENROAD) -log $(HANDOFF_DIR)/logs/handoff.log flow/handoff.tcl
+	  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_ARRIVALS)/$(mode).tsv) \
+	  --out $(HANDOFF_DIR)/hlu.lef $(HANDOFF_DIR)/hlu.v $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_SDC)) -- \
+	  env DB=$(HANDOFF_DB) HANDOFF_DIR=$(HANDOFF_DIR) ARRIVALS=$(HANDOFF_ARRIVALS) POWER_SOURCES=$(POWER_SOURCES) \
+	  PYTHON=$(PYTHON) $(OPENROAD) -log $(HANDOFF_DIR)/logs/handoff.log flow/handoff.tcl
 	@for corner in $(HANDOFF_CORNERS); do \
 	  $(STAMP) $(HANDOFF_STAMPS)/model_$$corner \
 	    --in flow/timing_model.tcl flow/model_outputs.py flow/check_timing_model.py flow/config.tcl \
@@ -49,7 +62,7 @@ handoff-views:
 # Every check runs even when an earlier one fails.
 handoff-checks:
 	@failed=0; \
-	for check in check-abstract check-handoff-gds check-timing-model; do \
+	for check in check-abstract check-handoff-gds check-timing-model check-handoff-sdc; do \
 	  $(MAKE) --no-print-directory $$check || failed=1; \
 	done; \
 	exit $$failed
@@ -89,6 +102,23 @@ check-handoff-gds: check-gds-layers-fails check-handoff-gds-layers
 
 check-handoff-gds-layers:
 	$(CHECK_GDS_LAYERS) $(HANDOFF_DIR)/hlu.gds
+
+# every SDC view in a plain sta session, as pipe integration reads it
+check-handoff-sdc: check-handoff-sdc-fails
+	$(CHECK_HANDOFF_SDC) $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_SDC)) --netlist $(HANDOFF_DIR)/hlu.v \
+	  $(if $(HANDOFF_SPEF),--spef $(HANDOFF_DIR)/hlu.spef) --logs $(HANDOFF_CHECKS)/sdc --liberty $(HANDOFF_SDC_LIBERTY)
+
+# the check must reject the functional SDC of release 1.0, which sources the sign-off scripts
+check-handoff-sdc-fails:
+	@mkdir -p $(BUILD)/tests
+	@if $(CHECK_HANDOFF_SDC) tests/cases/handoff_func_release_1_0.sdc --netlist $(HANDOFF_DIR)/hlu.v \
+	  --logs $(BUILD)/tests/handoff_sdc --liberty $(HANDOFF_SDC_LIBERTY) >$(BUILD)/tests/handoff_func_release_1_0.log 2>&1; then \
+	  cat $(BUILD)/tests/handoff_func_release_1_0.log; echo "check_handoff_sdc passed the release 1.0 SDC"; exit 1; fi
+	@grep '^check_handoff_sdc: FAIL' $(BUILD)/tests/handoff_func_release_1_0.log | head -n 3
+	@grep -q 'release_1_0.sdc line 43 names ' $(BUILD)/tests/handoff_func_release_1_0.log
+	@grep -q 'release_1_0.sdc, 43 sources .*sdc.tcl, so the view does not stand alone' $(BUILD)/tests/handoff_func_release_1_0.log
+	@grep -q 'release_1_0.sdc, 44 invalid command name "at_mean_arrival"' $(BUILD)/tests/handoff_func_release_1_0.log
+	@echo "check_handoff_sdc rejected the release 1.0 SDC, as it must"
 
 # timing models against the block's own timing, one corner a session
 check-timing-model:

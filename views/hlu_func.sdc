@@ -40,9 +40,12 @@ set_load 5 [all_outputs]
 
 # Budgets count from the mean clock arrival at the registers, which
 # at_mean_arrival finds once the clock tree is built.
-source /opt/signoff/sdc.tcl
-set core_side [at_mean_arrival clk]
-set register_side [at_mean_arrival reg_clk]
+# clocks of the built tree
+set_propagated_clock [all_clocks]
+# register nearest the mean clk arrival (382.2 ps at SS, 291.2 ps at TT, 239.9 ps at FF)
+set core_side {-clock clk -reference_pin {g_subtable[2].u_subtable.g_bank[0].u_sram.write_data[2]_reg/CLK}}
+# register nearest the mean reg_clk arrival (115.9 ps at SS, 85.7 ps at TT, 69.2 ps at FF)
+set register_side {-clock reg_clk -reference_pin {u_regport.port_rdata[14]_reg/CLK}}
 
 # lookup lanes
 set lookup_inputs [get_ports {lk0_valid lk0_key* lk1_valid lk1_key*}]
