@@ -161,3 +161,155 @@ Reading the plan against the specification afterwards found three more.
      - A slot in error never hits and counts as free in the occupancy and
        the slot choice, so a later insert overwrites it with fresh parity.
      - ``+test=parity``
+
+Functional ECO 1
+----------------
+
+The plan of functional ECO 1 was reviewed in the same way before its
+scripts were written, against the ``OCCUPANCY`` register of the HLU
+interface and the layout of release 1.0. The fixes are in HLU functional
+ECO 1 and in the HLU interface, Registers. Where a case is covered by the
+ECO's clean run, its record in ``runs/`` will name that run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 34 8 33 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - With the seeds at 0, an insert of key A with ``ERRINJ`` on slot 1's
+       valid bit is counted and leaves slot 1 in error. A replace of A with
+       ``ERRINJ`` on slot 1's parity bit repairs slot 1 as a valid entry of
+       key 0. Deleting A takes the count to 0 with key 0 stored, and
+       deleting key 0 takes it below zero, to 65,535.
+     - Serious
+     - The count is defined to follow the statuses modulo 2^16, not the
+       valid bits, and the table manager clears the table after a parity
+       error (HLU interface, Registers).
+     - ``+test=occupancy`` in the ECO's testbench, with this sequence and its
+       mirror (an entry put in error and inserted again, for a count above
+       the entries stored), checked against the reference model
+   * - 2
+     - The read multiplexer of ``0x038`` feeds the D pins of the 16
+       ``counter_low_read`` registers, so the old gates of their cones are
+       swept. The ``[frozen]`` placement check then fails on the removed
+       cells.
+     - Serious
+     - The ``[frozen]`` except list names the swept cells, with the reason.
+     - Sign-off's ``frozen`` check in the ECO's clean run
+   * - 3
+     - Left on the bare ``clk`` stub, the new flops launch some 400 ps ahead
+       of the capturing registers at the end of the tree, and miss hold by
+       about 200 ps.
+     - Serious
+     - The new flops are hung on a ``clk`` leaf beside them, and one repair
+       round for setup, hold and slew runs on the ECO's own cells.
+     - Sign-off's ``slack`` check in both modes, in the ECO's clean run
+   * - 4
+     - Detailed route of the changed nets also moves untouched neighbours'
+       wires and the clock trunk.
+     - Serious, size unknown
+     - None, because its size is not known until the ECO's run measures
+       it.
+     - ``nets_rerouted`` and the clock comparison in the ECO's run record
+   * - 5
+     - The chain nearest to the new flops can be chain 7, which holds only
+       ``reg_clk`` flops, and would then mix two clocks.
+     - Minor
+     - The stitch takes chains of ``clk`` only.
+     - Scan shift simulation on the ECO's layout, in the ECO's clean run
+   * - 6
+     - The patched RTL, synthesized by the block's own script, overwrites
+       ``build/hlu/1_synth.v``, which the 1.0 layout and sign-off read.
+     - Minor
+     - The ECO synthesizes in a build folder of its own,
+       ``build/eco1/synth``.
+     - ``make signoff`` building both levels, in the ECO's clean run
+   * - 7
+     - CI places only the 1.0 level, so the ECO level gets no ``signoff run
+       --early``.
+     - Minor
+     - CI runs ``signoff run --early`` on the ECO's synthesized netlist.
+     - ``make ci``
+   * - 8
+     - With ``ERRINJ`` on bit 0 of an empty bucket, an insert of K1 puts its
+       own slot in error and is counted. A second insert of K1 writes the
+       slot afresh and is counted again, so the count is 2 with one entry
+       stored and no slot in error. The interface said the count equals the
+       entries stored while no slot is in error.
+     - Minor
+     - The equality is stated only while no parity error has been injected
+       or read since the last clear, and the register is described as
+       inserts less deletes (HLU interface, Registers).
+     - ``+test=occupancy`` in the ECO's testbench, checked against the
+       reference model
+   * - 9
+     - The last update's ``upd_done`` rises one edge before the clear
+       leaves its pending state, and is counted one edge after it. The
+       interface said every such update was counted before the clear
+       started, and that a read of ``OCCUPANCY`` and ``UPDATES`` agree,
+       which one access cannot show.
+     - Minor
+     - Both statements are given as the edges at which the counts change
+       (HLU interface, Registers and Where requests meet).
+     - ``+test=occupancy`` in the ECO's testbench
+   * - 10
+     - A new flop joins a clock leaf, whose wires are routed again, and the
+       route also moves neighbours. No step times the layout between the
+       ECO's route and sign-off, and the 1.0 hold margin at FF is 7.0 ps.
+     - Serious
+     - The repair round uses the flow's constraints, which time the scan
+       paths for hold as well, and the ECO's final step extracts the
+       routed layout and reports setup and hold at SS and FF. A miss at
+       sign-off is mended by a further scripted ECO round on the routed
+       database.
+     - Sign-off's ``slack`` check in both modes, in the ECO's clean run
+   * - 11
+     - A new flop stitched with the wrong polarity, or to the wrong side of
+       a link, breaks its chain while every check of the sign-off command
+       passes, since ``equiv`` compares in functional mode.
+     - Serious
+     - ``make signoff`` runs the project's own scripts on the ECO layout as
+       well: the scan shift simulation at the chain lengths traced from the
+       ECO database, the four-state simulation of the patched RTL, the
+       clock report, the SLVT share and the checks of the views.
+     - The ``eco1-*`` steps of ``make signoff``
+   * - 12
+     - A 1.0 scan link that carries hold buffers is cut at the flop ahead
+       of them, which leaves the buffers driving nothing.
+     - Minor
+     - The link is cut at the scan input of the flop after the new one, so
+       the hold buffers stay on the link into the new flop and none is left
+       without a load.
+     - Scan shift simulation on the ECO's layout
+   * - 13
+     - The except list is written from the ECO's own reports, so a sweep
+       that removed too much would be excused, and a resize outside the
+       repair step would not be reported.
+     - Minor
+     - The repair step stops if any 1.0 cell changed master or was
+       removed, the ECO configuration bounds ``cells_resized`` at 0, and
+       ``equiv`` proves the whole netlist against the patched one. No
+       separate expected sweep is computed.
+     - Sign-off's ``frozen``, ``equiv`` and goals in the ECO's clean run
+   * - 14
+     - Copying the whole patched cone of the 16 read registers rewires the
+       96 counter output nets and the address decode, where 16 multiplexers
+       ahead of the old cone would serve.
+     - Minor
+     - None. The ECO takes the patched netlist's cones, so that the layout
+       matches the synthesized netlist that ``equiv`` compares with.
+     - ``nets_rerouted`` in the ECO's run record
+   * - 15
+     - The new decode of ``upd_done`` and ``upd_status`` loads the output
+       registers of the update port, whose 1.0 flops cannot be resized, so
+       the port's output timing and its Liberty arcs change.
+     - Minor
+     - The port budgets are timed by sign-off on the ECO layout, and the
+       hand-off views of release 1.1 (abstract, netlist, SDC and timing
+       models) are written from the ECO database.
+     - Sign-off's port checks and ``rebuilt`` in the ECO's clean run

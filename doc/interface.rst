@@ -256,6 +256,7 @@ Address     Name            Access Description
 ``0x02C``   ``FULL``        RO     Updates finished with status ``FULL``
 ``0x030``   ``PARITY``      RO     Slots in error read by probes, once per key and subtable
 ``0x034``   ``DEFERRALS``   RO     Cycles in which a pending key uses a bank blocked by an update write, or conflicts with the oldest pending key
+``0x038``   ``OCCUPANCY``   RO     Inserts less deletes since the last clear, bits [15:0] (new in release 1.1)
 ``0x400``   ``SEED[0][0]``  RW     Seed row: bits [9:0]; reset value 0
 ...         ...             RW     ``SEED[s][k]`` at ``0x400 + 0x100*s + 4*k``, k = 0 to 45
 ``0x7B4``   ``SEED[3][45]`` RW     Last seed row
@@ -276,9 +277,41 @@ the next bucket write by an update inverts bit ``BIT`` of the 256-bit bucket
 after parity has been computed, and ``ARM`` then returns to 0. The inverted bit
 can lie in any slot of the bucket.
 
-The counters are 32 bits wide, wrap at the top, and are cleared only by the
-core reset. A read returns the count at the core cycle in which the access
+After a parity error, injected or real, ``OCCUPANCY`` still follows the
+statuses and can differ from the number of entries stored. A flipped bit puts
+its slot in error, which frees a stored entry without a ``DELETED``, and a
+later insert of the same key is counted again, even where that insert writes
+the slot in error afresh and no slot is left in error. A second flip in a slot in
+error can leave it valid with even parity, an entry that no insert stored,
+and a later delete of it is counted down. The count can then pass the number
+of entries stored, or fall below zero and wrap to 65,535 and below. The
+``PARITY`` counter shows that slots in error were read, and the table manager
+is expected to clear the table and load it again, which also returns
+``OCCUPANCY`` to 0.
+
+The event counters (``0x020`` to ``0x034``) are 32 bits wide, wrap at the
+top, and are cleared only by the core reset. A read returns the count at the core cycle in which the access
 is carried out.
+
+``OCCUPANCY`` lets the table manager judge the load of the table. Bits [15:0]
+hold a count that rises by one for each update that finishes with status
+``INSERTED`` and falls by one for each update that finishes with status
+``DELETED``, modulo 2^16. Every other status leaves it unchanged, and bits
+[31:16] read 0. The count is 0 after the core reset and from the start of
+every table clear, whether the clear follows the reset, a ``CLEAR`` write or a
+seed write. While no parity error has been injected or read since the last
+clear, the count equals the number of entries stored, so it never exceeds
+16,384.
+
+The count follows the statuses, not the valid bits. An update changes
+``OCCUPANCY`` at the same core edge as it changes ``UPDATES``, the second edge
+after the one at which ``upd_done`` rises. A clear starts when it leaves the
+pending state, that is, once the engine is idle and every update accepted
+before the request has finished. Such an update is counted no later than the
+first edge after the start. ``OCCUPANCY`` is 0 from the second core edge
+after the start until the first update that finishes after the clear. ``STATUS.CLEAR_BUSY`` stays 1 for at least 256 cycles
+after the start, so a read that sees ``CLEAR_BUSY`` at 0 after a clear
+request always returns the count of the updates since that clear.
 
 Enable, seeds and table clear
 -----------------------------
@@ -320,6 +353,21 @@ An update's write and lookups on the same bank
   No lookup reads a bank in the cycle that an update writes it. The lookup is
   deferred.
 
+A register read and a finishing update
+  A read of ``OCCUPANCY`` or ``UPDATES`` returns the count at the core cycle in
+  which the access is carried out. Both registers change at the same edge for
+  a finished update, so an update that a read of ``UPDATES`` includes is also
+  included by a read of ``OCCUPANCY`` carried out at the same cycle or later.
+
+A table clear requested while an update is in progress
+  The clear waits for the update, which finishes with its status and is
+  counted. The clear then starts and ``OCCUPANCY`` returns to 0, so a finished
+  ``INSERTED`` is counted and then cleared with its entry. At the specified
+  clocks this case does not arise, because a clear needs two register writes
+  (``ENABLE`` to 0, then ``CLEAR`` or a seed) and an update accepted before
+  ``ENABLE`` fell finishes before the second is carried out. It arises with a
+  faster register port clock.
+
 Register accesses against the engine
   A register write takes effect at one core cycle. A seed write while
   ``ENABLE`` is 1 and a ``CLEAR`` write while ``ENABLE`` is 1 are ignored.
@@ -353,11 +401,13 @@ Core reset
   was not finished leaves the bucket as it was before or after it. The
   engine then clears the table, so its contents are lost in any case. The
   ports reopen only after ``ENABLE`` has been set again.
+  ``OCCUPANCY`` is 0 after the reset, and a dropped update is not counted.
 
 Register port reset alone
   The core is not affected. A register access in progress is carried out once
   or not at all, and the master must repeat it after the reset if it has not
   seen ``reg_ack``.
+  ``OCCUPANCY`` and the counters keep their values.
 
 Core reset alone during a register access
   The access is carried out after the core leaves reset if the core had not

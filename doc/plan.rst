@@ -17,10 +17,11 @@ order. An update is handled as a lookup whose compare results go to the
 update unit, which then writes one bucket.
 
 The block is built flat as one level, ``hlu``, in ASAP7 with metal layers M1
-to M7 only. The core clock runs at 900 MHz at the SS corner. The block holds
-about 50,000 standard cells (estimate). Ports, registers, update operations
-and the outcome of every request that meets another are fixed by the HLU
-interface, which this plan follows.
+to M7 only. The core clock runs at 900 MHz at the SS corner. The
+specification estimates the block at about 50,000 standard cells, and the
+finished block of run r13 holds 62,603 (see Size). Ports, registers, update
+operations and the outcome of every request that meets another are fixed by
+the HLU interface, which this plan follows.
 
 Table organisation
 ------------------
@@ -412,27 +413,31 @@ figure on the RTL.
 Window depth
 ~~~~~~~~~~~~
 
-The depth is the one parameter that trades area against throughput. The
-window costs about 6,000 cells at depth 12 (estimate), about 500 for each
-entry, and more than that per entry at the top of the range because the
-conflict matrix grows with the square of the depth.
+The depth is the one parameter that trades area against throughput. An
+entry stores 92 bits (key, indices, sequence number and update flag) behind
+a clock gate, with a valid bit and one conflict bit for each other entry, so
+the eighth entry adds 100 flops. The logic that writes, shifts and compares
+them comes on top. The cost per entry grows with the depth, because the
+conflict matrix grows with its square.
 
-The specification's 50,000 cells is the standard-cell count of the finished
-block, taps, fill and decap aside. It includes the clock tree and the repair
-and hold buffers, which a synthesized netlist lacks. The depth is therefore set
-from placed counts and never from a synthesis count. The first placement at
-depth 12 counts the cells, and ``WINDOW_DEPTH`` is then set within 8 to 16
-to bring the placed count nearest 50,000, under two conditions: the workload
-run still sustains 1.4 keys per cycle, and the grant still meets timing in
-one cycle. The trial records in runs/ hold the counts at the depths tried. Depth 8 was
-chosen (see runs/ r03): it placed at 50,622 cells against 53,817 at depth 12
-and 58,239 at depth 16, and the workload run holds 1.65 keys per cycle.
+The specification's 50,000 cells is an estimate of the finished block's
+standard-cell count (see Size), which includes the clock tree and the repair
+and hold buffers that a synthesized netlist lacks. The depth was therefore
+set from placed counts, never from a synthesis count. Run r03 placed the
+block at depths 8, 12 and 16 and counted 50,622, 53,817 and 58,239 cells,
+without the clock tree and hold buffers. Depth 8 gave the count nearest
+50,000, the workload run held 1.65 keys per cycle and the grant met timing in
+one cycle, so ``WINDOW_DEPTH`` is 8. The finished block at depth 8 holds
+62,603 cells (r13). Every depth in the range therefore lies above the
+estimate, and depth 8, the bottom of the range, is the nearest.
 
 The room rule of the readies keeps space for four arrivals, so the window
 never holds more than ``WINDOW_DEPTH`` - 1 keys and its last place is never
-used. The bench saw at most 7 pending keys at depth 8. This costs about one
-entry of cells and some throughput, and is kept because the rule is simple
-and the throughput target is met.
+used. The bench saw at most 7 pending keys at depth 8. The last place's
+storage and conflict logic therefore serve no function, and some throughput
+is lost. This is kept because the rule is simple and the throughput target
+is met. The measured cost of the place is listed among the open items of the
+HLU release notes.
 
 Reorder buffer
 --------------
@@ -981,23 +986,50 @@ the slow and the fast corner.
 Size
 ----
 
-================================================ ====================
-Unit                                             Cells (estimate)
-================================================ ====================
-Intake and hashing with seed rows                10,000
-Window at depth 12                               6,000
-Bank array: crossbars, capture, write data,      10,000
-addresses
-Slot compare                                     5,000
-Merge and reorder                                2,000
-Update                                           3,000
-Register port, control and counters              7,000
-Clock gates, scan, clock tree, repair and hold   7,000
-buffers
-Total                                            50,000
-================================================ ====================
+The specification's size of about 50,000 standard cells (estimate) is the
+count of the finished block: every standard cell of the final layout,
+including the clock tree and the repair and hold buffers, with taps, end
+caps, fill and decap aside. The estimate is compared with that count and
+with no other. r13's final layout holds 62,603 such cells, 12,603 (25%) above
+the estimate, with ``WINDOW_DEPTH`` at the bottom of its range. Sign-off's
+size check counts only the 48,708 logic cells of the synthesized netlist,
+buffers and ties aside, against the specification's ceiling of 100,000
+cells. That count leaves out 13,895 cells (22%) of the finished block and
+is not the one that the estimate describes.
 
-About 9,000 flops are expected. Every figure in this table is an estimate
-until the first placed run counts the cells. The hold buffers are only
-those on the macro addresses and enables, because the write data is timed as
-a two-cycle path. The specification's ceiling is 100,000 cells.
+The cells of r13's final layout by origin are given below. They were
+counted by instance name in r13's synthesized and final netlists, and in its
+placement, clock-tree, global-route, ECO and skew databases for the stage
+that added each group, by short scripts that only read those files.
+
+========================================== ========== ==========================
+Cells                                      Count      Added by
+========================================== ========== ==========================
+Logic: gates, inverters, 7,973 flops and   48,708     Synthesis
+248 clock gates
+Synthesis buffers                          9          Synthesis, which wrote
+                                                      3,665; placement
+                                                      removed 3,656
+Tie cells                                  6          Placement, in place of
+                                                      the 2 of synthesis
+Port buffers                               277        Placement
+Repair buffers for slew, capacitance       9,475      Placement
+and wire length
+Repair buffers                             75         Global route
+Clock tree buffers                         1,588      Clock tree (1,592), less
+                                                      4 that the skew stage
+                                                      removed
+Hold buffers                               2,370      Clock tree
+Hold buffers                               85         Global route
+Slew buffers                               10         ECO stage
+Total                                      62,603
+========================================== ========== ==========================
+
+The stage logs give the same totals: 52,375 cells after synthesis, 58,475
+after placement, 62,437 after the clock tree and 62,603 in the final layout.
+Scan adds no cell of its own, because each flop is replaced by a scan flop
+under the same instance name. The scan enable reaches its 8,217 SE pins
+(7,969 scan flops and 248 clock gates) through 288 of the port, repair and
+hold buffers above. The hold buffers are not confined to the macro addresses
+and enables: 1,039 of them drive scan inputs (SI), alone or with other loads,
+and 671 drive only the D pins of flops.

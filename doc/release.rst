@@ -107,6 +107,20 @@ is open. Outside sign-off's bars:
 - The block has not been timed flat with the chip. Hold inside it is
   +7.0 ps at FF, and flat timing can read hold a few picoseconds worse than
   the block alone, so that margin is small.
+- The window's last place is never used. The room rule of the readies keeps
+  the window at ``WINDOW_DEPTH`` - 1 keys at most, 7 at depth 8 (HLU design
+  plan, Window depth), so one entry's storage and conflict logic serve no
+  function. In r13 the place, ``u_window.g_position[7]``, takes at least 623
+  cells of the final layout. These are its 100 scan flops (92 stored bits,
+  the valid bit and seven conflict bits), its clock gate, the 9 buffers of
+  its gated clock, 419 gates and 94 repair and hold buffers. The registers
+  were found by instance name, and the gates and buffers as the cells whose
+  loads all lie in those registers' inputs or whose inputs all come from
+  their outputs, by a script that reads r13's synthesized and final
+  netlists. Logic that the place shares with other places is not counted, so
+  the figure is a lower bound. In the synthesized netlist the same count is
+  561 (101 registers and gates, 460 gates and buffers). The place is not
+  removed in this release.
 
 Known limits
 ------------

@@ -44,6 +44,42 @@ Run                          Main subject
                              transfer
 ============================ =================================================
 
+Release 1.1
+-----------
+
+Release 1.1 adds ``OCCUPANCY`` (HLU interface, Registers). The testbench and
+the reference model change by the patches ``eco/tb.patch``,
+``eco/model.patch``, ``eco/model_test.patch`` and ``eco/design.patch``,
+which ``make eco1-src`` applies to a copy under ``build/eco1/src``, and
+``make eco1-bench`` runs the patched bench on the patched RTL. The model
+counts ``INSERTED`` up and ``DELETED`` down modulo 2^16, clears the count
+with every table clear and the core reset, and keeps the number of entries
+stored beside it. ``OCCUPANCY`` is checked exactly wherever the other
+counters are, and under traffic it must equal a value that the model held
+during the read. Two runs are added:
+
+========================== ==========================================================
+Run                        Main subject
+========================== ==========================================================
+``+test=occupancy``        The parity sequences of the ECO's review (the count at 0
+                           with a key stored, then 65,535, and a count above the
+                           entries stored), reads paired against a finishing update
+                           at 32 offsets, the address decode around ``0x038``,
+                           clears, core and register port resets, and 150 random
+                           updates checked against the model and the entries stored
+``+test=occupancy_clear``  With ``+reg_period_ns=0.25``, the read sweep at a second
+                           clock ratio, and ``CLEAR`` and seed writes requested
+                           while an update is in progress. The register port runs
+                           at 4 GHz here, outside the specified clocks, because at
+                           250 MHz the two writes that a clear needs always come
+                           after the update has finished.
+========================== ==========================================================
+
+Sign-off's mutation check on the patched design drew no mutant in the new
+logic. Its survivors are the four listed below for release 1.0, on the same
+lines. The paired reads assume that the core cycle on which a read lands
+depends only on the clock phase, which holds in the zero-delay simulation.
+
 Window occupancy
 ----------------
 

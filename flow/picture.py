@@ -7,6 +7,8 @@ import klayout.db as db
 import klayout.lay as lay
 
 def_file, platform, png = sys.argv[1:4]
+# optional: a file whose lines start with the names of cells to mark (an ECO's cells)
+marked_file = sys.argv[4] if len(sys.argv) > 4 else None
 lef_dir = os.path.abspath(os.path.join(platform, "lef"))
 
 options = db.LoadLayoutOptions()
@@ -50,8 +52,18 @@ def label(text, point):
     top.shapes(text_layer).insert(shape)
 
 
+marked = set()
+if marked_file:
+    with open(marked_file) as stream:
+        marked = {line.split()[0].replace("\\", "") for line in stream if line.strip()}
+marked_layer = layout.layer(db.LayerInfo(105, 0, "MARKED"))
+found_marked = 0
 groups = {}
 for instance in top.each_inst():
+    if marked and str(instance.property(1)).replace("\\", "") in marked:
+        # three microns around each marked cell, so that one cell shows at 800 pixels
+        top.shapes(marked_layer).insert(instance.bbox().enlarged(3000, 3000))
+        found_marked += 1
     if instance.cell_index == macro.cell_index():
         box = instance.bbox()
         top.shapes(macro_layer).insert(box)
@@ -84,8 +96,11 @@ styles = [
     ("M7", 0xf8dcc8, 0xf8dcc8, 0),
     ("OUTLINE", 0x2f6fb5, 0x2f6fb5, 0),
     ("MACRO", 0xb8b8b8, 0x505050, 0),
+    ("MARKED", 0xd02020, 0xd02020, 0),
     ("TEXT", 0x000000, 0x000000, 0),
 ]
+if marked and found_marked != len(marked):
+    sys.exit(f"picture: {found_marked} of {len(marked)} marked cells found in {def_file}")
 # drawing in the calling thread, or the image can be taken before the layers are drawn
 view = lay.LayoutView()
 view.set_config("drawing-workers", "0")
@@ -94,7 +109,7 @@ view.clear_layers()
 found = {layout.get_info(index).name: layout.get_info(index) for index in layout.layer_indexes()}
 for name, fill, frame, pattern in styles:
     if name not in found:
-        if name in ("DIE", "OUTLINE", "MACRO", "M7.BLK"):
+        if name in ("DIE", "OUTLINE", "MACRO", "M7.BLK") or (name == "MARKED" and marked):
             sys.exit(f"picture: layer {name} is not in {def_file}")
         continue
     node = lay.LayerPropertiesNode()

@@ -1,0 +1,199 @@
+set flow_dir [file dirname [info script]]
+source $flow_dir/config.tcl
+
+# New flops onto a clk leaf beside them and into the nearest clk chain
+read_db $design_dir/2_place.odb
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+proc center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc distance {a b} {
+  lassign [center $a] ax ay
+  lassign [center $b] bx by
+  return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+
+# The clock port behind a clock net, through tree buffers only; empty behind a clock gate.
+proc ungated_port {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      return ""
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+# flops on the ungated clk tree, and the new ones
+set open {}
+set stream [open $report_dir/eco1_open_clocks.txt]
+foreach line [split [string trim [read $stream]] "\n"] {
+  lassign [split $line " "] name source
+  if {$source ne "clk"} {
+    error "eco1_clock_scan: $name is clocked by $source; only clk leaves are taken here"
+  }
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "eco1_clock_scan: no cell $name"
+  }
+  dict set open $name $inst
+}
+close $stream
+
+set leaf_flops {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]] || [dict exists $open [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm CLK] getNet]
+  if {$net ne "NULL" && [ungated_port $net] eq "clk"} {
+    lappend leaf_flops $inst
+  }
+}
+puts "eco1_clock_scan: [llength $leaf_flops] flops on ungated clk leaves"
+
+# clock: the leaf of the nearest flop, at most four new sinks a leaf
+set leaf_added {}
+set clock_lines {}
+dict for {name inst} $open {
+  set ranked [lsort -integer -index 0 [lmap flop $leaf_flops {list [distance $inst $flop] $flop}]]
+  foreach entry $ranked {
+    set leaf [[[lindex $entry 1] findITerm CLK] getNet]
+    set leaf_name [$leaf getName]
+    if {[dict exists $leaf_added $leaf_name] && [dict get $leaf_added $leaf_name] >= 4} {
+      continue
+    }
+    [$inst findITerm CLK] connect $leaf
+    dict incr leaf_added $leaf_name
+    lappend clock_lines [format "%s %s %.1f" $name $leaf_name [expr {[lindex $entry 0] / double($dbu)}]]
+    break
+  }
+  if {[[$inst findITerm CLK] getNet] eq "NULL"} {
+    error "eco1_clock_scan: no leaf for $name"
+  }
+}
+
+# chain links: from a flop's QN through buffers to the next flop's SI
+proc scan_successors {net depth} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+      lappend found $iterm
+    } elseif {[regexp {^(BUF|HB)} $master] && $depth > 0} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend found {*}[scan_successors $output [expr {$depth - 1}]]
+      }
+    }
+  }
+  return $found
+}
+
+# scan: each new flop goes in after the nearest 1.0 flop on clk that is not a chain's
+# last, and takes its scan enable from that flop's branch
+set scan_lines {}
+dict for {name inst} $open {
+  set ranked [lsort -integer -index 0 [lmap flop $leaf_flops {list [distance $inst $flop] $flop}]]
+  set linked 0
+  foreach entry $ranked {
+    set before [lindex $entry 1]
+    set successors [scan_successors [[$before findITerm QN] getNet] 4]
+    if {[llength $successors] != 1} {
+      continue
+    }
+    set after [lindex $successors 0]
+    set link [$after getNet]
+    $after disconnect
+    $after connect [[$inst findITerm QN] getNet]
+    [$inst findITerm SI] disconnect
+    [$inst findITerm SI] connect $link
+    # the scan enable from the same branch of its tree as the flop ahead
+    [$inst findITerm SE] disconnect
+    [$inst findITerm SE] connect [[$before findITerm SE] getNet]
+    lappend scan_lines "$name after [$before getName], ahead of [[$after getInst] getName]"
+    set linked 1
+    break
+  }
+  if {!$linked} {
+    error "eco1_clock_scan: no chain link for $name"
+  }
+}
+
+# chain report in the form of flow/scan_stitch.tcl's, traced from the scan inputs
+proc chain_flops {chain} {
+  set block [ord::get_db_block]
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set flops {}
+  for {set count 0} {$count < 4000} {incr count} {
+    set next [scan_successors $net 32]
+    if {[llength $next] == 0} {
+      return $flops
+    }
+    if {[llength $next] > 1} {
+      error "eco1_clock_scan: chain $chain forks after [llength $flops] flops"
+    }
+    set inst [[lindex $next 0] getInst]
+    lappend flops $inst
+    set net [[$inst findITerm QN] getNet]
+  }
+  error "eco1_clock_scan: chain $chain does not end"
+}
+
+proc clock_port {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set inst [[$net getFirstOutput] getInst]
+    set net [[$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]] getNet]
+  }
+  error "eco1_clock_scan: clock net [$net getName] is deeper than 32 cells"
+}
+
+set stream [open $report_dir/scan_chains.txt w]
+puts $stream "chain clock   length  wire_um  first  last"
+set total 0
+for {set chain 0} {$chain < 8} {incr chain} {
+  set flops [chain_flops $chain]
+  set wire 0
+  for {set index 1} {$index < [llength $flops]} {incr index} {
+    incr wire [distance [lindex $flops [expr {$index - 1}]] [lindex $flops $index]]
+  }
+  set last [lindex $flops end]
+  set clock [clock_port [[[lindex $flops 0] findITerm CLK] getNet]]
+  puts $stream [format "%-5d %-7s %6d %8.0f  %s  %s" $chain $clock [llength $flops] [expr {$wire / double($dbu)}] \
+    [string map {\\ ""} [[lindex $flops 0] getName]] [string map {\\ ""} [$last getName]]]
+  incr total [llength $flops]
+}
+puts $stream ""
+close $stream
+
+set stream [open $report_dir/eco1_clock_scan.txt w]
+puts $stream [join $clock_lines "\n"]
+puts $stream [join $scan_lines "\n"]
+close $stream
+puts [join $clock_lines "\n"]
+puts [join $scan_lines "\n"]
+puts "eco1_clock_scan: [dict size $open] flops on clk leaves and chains, $total flops on 8 chains"
+write_db $design_dir/3_clock_scan.odb

@@ -1,0 +1,65 @@
+# sign-off steps of the ECO layout, run by make signoff beside those of 1.0
+ECO1_SIGNOFF_EARLY = eco1-bench
+ECO1_SIGNOFF_STEPS = eco1-flow eco1-handoff eco1-signoff eco1-scan-shift eco1-fourstate eco1-gds-layers \
+  eco1-measure eco1-clock-report eco1-abstract eco1-floorplan eco1-exceptions
+ECO1_FINAL_DB = $(ECO1_PNR)/final.odb
+ECO1_HANDOFF = $(ECO1)/handoff
+ECO1_HANDOFF_VARS = HANDOFF_DIR=$(ECO1_HANDOFF) HANDOFF_DB=$(ECO1_FINAL_DB) HANDOFF_SPEF=$(ECO1_PNR)/final.spef \
+  HANDOFF_GDS=$(ECO1_PNR)/final.gds
+
+.PHONY: $(addprefix signoff-,$(ECO1_SIGNOFF_EARLY) $(ECO1_SIGNOFF_STEPS)) eco1-handoff
+
+signoff-eco1-bench:
+	$(MAKE) --no-print-directory eco1-bench
+
+signoff-eco1-flow:
+	$(MAKE) --no-print-directory eco1
+
+eco1-handoff:
+	$(MAKE) --no-print-directory handoff-views $(ECO1_HANDOFF_VARS)
+	$(MAKE) --no-print-directory handoff-checks $(ECO1_HANDOFF_VARS)
+	$(MAKE) --no-print-directory handoff-manifest $(ECO1_HANDOFF_VARS)
+
+signoff-eco1-handoff:
+	$(MAKE) --no-print-directory eco1-handoff
+
+signoff-eco1-signoff:
+	signoff run signoff/hlu_eco1.toml --out $(SIGNOFF_DIR)/hlu_eco1 $(SIGNOFF_FLAGS)
+
+signoff-eco1-scan-shift:
+	$(MAKE) --no-print-directory scan-shift SCAN_DB=$(ECO1_FINAL_DB) SCAN_REPORT=$(ECO1_REPORTS)/scan_chains.txt \
+	  SCAN_DIR=$(ECO1)/scan-shift
+
+signoff-eco1-fourstate:
+	@sh tests/fourstate/run.sh $(ECO1)/fourstate $$($(call READ_ECO1_DESIGN,design["files"]))
+
+signoff-eco1-gds-layers:
+	$(CHECK_GDS_LAYERS) $(ECO1_PNR)/final.gds
+
+signoff-eco1-measure:
+	$(MAKE) --no-print-directory check-slvt SLVT_DB=$(ECO1_FINAL_DB) SLVT_LOG=$(SIGNOFF_DIR)/eco1_measure.log
+
+signoff-eco1-clock-report:
+	SPEF=$(ECO1_PNR)/final.spef $(MAKE) --no-print-directory clock-report CLOCK_DB=$(ECO1_FINAL_DB) CLOCK_LOGS=$(ECO1_LOGS)
+
+signoff-eco1-abstract:
+	$(MAKE) --no-print-directory check-abstract HANDOFF_DIR=$(ECO1_HANDOFF)
+
+signoff-eco1-floorplan:
+	$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(ECO1_FINAL_DB)
+
+signoff-eco1-exceptions:
+	@for mode in func shift; do \
+	  MODE=$$mode DB=$(ECO1_FINAL_DB) OUT=$(SIGNOFF_DIR)/eco1_exceptions_$$mode.tsv \
+	    $(OPENROAD) -log $(SIGNOFF_DIR)/logs/eco1_exceptions_$$mode.log flow/exception_report.tcl || exit 1; \
+	  tail -n 1 $(SIGNOFF_DIR)/eco1_exceptions_$$mode.tsv; \
+	done
+
+# the small views of release 1.1, compared by the [[rebuilt]] entries of signoff/hlu_eco1.toml
+.PHONY: eco1-views
+eco1-views:
+	@mkdir -p views/1.1
+	@for view in $(VIEWS_COMMITTED); do \
+	  test -f $(ECO1_HANDOFF)/$$view || { echo "eco1-views: no $(ECO1_HANDOFF)/$$view" >&2; exit 1; }; \
+	done
+	cp $(addprefix $(ECO1_HANDOFF)/,$(VIEWS_COMMITTED)) views/1.1/
