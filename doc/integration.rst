@@ -8,6 +8,22 @@ supply. The middle third of its width is left free on M7 for the chip's
 cross-pipe buses. Its ports, registers and behaviour are defined in the HLU
 interface, and its design in the HLU design plan.
 
+Release 1.1
+-----------
+
+Release 1.1 adds the read-only register ``OCCUPANCY`` at ``0x038`` (HLU
+interface, Registers) by functional ECO 1 on the layout of release 1.0 (HLU
+functional ECO 1). The ports, pins, outline, supply straps and macro places
+are those of release 1.0, and the abstract is the same file. The layout of
+release 1.0 has no spare cells, so the ECO adds cells in free sites and
+changes the base layers as well as the metal: it is not a metal-only ECO,
+and the chip takes the whole GDS of release 1.1. The ECO loads the output
+registers of ``upd_done`` and ``upd_status`` and some ``clk`` leaves, so the
+timing models and the reference pins of the constraint views change
+slightly. ``make eco1-handoff`` writes the views of release 1.1 to
+``build/eco1/handoff/``, and the small ones are committed in
+``views/1.1/``.
+
 Hand-off views
 --------------
 

@@ -995,7 +995,9 @@ the estimate, with ``WINDOW_DEPTH`` at the bottom of its range. Sign-off's
 size check counts only the 48,708 logic cells of the synthesized netlist,
 buffers and ties aside, against the specification's ceiling of 100,000
 cells. That count leaves out 13,895 cells (22%) of the finished block and
-is not the one that the estimate describes.
+is not the one that the estimate describes. The planned size of the
+finished block is therefore the measured one, 62,603 cells at depth 8, and
+release 1.1 adds the cells of functional ECO 1 to it (HLU functional ECO 1).
 
 The cells of r13's final layout by origin are given below. They were
 counted by instance name in r13's synthesized and final netlists, and in its

@@ -152,3 +152,28 @@ Known limits
 - Four mutants survive the mutation check: three change no output, and one
   needs 16.8 million cycles, which ``make bench-counter-top`` runs outside
   the sign-off bench (HLU verification, Mutation check).
+
+Release 1.1, in preparation
+---------------------------
+
+Release 1.1 adds the read-only register ``OCCUPANCY`` at ``0x038`` (HLU
+interface, Registers) by functional ECO 1 on the layout of release 1.0 (HLU
+functional ECO 1). ``rtl/`` and the scripts of release 1.0 are unchanged, so
+``make signoff`` still rebuilds release 1.0 and signs it off as above. The
+design, testbench and reference model change by patches in ``eco/``, the
+ECO's layout steps run on the 1.0 final database, and ``signoff/hlu_eco1.toml``
+signs the result off with the block's limits, a ``[frozen]`` table and the
+ECO's own goals.
+
+The hand-off constraints of both releases now stand alone. Release 1.0's
+views named the sign-off machine's ``sdc.tcl``, which pipe integration cannot
+read. They now give the clock propagation and each port budget's reference
+pin directly, ``make check-handoff-sdc`` reads every view in a plain OpenSTA
+session, and the views in ``views/`` were written again from r13's database.
+The abstract and timing models of release 1.0 are unchanged.
+
+The ECO's scripts have run on r13's database, as runs e1 and e2
+(``runs/e1_eco1_first_runs.rst``). Release 1.1 is made once one ``make
+signoff`` from a clean checkout has built both releases and signed both off,
+its figures are recorded, ``signoff run --release`` has passed on both
+configurations and the release commit is tagged v1.1.

@@ -156,7 +156,13 @@ def source_net(boundary):
             sys.exit(f"eco1_import: FAIL {boundary['instance']}/{boundary['pin']} has no net")
         return net
     if "port" in boundary:
-        return block.findBTerm(boundary["port"]).getNet()
+        # an input port drives one buffer beside it in the 1.0 layout, and logic
+        # reads the buffer's output
+        net = block.findBTerm(boundary["port"]).getNet()
+        loads = [iterm for iterm in net.getITerms() if iterm.isInputSignal()]
+        if len(loads) == 1 and loads[0].getInst().getMaster().getName().startswith("BUF"):
+            return loads[0].getInst().findITerm("Y").getNet()
+        return net
     sys.exit(f"eco1_import: FAIL no source for {boundary}")
 
 

@@ -28,6 +28,8 @@ r12  ECO, GDS, sign-off        8     +16.0    0          +6.4  0        0     62
 r12s Skew stage, sign-off      8     +21.3    0          +6.2  0        0     62,603  9,266      10.74%
 r13  Clean run, sign-off PASS  8     +21.3    0          +6.2  0        0     62,603  9,266      10.74%
 r13r Repeat, release PASS      8     +21.3    0          +6.2  0        0     62,603  9,266      10.74%
+e1   ECO 1 on r13, sign-off    8     +19.5    0          +6.1  0        0     62,875  9,292      10.75%
+e2   ECO 1 on r13, sign-off    8     +20.6    0          +6.2  0        0     62,875  9,292      10.75%
 ==== ========================= ===== ======== ========== ===== ======== ===== ======= ========== =======
 
 Detailed routing of r08 had not finished when it was recorded. The r03 slack
@@ -83,3 +85,6 @@ Records
 - r13_clean_run.rst: one uninterrupted ``make signoff`` from a clean
   checkout that ended ``SIGNOFF PASS``, with its repeat r13r, whose
   ``signoff run --release`` passed against the record.
+- e1_eco1_first_runs.rst: the first runs of functional ECO 1 on r13's
+  database. e1 failed sign-off on one port that the ECO's logic read without
+  its buffer, and e2 ran again with the import fixed.

@@ -17,3 +17,21 @@ hlu,setup_slack_ns,0.040927
 hlu,synth_cells,52375
 hlu,timed_endpoints,41046
 hlu,wire_length_um,1.15242e+06
+hlu_eco1,bench_keys_per_cycle,1.654
+hlu_eco1,bench_latency_cycles,8
+hlu_eco1,bench_workload_end_ns,50677.2
+hlu_eco1,bench_workload_start_ns,44011.2
+hlu_eco1,cell_area_um2,9291.98
+hlu_eco1,core_area_um2,108767
+hlu_eco1,die_area_um2,110227
+hlu_eco1,excepted_endpoints,8442
+hlu_eco1,exceptions,19
+hlu_eco1,hold_slack_ns,0.007004
+hlu_eco1,max_delays_ns,5.111
+hlu_eco1,multicycles,4
+hlu_eco1,period_ns,1.111
+hlu_eco1,power_mw,136.991
+hlu_eco1,setup_slack_ns,0.040344
+hlu_eco1,synth_cells,52325
+hlu_eco1,timed_endpoints,41123
+hlu_eco1,wire_length_um,1.15466e+06

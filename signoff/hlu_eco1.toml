@@ -137,8 +137,10 @@ except = [
 
 # Targets of the ECO itself, on the figures of the frozen check. No 1.0 cell moves or is
 # resized. The cells added (cones, new flops and repair buffers) and removed (the swept
-# 1.0 gates) and the nets routed again stay at what the first measured ECO run gave, so
-# that a change of the scripts that widens the ECO fails here.
+# 1.0 gates) and the nets routed again stay at what the first measured run of these
+# scripts gave (e2), so that a change of the scripts that widens the ECO fails here.
+# The run before it (e1) routed 1,370 nets again with an import that read two ports
+# without their buffers; the fixed import reroutes 1,425.
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -157,7 +159,7 @@ max = 88
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1370
+max = 1425
 
 # seven-layer platform derived by make platform; cell layouts from the kit
 [platform]

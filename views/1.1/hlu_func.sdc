@@ -42,7 +42,7 @@ set_load 5 [all_outputs]
 # at_mean_arrival finds once the clock tree is built.
 # clocks of the built tree
 set_propagated_clock [all_clocks]
-# register nearest the mean clk arrival (384.2 ps at SS, 293.1 ps at TT, 241.5 ps at FF)
+# register nearest the mean clk arrival (383.4 ps at SS, 292.3 ps at TT, 240.8 ps at FF)
 set core_side {-clock clk -reference_pin {g_subtable[2].u_subtable.g_bank[0].u_sram.write_data[2]_reg/CLK}}
 # register nearest the mean reg_clk arrival (115.9 ps at SS, 85.7 ps at TT, 69.1 ps at FF)
 set register_side {-clock reg_clk -reference_pin {u_regport.port_rdata[14]_reg/CLK}}

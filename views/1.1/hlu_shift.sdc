@@ -41,7 +41,7 @@ set_load 5 [all_outputs]
 # at_mean_arrival finds once the clock tree is built.
 # clocks of the built tree
 set_propagated_clock [all_clocks]
-# register nearest the mean clk arrival (358.4 ps at SS, 274.1 ps at TT, 226.6 ps at FF)
+# register nearest the mean clk arrival (358.5 ps at SS, 274.1 ps at TT, 226.6 ps at FF)
 set core_side {-clock clk -reference_pin {u_regport.counter_low[65]_reg/CLK}}
 # register nearest the mean reg_clk arrival (119.2 ps at SS, 89.5 ps at TT, 72.9 ps at FF)
 set register_side {-clock reg_clk -reference_pin u_regport.held_request_reg/CLK}
