@@ -76,8 +76,11 @@ Run                        Main subject
 ========================== ==========================================================
 
 Sign-off's mutation check on the patched design drew no mutant in the new
-logic. Its survivors are the four listed below for release 1.0, on the same
-lines. The paired reads assume that the core cycle on which a read lands
+logic. Its survivors are the four listed below for release 1.0. Three are on
+the same lines; mutant 12 is on line 381 of the patched ``hlu_regport.sv``,
+which holds the same ``core_rdata`` register, moved down by the new counter's
+lines. ``make bench-counter-top`` runs on the 1.0 bench only, so on the
+patched design mutant 12 rests on the argument below without a run. The paired reads assume that the core cycle on which a read lands
 depends only on the clock phase, which holds in the zero-delay simulation.
 
 Window occupancy

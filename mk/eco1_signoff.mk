@@ -63,3 +63,14 @@ eco1-views:
 	  test -f $(ECO1_HANDOFF)/$$view || { echo "eco1-views: no $(ECO1_HANDOFF)/$$view" >&2; exit 1; }; \
 	done
 	cp $(addprefix $(ECO1_HANDOFF)/,$(VIEWS_COMMITTED)) views/1.1/
+
+# the run record's picture of the ECO layout, with the cells that the 1.0 layout has not marked
+ECO1_PICTURE = $(ECO1)/picture
+.PHONY: eco1-picture
+eco1-picture:
+	@mkdir -p $(ECO1_PICTURE)
+	DB=$(FINAL_DB) DEF=$(ECO1_PICTURE)/start.def $(OPENROAD) flow/picture.tcl
+	DB=$(ECO1_FINAL_DB) DEF=$(ECO1_PICTURE)/final.def $(OPENROAD) flow/picture.tcl
+	$(PYTHON) flow/eco1_marked.py $(ECO1_PICTURE)/start.def $(ECO1_PICTURE)/final.def $(ECO1_PICTURE)/marked.txt
+	$(PICTURE_PYTHON) flow/picture.py $(ECO1_PICTURE)/final.def $(BUILD)/platform $(ECO1_PICTURE)/final.png \
+	  $(ECO1_PICTURE)/marked.txt
