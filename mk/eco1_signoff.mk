@@ -74,3 +74,15 @@ eco1-picture:
 	$(PYTHON) flow/eco1_marked.py $(ECO1_PICTURE)/start.def $(ECO1_PICTURE)/final.def $(ECO1_PICTURE)/marked.txt
 	$(PICTURE_PYTHON) flow/picture.py $(ECO1_PICTURE)/final.def $(BUILD)/platform $(ECO1_PICTURE)/final.png \
 	  $(ECO1_PICTURE)/marked.txt
+
+# the worst setup (SS) and hold (FF) paths into the ECO's changed and new registers, for the run record
+.PHONY: eco1-paths
+eco1-paths:
+	@mkdir -p $(ECO1_PICTURE)
+	$(PYTHON) -c "import json,sys; d=json.load(open('$(ECO1)/cones.json')); print('\n'.join(d['changed']+d['added']))" \
+	  >$(ECO1_PICTURE)/registers.txt
+	for corner in slow fast; do \
+	  CORNER=$$corner DB=$(ECO1_FINAL_DB) SPEF=$(ECO1_PNR)/final.spef REGISTERS=$(ECO1_PICTURE)/registers.txt \
+	    $(OPENROAD) -log $(ECO1_PICTURE)/paths_$$corner.log flow/eco1_paths.tcl >/dev/null || exit 1; \
+	done
+	@grep -h "slack\|eco1_paths" $(ECO1_PICTURE)/paths_slow.log $(ECO1_PICTURE)/paths_fast.log
