@@ -17,10 +17,19 @@ functional ECO 1). The ports, pins, outline, supply straps and macro places
 are those of release 1.0, and the abstract is the same file. The layout of
 release 1.0 has no spare cells, so the ECO adds cells in free sites and
 changes the base layers as well as the metal: it is not a metal-only ECO,
-and the chip takes the whole GDS of release 1.1. The ECO loads the output
-registers of ``upd_done`` and ``upd_status`` and some ``clk`` leaves, so the
-timing models and the reference pins of the constraint views change
-slightly. ``make eco1-handoff`` writes the views of release 1.1 to
+and the chip takes the whole GDS of release 1.1. The timing models and the reference pins of the constraint views change. In the SS
+timing model of release 1.1, the clock-to-output arcs of ``upd_done``,
+``upd_status``, ``upd_ready``, ``lk0_ready``, ``lk1_ready``, ``res0_valid``
+and ``res1_valid`` are 11.1 to 13.7 ps later than in release 1.0 (5.7 to
+6.8 ps at FF). The other arcs move by 2 ps at most: ``scan_out`` and the
+clock insertion up to 2.0 ps, and the ``upd_key``, ``upd_op`` and
+``upd_result`` constraints by 1.2 ps. The latest clocked path to
+``upd_done`` starts at the core reset synchronizer's second stage,
+``u_core_reset.second_stage_reg``. So does sign-off's worst setup path at
+FF, into ``upd_ready``, which lost 5.4 ps. The ECO's copy of the core reset
+gating now also loads that register's output, and the ``rst_n`` port
+buffer. The other outputs' paths were not traced. The chip must time the
+block with the views of release 1.1. ``make eco1-handoff`` writes the views of release 1.1 to
 ``build/eco1/handoff/``, and the small ones are committed in
 ``views/1.1/``.
 

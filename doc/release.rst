@@ -1,5 +1,170 @@
-HLU release 1.0
-===============
+HLU release notes
+=================
+
+Each release of the HLU block is a tagged commit whose ``make signoff`` builds
+the layout from a clean checkout and signs it off. Release 1.1 is built on
+release 1.0 by functional ECO 1, and its notes give what changed. The notes
+of release 1.0 follow as they were at its release, with one open item added
+by the review of release 1.0 (the window's unused last place).
+
+Release 1.1
+-----------
+
+Release 1.1 is the HLU block at the commit tagged v1.1. It is
+release 1.0 with one new read-only register, ``OCCUPANCY`` at ``0x038``
+(HLU interface, Registers), added by functional ECO 1 (HLU functional ECO 1)
+on the final layout of release 1.0. ``rtl/`` and the flow scripts and
+constraints of release 1.0 are unchanged, so ``make signoff`` builds the 1.0
+layout exactly as before and the ECO starts from that database.
+
+What changed against release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Function: ``OCCUPANCY`` counts the updates that finish ``INSERTED`` less
+  those that finish ``DELETED``, modulo 2^16, and is 0 after the core reset
+  and from the start of every table clear. Every other register, port and
+  timing of the interface is as in release 1.0. The RTL change is
+  ``eco/rtl.patch`` on ``hlu_update``, ``hlu_regport`` and ``hlu``; the
+  reference model and testbench change by the other patches in ``eco/``.
+- Layout: the ECO swept 88 cells of release 1.0 (the old read multiplexer
+  of the counter read registers) and added 360 cells: 19 scan flops,
+  332 gates of the patched cones and 9 repair and hold buffers. No
+  cell of release 1.0 moved or changed size, and the ports, pins, outline,
+  supply straps and macro places are those of release 1.0. The layout of
+  release 1.0 has no spare cells, so the new cells stand in free sites and
+  the ECO changes the base layers as well as the metal: the chip takes the
+  whole GDS of release 1.1, not a metal mask set. The detailed router
+  rewired 1,425 nets, the ECO's own and neighbours that it moved.
+- Clock and scan: each new flop hangs on the ungated ``clk`` leaf of the
+  nearest 1.0 flop, and all 19 joined scan chain 4, which grew from 1,130 to
+  1,149 flops. The mean ``clk`` insertion at SS rose from 410.9 to
+  412.0 ps, with 19 more sinks and clock wires that the router moved.
+- Views: the abstract ``hlu.lef`` is the same file as in release 1.0. The
+  timing models and constraint views of release 1.1 are in ``views/1.1/``.
+  In the SS model the clock-to-output arcs of ``upd_done``,
+  ``upd_status``, ``upd_ready``, ``lk0_ready``, ``lk1_ready``,
+  ``res0_valid`` and ``res1_valid`` are 11.1 to 13.7 ps later than in
+  release 1.0 (5.7 to 6.8 ps at FF), and every other arc moves by 2 ps at
+  most. Those outputs' latest paths start at the core reset
+  synchronizer, whose output the ECO's copy of the reset gating also loads
+  (HLU integration notes, Release 1.1). The chip must time the block with
+  the views of release 1.1.
+- Views of both releases: the constraint views now stand alone. Release
+  1.0's views as first handed over named the sign-off machine's ``sdc.tcl``,
+  which pipe integration cannot read. They now give the clock propagation
+  and each port budget's reference pin directly, and ``make
+  check-handoff-sdc`` reads every view in a plain OpenSTA session. The
+  abstract and timing models of release 1.0 are unchanged by this.
+
+The release run
+~~~~~~~~~~~~~~~
+
+r14 built the release: ``make signoff RUN=r14 THREADS=7
+SIGNOFF_FLAGS=--release`` from a clean checkout of commit 4ee2df2, with
+``build/`` a link to an empty folder (``runs/r14_clean_run.rst``). In one
+run it built release 1.0 from synthesis, then the ECO on the 1.0 final
+database and the hand-off views of both releases. It then ran both sign-off
+runs with the release bars, and the project's own checks on both layouts.
+
+- ``signoff run signoff/hlu.toml --release`` ended ``SIGNOFF PASS hlu: 31
+  passed; not applicable: frozen, antenna, levels``, with ``record`` 20 of
+  20 and ``faults`` 8 of 8.
+- ``signoff run signoff/hlu_eco1.toml --release`` ended ``SIGNOFF PASS hlu_eco1:
+  31 passed; not applicable: antenna, levels, faults``, with ``record`` 20
+  of 20 against e2's record, ``frozen`` 7 of 7 and ``goals`` 9 of 9.
+- All 26 steps of ``make signoff`` passed, the project's own checks on both
+  layouts among them, in 5 hours 14 minutes.
+- The 1.0 final database is byte-identical to r13's, and the ECO's final
+  database to that of e2, the run that the ECO's record was taken from. The
+  hand-off views of both releases equal the committed ones in ``views/``
+  and ``views/1.1/`` byte for byte. Each ``MANIFEST`` names run r14 and
+  commit 4ee2df2.
+
+The release commit differs from 4ee2df2 only in documents, run records and
+the picture, and in two report targets, ``make eco1-picture`` and ``make
+eco1-paths`` (``flow/eco1_marked.py``, ``flow/eco1_paths.tcl``). Neither the
+flow nor sign-off reads any of these. The 26
+project files that r14's ``hlu`` report lists as inputs, and the 10 of its
+``hlu_eco1`` report, have the same SHA-256 at the release commit. The other
+inputs are built files, among them the patched copy that ``make eco1-src``
+writes from ``eco/``. ``signoff run --release`` was not run again at the
+release commit itself.
+
+Hand-off
+~~~~~~~~
+
+``make eco1-handoff`` writes the views of release 1.1 from the ECO's final
+database to ``build/eco1/handoff/``, with the same files as release 1.0 (see
+below) and a ``MANIFEST`` that gives each file's size and SHA-256 with the
+run and commit that made it. The small views are committed in
+``views/1.1/``, and the ``[[rebuilt]]`` entries of ``signoff/hlu_eco1.toml``
+compare them with the views that the current build writes. The pin map,
+the Vt mix and the clock-tree tables of the HLU integration notes are those
+of release 1.0 (r13); the ECO's clock comparison is in the run record.
+
+Figures
+~~~~~~~
+
+From r14's two sign-off runs. The 1.0 column equals release 1.0's figures
+above.
+
+============================== ========================= ============================ ============================
+Target                         Specification             Release 1.0 (r14)            Release 1.1 (r14)
+============================== ========================= ============================ ============================
+Core clock                     900 MHz at SS             setup +40.9 ps at SS, hold   setup +40.3 ps at SS, hold
+                                                         +7.0 ps at FF                +7.0 ps at FF
+Scan shift                     100 MHz                   setup +890.4 ps at SS, hold  setup +890.4 ps at SS, hold
+                                                         +7.0 ps at FF                +7.0 ps at FF
+Port register skew, ``clk``    5% of the period          33.3 ps at SS (limit 55.6)   34.1 ps at SS (limit 55.6)
+Throughput                     1.4 keys per cycle        1.654                        1.654
+Latency without conflicts      10 cycles at most         8                            8
+Cells                          about 50,000              62,603                       62,875
+Cell area                      ..                        9,266.0 um2                  9,292.0 um2
+SLVT share                     32% at most               10.74%                       10.75%
+Static IR drop                 3% per rail (21 mV)       VDD 17.0 mV (2.43%), VSS     VDD 17.1 mV (2.44%), VSS
+                                                         16.9 mV (2.41%)              17.0 mV (2.43%)
+Power on the workload          no limit                  137.0 mW at TT               137.0 mW at TT
+Wire length                    ..                        1,152,419 um                 1,154,656 um
+ECO cells added, removed       at most 360, 88           ..                           360, 88
+ECO cells moved, resized       0, 0                      ..                           0, 0
+ECO nets routed again          at most 1,425             ..                           1,425
+DRC and LVS                    clean                     pass                         pass
+============================== ========================= ============================ ============================
+
+Open items
+~~~~~~~~~~
+
+- ``signoff/pending`` has one row, for CI's early check of the ECO's
+  synthesized netlist: that netlist has no scan chains yet, so the false
+  paths from ``scan_in`` and to ``scan_out`` match no path there, and
+  ``signoff run --early`` reports ``PARTIAL``. The full sign-off run of the
+  ECO layout, which has the chains, matches them. Both release runs of r14
+  passed with this row in place.
+- The case of a ``CLEAR`` or seed write that lands while an update is in
+  progress is simulated only with ``reg_clk`` at 4 GHz (``+test=occupancy_clear``),
+  outside the specified clocks, because at 250 MHz the two writes that a
+  clear needs always come after the update has finished.
+- The ECO copied the cone of the patched netlist's core reset gating in
+  place of reusing the 1.0 net of the same function, because gate names do
+  not match between the netlists. The block has two copies of the reset
+  bypass, at a cost of at least five cells (``runs/r14_clean_run.rst``).
+  The copy also loads the reset synchronizer's output and the ``rst_n``
+  port buffer, which made the clock-to-output arcs of the readies, the
+  result valids and the update outputs 11.1 to 13.7 ps later at SS.
+- ``make bench-counter-top``, which reaches the survivor of the mutation
+  check that needs 16.8 million cycles, runs on the 1.0 bench only. On the
+  patched design that mutant rests on the argument in the HLU verification
+  notes (Mutation check).
+- The open items of release 1.0 below stand in release 1.1 unchanged: the
+  ECO leaves the RTL and scripts of release 1.0 as they are, and the
+  window's unused last place, the ``clk`` tree's insertion and spread, and
+  the tree step's repeater chains are all in the 1.0 layout that the ECO
+  starts from.
+
+The known limits of release 1.0 below hold for release 1.1 too.
+
+Release 1.0
+-----------
 
 Release 1.0 is the HLU block at commit 8b74f39, the d-left
 exact-match lookup engine of one packet pipe, built flat in ASAP7 on metal M1
@@ -8,7 +173,7 @@ corner. Its layout was built by one ``make signoff`` from a clean checkout,
 and ``signoff run signoff/hlu.toml --release`` judged it.
 
 The release run
----------------
+~~~~~~~~~~~~~~~
 
 Two clean checkouts of commit e4e7fe6 were built side by side at 7 threads,
 each with ``build/`` a link to an empty folder:
@@ -36,7 +201,7 @@ applicable: frozen, antenna, levels``, with ``record`` 20 of 20 and
 ``faults`` 8 of 8. The full run record is ``runs/r13_clean_run.rst``.
 
 Contents
---------
+~~~~~~~~
 
 The repository holds the RTL (frozen at commit 2f4b6df), the constraints of
 both modes, the flow scripts from synthesis to the hand-off views, the
@@ -72,7 +237,7 @@ the register map, the M7 band, the supply ring and feed points, power and
 the Vt mix.
 
 Figures
--------
+~~~~~~~
 
 All from r13's sign-off run; r13r gave the same.
 
@@ -96,7 +261,7 @@ DRC and LVS                    clean                     pass (230 of 1,148 wind
 ============================== ========================= ========================================
 
 Open items
-----------
+~~~~~~~~~~
 
 ``signoff/pending`` is empty and the release run passed, so no sign-off item
 is open. Outside sign-off's bars:
@@ -123,7 +288,7 @@ is open. Outside sign-off's bars:
   removed in this release.
 
 Known limits
-------------
+~~~~~~~~~~~~
 
 - The macro ``fakeram7_256x256`` has a typical-only timing view and no
   layout. Every arc through a macro is an estimate at SS and FF, DRC and LVS
@@ -152,28 +317,3 @@ Known limits
 - Four mutants survive the mutation check: three change no output, and one
   needs 16.8 million cycles, which ``make bench-counter-top`` runs outside
   the sign-off bench (HLU verification, Mutation check).
-
-Release 1.1, in preparation
----------------------------
-
-Release 1.1 adds the read-only register ``OCCUPANCY`` at ``0x038`` (HLU
-interface, Registers) by functional ECO 1 on the layout of release 1.0 (HLU
-functional ECO 1). ``rtl/`` and the scripts of release 1.0 are unchanged, so
-``make signoff`` still rebuilds release 1.0 and signs it off as above. The
-design, testbench and reference model change by patches in ``eco/``, the
-ECO's layout steps run on the 1.0 final database, and ``signoff/hlu_eco1.toml``
-signs the result off with the block's limits, a ``[frozen]`` table and the
-ECO's own goals.
-
-The hand-off constraints of both releases now stand alone. Release 1.0's
-views named the sign-off machine's ``sdc.tcl``, which pipe integration cannot
-read. They now give the clock propagation and each port budget's reference
-pin directly, ``make check-handoff-sdc`` reads every view in a plain OpenSTA
-session, and the views in ``views/`` were written again from r13's database.
-The abstract and timing models of release 1.0 are unchanged.
-
-The ECO's scripts have run on r13's database, as runs e1 and e2
-(``runs/e1_eco1_first_runs.rst``). Release 1.1 is made once one ``make
-signoff`` from a clean checkout has built both releases and signed both off,
-its figures are recorded, ``signoff run --release`` has passed on both
-configurations and the release commit is tagged v1.1.

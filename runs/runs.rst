@@ -30,6 +30,8 @@ r13  Clean run, sign-off PASS  8     +21.3    0          +6.2  0        0     62
 r13r Repeat, release PASS      8     +21.3    0          +6.2  0        0     62,603  9,266      10.74%
 e1   ECO 1 on r13, sign-off    8     +19.5    0          +6.1  0        0     62,875  9,292      10.75%
 e2   ECO 1 on r13, sign-off    8     +20.6    0          +6.2  0        0     62,875  9,292      10.75%
+r14  1.0, release PASS         8     +21.3    0          +6.2  0        0     62,603  9,266      10.74%
+r14  ECO 1, release PASS       8     +20.6    0          +6.2  0        0     62,875  9,292      10.75%
 ==== ========================= ===== ======== ========== ===== ======== ===== ======= ========== =======
 
 Detailed routing of r08 had not finished when it was recorded. The r03 slack
@@ -88,3 +90,7 @@ Records
 - e1_eco1_first_runs.rst: the first runs of functional ECO 1 on r13's
   database. e1 failed sign-off on one port that the ECO's logic read without
   its buffer, and e2 ran again with the import fixed.
+- r14_clean_run.rst: one uninterrupted ``make signoff`` from a clean
+  checkout that built release 1.0 and functional ECO 1 on its database and
+  ended ``SIGNOFF PASS`` for both configurations with ``--release``: the run
+  of release 1.1.
