@@ -168,8 +168,9 @@ Functional ECO 1
 The plan of functional ECO 1 was reviewed in the same way before its
 scripts were written, against the ``OCCUPANCY`` register of the HLU
 interface and the layout of release 1.0. The fixes are in HLU functional
-ECO 1 and in the HLU interface, Registers. Where a case is covered by the
-ECO's clean run, its record in ``runs/`` will name that run.
+ECO 1 and in the HLU interface, Registers. "The ECO's clean run" below is
+r14, which built release 1.0 and the ECO from a clean checkout and signed
+off both (``runs/r14_clean_run.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -200,7 +201,7 @@ ECO's clean run, its record in ``runs/`` will name that run.
        cells.
      - Serious
      - The ``[frozen]`` except list names the swept cells, with the reason.
-     - Sign-off's ``frozen`` check in the ECO's clean run
+     - Sign-off's ``frozen`` check in the ECO's clean run (r14)
    * - 3
      - Left on the bare ``clk`` stub, the new flops launch some 400 ps ahead
        of the capturing registers at the end of the tree, and miss hold by
@@ -208,7 +209,7 @@ ECO's clean run, its record in ``runs/`` will name that run.
      - Serious
      - The new flops are hung on a ``clk`` leaf beside them, and one repair
        round for setup, hold and slew runs on the ECO's own cells.
-     - Sign-off's ``slack`` check in both modes, in the ECO's clean run
+     - Sign-off's ``slack`` check in both modes, in the ECO's clean run (r14)
    * - 4
      - Detailed route of the changed nets also moves untouched neighbours'
        wires and the clock trunk.
@@ -221,14 +222,14 @@ ECO's clean run, its record in ``runs/`` will name that run.
        ``reg_clk`` flops, and would then mix two clocks.
      - Minor
      - The stitch takes chains of ``clk`` only.
-     - Scan shift simulation on the ECO's layout, in the ECO's clean run
+     - Scan shift simulation on the ECO's layout, in the ECO's clean run (r14)
    * - 6
      - The patched RTL, synthesized by the block's own script, overwrites
        ``build/hlu/1_synth.v``, which the 1.0 layout and sign-off read.
      - Minor
      - The ECO synthesizes in a build folder of its own,
        ``build/eco1/synth``.
-     - ``make signoff`` building both levels, in the ECO's clean run
+     - ``make signoff`` building both levels, in the ECO's clean run (r14)
    * - 7
      - CI places only the 1.0 level, so the ECO level gets no ``signoff run
        --early``.
@@ -267,7 +268,7 @@ ECO's clean run, its record in ``runs/`` will name that run.
        routed layout and reports setup and hold at SS and FF. A miss at
        sign-off is mended by a further scripted ECO round on the routed
        database.
-     - Sign-off's ``slack`` check in both modes, in the ECO's clean run
+     - Sign-off's ``slack`` check in both modes, in the ECO's clean run (r14)
    * - 11
      - A new flop stitched with the wrong polarity, or to the wrong side of
        a link, breaks its chain while every check of the sign-off command
@@ -295,7 +296,7 @@ ECO's clean run, its record in ``runs/`` will name that run.
        removed, the ECO configuration bounds ``cells_resized`` at 0, and
        ``equiv`` proves the whole netlist against the patched one. No
        separate expected sweep is computed.
-     - Sign-off's ``frozen``, ``equiv`` and goals in the ECO's clean run
+     - Sign-off's ``frozen``, ``equiv`` and goals in the ECO's clean run (r14)
    * - 14
      - Copying the whole patched cone of the 16 read registers rewires the
        96 counter output nets and the address decode, where 16 multiplexers
@@ -312,4 +313,4 @@ ECO's clean run, its record in ``runs/`` will name that run.
      - The port budgets are timed by sign-off on the ECO layout, and the
        hand-off views of release 1.1 (abstract, netlist, SDC and timing
        models) are written from the ECO database.
-     - Sign-off's port checks and ``rebuilt`` in the ECO's clean run
+     - Sign-off's port checks and ``rebuilt`` in the ECO's clean run (r14)
