@@ -40,7 +40,9 @@
       "+test=parity +seed=6",
       "+test=seeds +seed=7",
       "+test=reset_traffic +seed=8",
-      "+test=reset_transfer +seed=9"
+      "+test=reset_transfer +seed=9",
+      "+test=occupancy +seed=11",
+      "+test=occupancy_clear +seed=12 +reg_period_ns=0.25"
     ]
   },
   "spec": "doc/plan.rst",

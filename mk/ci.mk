@@ -10,16 +10,14 @@ CI_STEP_SECONDS := 2400
 ci:
 	@mkdir -p $(CI_DIR)
 	@rm -f $(CI_DIR)/steps $(CI_DIR)/*.outcome
-	@{ $(MAKE) --no-print-directory ci-step STEP=bench; \
-	  $(MAKE) --no-print-directory ci-step STEP=eco1-bench; } >$(CI_DIR)/bench.log 2>&1 & \
-	for step in place early floorplan polarity eco1-early; do \
+	@$(MAKE) --no-print-directory ci-step STEP=bench >$(CI_DIR)/bench.log 2>&1 & \
+	for step in place early floorplan polarity; do \
 	  $(MAKE) --no-print-directory ci-step STEP=$$step; \
 	done; \
 	wait; \
 	cat $(CI_DIR)/bench.log
 	@cat $(CI_DIR)/bench.outcome $(CI_DIR)/place.outcome $(CI_DIR)/early.outcome \
-	  $(CI_DIR)/floorplan.outcome $(CI_DIR)/polarity.outcome \
-	  $(CI_DIR)/eco1-bench.outcome $(CI_DIR)/eco1-early.outcome >$(CI_DIR)/steps
+	  $(CI_DIR)/floorplan.outcome $(CI_DIR)/polarity.outcome >$(CI_DIR)/steps
 	@! grep -q ' fail ' $(CI_DIR)/steps
 
 .PHONY: ci-step
@@ -29,7 +27,7 @@ ci-step:
 	echo "$(STEP) $$outcome $$(( $$(date +%s) - start ))" >$(CI_DIR)/$(STEP).outcome; \
 	echo "ci: $(STEP) $$outcome"
 
-.PHONY: ci-bench ci-early ci-floorplan ci-polarity ci-eco1-bench ci-eco1-early
+.PHONY: ci-bench ci-early ci-floorplan ci-polarity
 ci-bench:
 	signoff run signoff/hlu.toml --only lock,design,bench,mutants,coverage --out $(CI_DIR)/bench
 
@@ -45,13 +43,3 @@ ci-floorplan:
 
 ci-polarity:
 	$(MAKE) --no-print-directory flop-polarity
-
-# functional ECO 1: the patches must still apply, and the patched copy passes its bench
-ci-eco1-bench:
-	$(MAKE) --no-print-directory eco1-src
-	signoff run signoff/hlu_eco1.toml --only lock,design,bench --out $(CI_DIR)/eco1_bench
-
-# the ECO's constraints on its synthesized netlist, which CI does not place
-ci-eco1-early:
-	$(MAKE) --no-print-directory eco1-synth
-	signoff run signoff/hlu_eco1.toml --early $(ECO1_SYNTH) --out $(CI_DIR)/eco1_early

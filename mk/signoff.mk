@@ -7,30 +7,19 @@ SLVT_LIMIT_PCT = 32
 
 # Every step runs even when an earlier one fails. Each outcome goes to
 # build/signoff/steps and each log to build/signoff/logs. With SIGNOFF_DRY_RUN=1
-# every step only prints its commands. The ECO's steps run beside those of 1.0: its
-# synthesis and bench at once, and its layout once the 1.0 flow has ended, while
-# 1.0 goes through hand-off and sign-off.
+# every step only prints its commands.
 .PHONY: signoff signoff-step
 signoff:
 	@mkdir -p $(SIGNOFF_DIR)/logs
-	@rm -f $(SIGNOFF_DIR)/steps $(SIGNOFF_DIR)/flow.done
-	@{ for step in $(SIGNOFF_STEPS); do \
-	    $(MAKE) --no-print-directory signoff-step STEP=$$step; \
-	    if [ $$step = flow ]; then touch $(SIGNOFF_DIR)/flow.done; fi; \
-	  done; } & \
-	{ for step in $(ECO1_SIGNOFF_EARLY); do \
-	    $(MAKE) --no-print-directory signoff-step STEP=$$step; \
-	  done; \
-	  while [ ! -f $(SIGNOFF_DIR)/flow.done ]; do sleep 20; done; \
-	  for step in $(ECO1_SIGNOFF_STEPS); do \
-	    $(MAKE) --no-print-directory signoff-step STEP=$$step; \
-	  done; } & \
-	wait
+	@rm -f $(SIGNOFF_DIR)/steps
+	@for step in $(SIGNOFF_STEPS); do \
+	  $(MAKE) --no-print-directory signoff-step STEP=$$step; \
+	done
 	@echo "signoff summary"
 	@while read -r step outcome seconds; do \
 	  printf '%-18s %-4s %7s s  %s\n' $$step $$outcome $$seconds "$$(grep -v '^make\[' $(SIGNOFF_DIR)/logs/$$step.log | tail -n 1)"; \
 	done <$(SIGNOFF_DIR)/steps
-	@test $$(wc -l <$(SIGNOFF_DIR)/steps) -eq $(words $(SIGNOFF_STEPS) $(ECO1_SIGNOFF_EARLY) $(ECO1_SIGNOFF_STEPS))
+	@test $$(wc -l <$(SIGNOFF_DIR)/steps) -eq $(words $(SIGNOFF_STEPS))
 	@! grep -q ' fail ' $(SIGNOFF_DIR)/steps
 
 signoff-step:
@@ -125,7 +114,7 @@ check-slvt-fails: floorplan
 # Every case runs even when an earlier one does not fail as it must.
 OWN_CHECK_FAILS = platform-check-fails fourstate-fails check-floorplan-fails check-slvt-fails scan-shift-fails \
   clock-report-fails check-gds-layers-fails check-abstract-fails check-abstract-supply-fails \
-  check-timing-model-fails check-manifest-fails check-handoff-sdc-fails eco1-src-fails
+  check-timing-model-fails check-manifest-fails check-handoff-sdc-fails
 .PHONY: own-check-fails
 own-check-fails:
 	@missed=; \

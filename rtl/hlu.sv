@@ -75,6 +75,9 @@ module hlu
   logic [1:0]            count_hits;
   logic                  count_update;
   logic                  count_full;
+  logic                  count_inserted;
+  logic                  count_deleted;
+  logic                  count_clear;
   logic [5:0]            count_parity;
   logic                  count_deferral;
 
@@ -103,6 +106,9 @@ module hlu
     .count_hits        (count_hits),
     .count_update      (count_update),
     .count_full        (count_full),
+    .count_inserted    (count_inserted),
+    .count_deleted     (count_deleted),
+    .count_clear       (count_clear),
     .count_parity      (count_parity),
     .count_deferral    (count_deferral)
   );
@@ -296,7 +302,10 @@ module hlu
     .status_idle       (status_idle),
     .status_open       (status_open),
     .count_update      (count_update),
-    .count_full        (count_full)
+    .count_full        (count_full),
+    .count_inserted    (count_inserted),
+    .count_deleted     (count_deleted),
+    .count_clear       (count_clear)
   );
 
 endmodule

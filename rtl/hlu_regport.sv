@@ -26,6 +26,9 @@ module hlu_regport (
   input  logic [1:0]    count_hits,
   input  logic          count_update,
   input  logic          count_full,
+  input  logic          count_inserted,
+  input  logic          count_deleted,
+  input  logic          count_clear,
   input  logic [5:0]    count_parity,
   input  logic          count_deferral
 );
@@ -33,6 +36,7 @@ module hlu_regport (
   localparam int SEED_ROWS = 184;
   localparam int SEED_KEYS = 46;
   localparam int COUNTERS = 6;
+  localparam logic [2:0] COUNTER_OCCUPANCY = 3'd6;
   localparam logic [31:0] ID_VALUE = 32'h484C5501;
 
   // word addresses (byte address [11:2])
@@ -101,6 +105,10 @@ module hlu_regport (
   logic [15:0] counter_low [COUNTERS];
   logic [15:0] counter_high [COUNTERS];
   logic        counter_carry [COUNTERS];
+  logic        inserted_count;
+  logic        deleted_count;
+  logic        clear_count;
+  logic [15:0] occupancy;
 
   // reg_clk handshake
   // The held data loads one edge before held_request rises. A reset that
@@ -263,6 +271,9 @@ module hlu_regport (
       full_count <= 1'b0;
       parity_count <= '0;
       deferral_count <= 1'b0;
+      inserted_count <= 1'b0;
+      deleted_count <= 1'b0;
+      clear_count <= 1'b0;
     end else begin
       lookups_count <= count_lookups;
       hits_count <= count_hits;
@@ -270,6 +281,9 @@ module hlu_regport (
       full_count <= count_full;
       parity_count <= count_parity;
       deferral_count <= count_deferral;
+      inserted_count <= count_inserted;
+      deleted_count <= count_deleted;
+      clear_count <= count_clear;
     end
   end
 
@@ -293,6 +307,17 @@ module hlu_regport (
         {counter_carry[i], counter_low[i]} <= {1'b0, counter_low[i]} + {11'd0, counter_increment[i]};
         counter_high[i] <= counter_high[i] + {15'd0, counter_carry[i]};
       end
+    end
+  end
+
+  // OCCUPANCY: up for each update that finished INSERTED, down for each that
+  // finished DELETED, modulo 2^16, and 0 from the start of every table clear.
+  // It changes at the same edge as UPDATES.
+  always_ff @(posedge clk) begin
+    if (!core_reset_n || clear_count) begin
+      occupancy <= '0;
+    end else begin
+      occupancy <= occupancy + {15'd0, inserted_count} - {15'd0, deleted_count};
     end
   end
 
@@ -339,6 +364,9 @@ module hlu_regport (
         counter_high_read <= counter_high[i];
         counter_carry_read <= counter_carry[i];
       end
+    end
+    if (command_address[2:0] == COUNTER_OCCUPANCY) begin
+      counter_low_read <= occupancy;
     end
   end
 

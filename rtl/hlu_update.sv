@@ -41,7 +41,10 @@ module hlu_update
   output logic                                  status_idle,
   output logic                                  status_open,
   output logic                                  count_update,
-  output logic                                  count_full
+  output logic                                  count_full,
+  output logic                                  count_inserted,
+  output logic                                  count_deleted,
+  output logic                                  count_clear
 );
 
   localparam logic [2:0] UPDATE_IDLE = 3'd0;
@@ -330,5 +333,11 @@ module hlu_update
   assign upd_status = upd_status_q & {3{reset_n}};
   assign count_update = upd_done_q;
   assign count_full = upd_done_q & (upd_status_q == STATUS_FULL);
+
+  // occupancy: inserted and deleted entries, and a clear that has started
+  // (left the pending state, so every update accepted before it has finished)
+  assign count_inserted = upd_done_q & (upd_status_q == STATUS_INSERTED);
+  assign count_deleted = upd_done_q & (upd_status_q == STATUS_DELETED);
+  assign count_clear = status_clear_busy & (clear_state != CLEAR_PENDING);
 
 endmodule
