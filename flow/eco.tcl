@@ -383,8 +383,11 @@ legalize
 
 # 5. hold
 # Hold is repaired at both corners with the margin below, by delay buffers that the
-# resizer places; setup is not given up for it.
-set hold_margin 5.0
+# resizer places; setup is not given up for it. The block keeps 10 ps at FF in both
+# modes, because the chip's flat timing reads hold inside a block a few picoseconds
+# worse than the block's own run; the margin adds 2 ps for the difference between
+# the flow's extraction and sign-off's.
+set hold_margin 12.0
 repair_timing -hold -hold_margin $hold_margin -max_utilization 90
 set eco_new_insts [unswapped_masters]
 legalize

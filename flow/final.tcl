@@ -2,7 +2,7 @@ set flow_dir [file dirname [info script]]
 source $flow_dir/config.tcl
 file mkdir $report_dir
 
-read_db $design_dir/5_skew.odb
+read_db $design_dir/5_eco.odb
 
 suppress_message STA 1212
 define_corners slow fast

@@ -14,7 +14,6 @@ STAGES = [
     ("groute", "5_1_global.log"),
     ("route", "5_route.log"),
     ("eco", "5_eco.log"),
-    ("skew", "5_skew.log"),
     ("final", "6_final.log"),
 ]
 

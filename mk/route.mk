@@ -5,10 +5,10 @@ KIT_CELL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/
 GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
 CHECK_GDS_LAYERS = $(GDS_PYTHON) flow/check_gds_layers.py --lyt $(KIT_LYT) --lyp $(KIT_LYP) --top hlu
 
-.PHONY: cts groute route eco skew final gds clock-report clock-report-fails check-gds-layers check-gds-layers-fails
+.PHONY: cts groute route eco final gds clock-report clock-report-fails check-gds-layers check-gds-layers-fails
 
 cts: place
-	@$(STAMP) $(BUILD)/stamps/cts --in flow/cts.tcl flow/measure.tcl flow/config.tcl $(ROUTE_SDC) \
+	@$(STAMP) $(BUILD)/stamps/cts --in flow/cts.tcl flow/clock_tree.tcl flow/measure.tcl flow/config.tcl $(ROUTE_SDC) \
 	  $(PNR_DIR)/3_place.odb $(BUILD)/stamps/platform \
 	  --out $(PNR_DIR)/4_cts.odb -- \
 	  $(OPENROAD) -log $(PNR_LOGS)/4_cts.log flow/cts.tcl
@@ -34,20 +34,9 @@ eco: route
 	  --out $(PNR_DIR)/5_eco.odb -- \
 	  env BUILD=$(BUILD) flow/eco.sh $(OPENROAD)
 
-# port-register skew on the routed database: extraction, the changes and their route,
-# each in a session of its own (flow/skew_extract.tcl, skew.tcl, skew_route.tcl); the
-# database passes on unchanged when no port register is far from the mean
-skew: eco
-	@$(STAMP) $(BUILD)/stamps/skew --in flow/skew_extract.tcl flow/skew.tcl flow/skew_route.tcl flow/port_registers.tcl \
-	  flow/config.tcl $(ROUTE_SDC) $(PNR_DIR)/5_eco.odb $(BUILD)/stamps/platform --key threads=$(THREADS) \
-	  --out $(PNR_DIR)/5_skew.odb -- \
-	  sh -c '$(OPENROAD) -log $(PNR_LOGS)/5_skew_extract.log flow/skew_extract.tcl && \
-	  $(OPENROAD) -log $(PNR_LOGS)/5_skew.log flow/skew.tcl && \
-	  $(OPENROAD) -log $(PNR_LOGS)/5_skew_route.log flow/skew_route.tcl'
-
-final: skew
+final: eco
 	@$(STAMP) $(BUILD)/stamps/final --in flow/final.tcl flow/measure.tcl flow/config.tcl $(ROUTE_SDC) \
-	  $(PNR_DIR)/5_skew.odb $(BUILD)/stamps/platform \
+	  $(PNR_DIR)/5_eco.odb $(BUILD)/stamps/platform \
 	  --out $(PNR_DIR)/final.odb $(PNR_DIR)/final.def $(PNR_DIR)/final.spef -- \
 	  $(OPENROAD) -log $(PNR_LOGS)/6_final.log flow/final.tcl
 
