@@ -59,3 +59,12 @@ set synth_clock_gate_min_flops 4
 
 # scan
 set scan_enable_port scan_en
+
+# clock targets
+# mean insertion and spread over the flops of clk at SS, slew at every sink pin at TT
+set clock_insertion_max 330.0
+set clock_spread_max 60.0
+set clock_sink_slew_max 60.0
+# The macro clock pins of clk must arrive this far ahead of the flops' mean at SS.
+set macro_clock_lead_min 20.0
+set macro_clock_lead_max 80.0

@@ -73,15 +73,18 @@ check-gds-layers-fails:
 	@grep -q 'FAIL 1 shapes on V7 (75/0)' $(BUILD)/tests/gds_bad_layers.log
 	@echo "check_gds_layers rejected the bad GDS, as it must"
 
-# one corner a session
-CLOCK_CORNERS = slow fast
+# One corner a session. Every corner is reported even when an earlier one fails, so
+# that the log holds the figures of all three.
+CLOCK_CORNERS = slow typical fast
 CLOCK_DB ?= $(PNR_DIR)/4_cts.odb
 CLOCK_LOGS ?= $(PNR_LOGS)
 clock-report:
 	@mkdir -p $(CLOCK_LOGS)
-	@for corner in $(CLOCK_CORNERS); do \
-	  CORNER=$$corner DB=$(CLOCK_DB) $(OPENROAD) -log $(CLOCK_LOGS)/clock_$$corner.log flow/clock_report.tcl || exit 1; \
-	done
+	@failed=; \
+	for corner in $(CLOCK_CORNERS); do \
+	  CORNER=$$corner DB=$(CLOCK_DB) $(OPENROAD) -log $(CLOCK_LOGS)/clock_$$corner.log flow/clock_report.tcl || failed="$$failed $$corner"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "clock_report: fails at$$failed"; exit 1; fi
 
 # The report must fail at the slow corner on two copies of the tree. In the first the
 # buffer on the longest clock net is the kit's weakest, and the report must name that
@@ -97,7 +100,7 @@ clock-report-fails: cts
 	  cat $(CLOCK_BAD)/make.log; echo "clock_report passed a tree with a weak buffer"; exit 1; fi
 	@grep '^clock_report: FAIL' $(CLOCK_BAD)/clock_slow.log
 	@buffer=$$(sed -n 's/^clock_weak_buffer: \([^ ]*\) .*/\1/p' $(CLOCK_BAD)/build.log | tr -d '\\'); \
-	  test -n "$$buffer" && grep -qF "clock_report: FAIL $$buffer/Y slew" $(CLOCK_BAD)/clock_slow.log
+	  test -n "$$buffer" && grep '^clock_report: FAIL slow [a-z_]* tree slew' $(CLOCK_BAD)/clock_slow.log | grep -qF " at $$buffer/Y,"
 	@grep -q 'clock_report: slow fails' $(CLOCK_BAD)/make.log
 	@mkdir -p $(CLOCK_CUT)
 	GOOD_DB=$(PNR_DIR)/4_cts.odb BAD_DB=$(CLOCK_CUT).odb \
