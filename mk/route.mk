@@ -86,11 +86,15 @@ clock-report:
 	done; \
 	if [ -n "$$failed" ]; then echo "clock_report: fails at$$failed"; exit 1; fi
 
-# The report must fail at the slow corner on two copies of the tree. In the first the
+# The report must fail at the slow corner on three copies of the tree. In the first the
 # buffer on the longest clock net is the kit's weakest, and the report must name that
-# buffer's output. In the second the reg_clk port drives nothing.
+# buffer's output. In the second the reg_clk port drives nothing. In the third the
+# leaf buffer of the latest flop drives its sinks through three BUFx2, and the spread
+# line must name one of those sinks as the latest, because the tree itself may be over
+# the spread already.
 CLOCK_BAD = $(BUILD)/tests/clock_weak_buffer
 CLOCK_CUT = $(BUILD)/tests/clock_port_cut
+CLOCK_LATE = $(BUILD)/tests/clock_leaf_delay
 clock-report-fails: cts
 	@mkdir -p $(CLOCK_BAD)
 	GOOD_DB=$(PNR_DIR)/4_cts.odb BAD_DB=$(CLOCK_BAD).odb \
@@ -110,4 +114,13 @@ clock-report-fails: cts
 	  cat $(CLOCK_CUT)/make.log; echo "clock_report passed a reg_clk that reaches no register"; exit 1; fi
 	@grep '^clock_report: FAIL' $(CLOCK_CUT)/clock_slow.log
 	@grep -q '^clock_report: FAIL reg_clk reaches no register' $(CLOCK_CUT)/clock_slow.log
-	@echo "clock_report rejected the tree with a weak buffer and the cut reg_clk port, as it must"
+	@mkdir -p $(CLOCK_LATE)
+	GOOD_DB=$(PNR_DIR)/4_cts.odb BAD_DB=$(CLOCK_LATE).odb \
+	  $(OPENROAD) -log $(CLOCK_LATE)/build.log tests/cases/clock_leaf_delay.tcl >/dev/null
+	@if SPEF= $(MAKE) --no-print-directory clock-report CLOCK_DB=$(CLOCK_LATE).odb CLOCK_CORNERS=slow \
+	  CLOCK_LOGS=$(CLOCK_LATE) >$(CLOCK_LATE)/make.log 2>&1; then \
+	  cat $(CLOCK_LATE)/make.log; echo "clock_report passed a tree with a delayed leaf"; exit 1; fi
+	@grep '^clock_report: FAIL slow clk spread' $(CLOCK_LATE)/clock_slow.log
+	@latest=$$(sed -n 's/^clock_report: FAIL slow clk spread .*, latest \([^ ]*\) [0-9.]* ps$$/\1/p' $(CLOCK_LATE)/clock_slow.log); \
+	  test -n "$$latest" && grep -qxF "clock_leaf_delay: sink $$latest" $(CLOCK_LATE)/build.log
+	@echo "clock_report rejected the tree with a weak buffer, the cut reg_clk port and the delayed leaf, as it must"
