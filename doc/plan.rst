@@ -937,6 +937,48 @@ only near pins over the limit is upsized.
 Flops and clock buffers use LVT. SLVT is used only where timing needs it,
 for at most 32% of the cells, and RVT is not used.
 
+Release 2.0 targets
+~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 builds the ``clk`` tree to the targets below. Insertion and
+spread are taken over the clock pins of the flops of ``clk``, the macro clock
+pins aside, as the latest rising arrival with the constraints' derates. Slew
+is the worse of rise and fall at every sink pin of both clocks: register,
+macro and clock-gate clock pins. The release 1.0 figures are those of r14's
+final layout.
+
+================================= ======= ====================== ==============
+Figure                            Corner  Target                 r14
+================================= ======= ====================== ==============
+Mean insertion of the flops       SS      at most 330 ps         410.9 ps
+Spread of the flop arrivals       SS      at most 60 ps          93.0 ps
+Macro clock pins                  SS      20 to 80 ps before     71.1 ps before
+                                          the flops' mean        to 6.7 ps after
+Sink slew                         TT      at most 60 ps          41.5 ps
+================================= ======= ====================== ==============
+
+``make clock-report`` measures them at SS, TT and FF, one corner a session,
+and fails where one is over. It runs on the final layout with extracted
+parasitics in ``make signoff``, and on the tree-stage database with
+placement estimates, where the same targets apply, because a tree that
+misses them there will miss them at the end. The other corners print the
+same figures without judging them. Every pin of both trees is also held to
+the cells' max_transition at every corner. At SS the report prints the
+distance of the furthest port register from the mean against sign-off's
+limit of 5% of the period (55.6 ps), which sign-off judges at every corner.
+
+The macro clock pins stay on the register tree, in a window before the
+flops' mean. A macro clocked early gains its lead on the macro-to-capture
+stage (0.43 ns estimate, 0.65 ns margin) and loses it on the issue-to-macro
+stage (0.69 ns, 0.39 ns margin), so the early edge of 80 ps lies well inside
+the smaller margin. The macros' 50 ps of hold comes from a typical-only view
+and does not scale with the tree, while the FF tree is about 0.63 of the SS
+tree (257.4 ps against 410.9 ps in r14). A macro 20 to 80 ps early at SS is
+therefore about 13 to 50 ps early at FF, and with the clock-to-output of the
+registers that launch its inputs this covers most of the 50 ps of hold. Hold
+at every macro pin at FF is checked by sign-off. The window's edges are set
+in the flow's configuration with the other clock targets.
+
 Closure after routing
 ---------------------
 
