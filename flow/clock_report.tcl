@@ -125,11 +125,11 @@ puts [format "clock_report: %s slew at %d clock-tree pins, worst %.1f ps at %s, 
 
 # insertion, spread, macro arrivals and sink slew
 set macro_masters {}
-set macro_count 0
+set macro_pins {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     dict set macro_masters [[$inst getMaster] getName] 1
-    incr macro_count
+    lappend macro_pins [get_full_name [get_pins [$inst getName]/clk]]
   }
 }
 foreach clock {clk reg_clk} {
@@ -197,8 +197,12 @@ foreach clock {clk reg_clk} {
     set macro_text [format "%d macros %+.1f to %+.1f ps from the mean" [expr {[llength $macros] / 2}] \
       [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
   }
-  if {$clock eq "clk" && [llength $macros] / 2 != $macro_count} {
-    fail "$corner clk reaches [expr {[llength $macros] / 2}] of the $macro_count macro clock pins"
+  if {$clock eq "clk"} {
+    foreach name $macro_pins {
+      if {[lsearch -exact $macros $name] < 0} {
+        fail "$corner clk macro arrival missing at $name"
+      }
+    }
   }
 
   set sink_worst 0.0
