@@ -89,9 +89,10 @@ clock-report:
 # The report must fail at the slow corner on three copies of the tree. In the first the
 # buffer on the longest clock net is the kit's weakest, and the report must name that
 # buffer's output. In the second the reg_clk port drives nothing. In the third the
-# leaf buffer of the latest flop drives its sinks through three BUFx2, and the spread
-# line must name one of those sinks as the latest, because the tree itself may be over
-# the spread already.
+# leaf buffer of the latest flop drives its sinks through three BUFx2. Because the
+# tree itself may be over the spread already, the spread line must name one of those
+# sinks as the latest, at least 40 ps later than the latest flop before the chain (the
+# chain adds about 65 ps at SS).
 CLOCK_BAD = $(BUILD)/tests/clock_weak_buffer
 CLOCK_CUT = $(BUILD)/tests/clock_port_cut
 CLOCK_LATE = $(BUILD)/tests/clock_leaf_delay
@@ -123,4 +124,8 @@ clock-report-fails: cts
 	@grep '^clock_report: FAIL slow clk spread' $(CLOCK_LATE)/clock_slow.log
 	@latest=$$(sed -n 's/^clock_report: FAIL slow clk spread .*, latest \([^ ]*\) [0-9.]* ps$$/\1/p' $(CLOCK_LATE)/clock_slow.log); \
 	  test -n "$$latest" && grep -qxF "clock_leaf_delay: sink $$latest" $(CLOCK_LATE)/build.log
+	@after=$$(sed -n 's/^clock_report: FAIL slow clk spread .*, latest [^ ]* \([0-9.]*\) ps$$/\1/p' $(CLOCK_LATE)/clock_slow.log); \
+	  before=$$(sed -n 's/^clock_leaf_delay: .*, latest flop at \([0-9.]*\) ps$$/\1/p' $(CLOCK_LATE)/build.log); \
+	  echo "clock_leaf_delay: latest flop at $$before ps before the chain, $$after ps after"; \
+	  test -n "$$after" && test -n "$$before" && awk -v after=$$after -v before=$$before 'BEGIN { exit !(after >= before + 40) }'
 	@echo "clock_report rejected the tree with a weak buffer, the cut reg_clk port and the delayed leaf, as it must"
