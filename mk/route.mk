@@ -62,21 +62,29 @@ check-gds-layers-fails:
 	@grep -q 'FAIL 1 shapes on V7 (75/0)' $(BUILD)/tests/gds_bad_layers.log
 	@echo "check_gds_layers rejected the bad GDS, as it must"
 
-# one corner a session
-CLOCK_CORNERS = slow fast
+# One corner a session. Every corner is reported even when an earlier one fails, so
+# that the log holds the figures of all three.
+CLOCK_CORNERS = slow typical fast
 CLOCK_DB ?= $(PNR_DIR)/4_cts.odb
 CLOCK_LOGS ?= $(PNR_LOGS)
 clock-report:
 	@mkdir -p $(CLOCK_LOGS)
-	@for corner in $(CLOCK_CORNERS); do \
-	  CORNER=$$corner DB=$(CLOCK_DB) $(OPENROAD) -log $(CLOCK_LOGS)/clock_$$corner.log flow/clock_report.tcl || exit 1; \
-	done
+	@failed=; \
+	for corner in $(CLOCK_CORNERS); do \
+	  CORNER=$$corner DB=$(CLOCK_DB) $(OPENROAD) -log $(CLOCK_LOGS)/clock_$$corner.log flow/clock_report.tcl || failed="$$failed $$corner"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "clock_report: fails at$$failed"; exit 1; fi
 
-# The report must fail at the slow corner on two copies of the tree. In the first the
+# The report must fail at the slow corner on three copies of the tree. In the first the
 # buffer on the longest clock net is the kit's weakest, and the report must name that
-# buffer's output. In the second the reg_clk port drives nothing.
+# buffer's output. In the second the reg_clk port drives nothing. In the third the
+# leaf buffer of the latest flop drives its sinks through three BUFx2. Because the
+# tree itself may be over the spread already, the spread line must name one of those
+# sinks as the latest, at least 40 ps later than the latest flop before the chain (the
+# chain adds about 65 ps at SS).
 CLOCK_BAD = $(BUILD)/tests/clock_weak_buffer
 CLOCK_CUT = $(BUILD)/tests/clock_port_cut
+CLOCK_LATE = $(BUILD)/tests/clock_leaf_delay
 clock-report-fails: cts
 	@mkdir -p $(CLOCK_BAD)
 	GOOD_DB=$(PNR_DIR)/4_cts.odb BAD_DB=$(CLOCK_BAD).odb \
@@ -86,7 +94,7 @@ clock-report-fails: cts
 	  cat $(CLOCK_BAD)/make.log; echo "clock_report passed a tree with a weak buffer"; exit 1; fi
 	@grep '^clock_report: FAIL' $(CLOCK_BAD)/clock_slow.log
 	@buffer=$$(sed -n 's/^clock_weak_buffer: \([^ ]*\) .*/\1/p' $(CLOCK_BAD)/build.log | tr -d '\\'); \
-	  test -n "$$buffer" && grep -qF "clock_report: FAIL $$buffer/Y slew" $(CLOCK_BAD)/clock_slow.log
+	  test -n "$$buffer" && grep '^clock_report: FAIL slow [a-z_]* tree slew' $(CLOCK_BAD)/clock_slow.log | grep -qF " at $$buffer/Y,"
 	@grep -q 'clock_report: slow fails' $(CLOCK_BAD)/make.log
 	@mkdir -p $(CLOCK_CUT)
 	GOOD_DB=$(PNR_DIR)/4_cts.odb BAD_DB=$(CLOCK_CUT).odb \
@@ -96,4 +104,17 @@ clock-report-fails: cts
 	  cat $(CLOCK_CUT)/make.log; echo "clock_report passed a reg_clk that reaches no register"; exit 1; fi
 	@grep '^clock_report: FAIL' $(CLOCK_CUT)/clock_slow.log
 	@grep -q '^clock_report: FAIL reg_clk reaches no register' $(CLOCK_CUT)/clock_slow.log
-	@echo "clock_report rejected the tree with a weak buffer and the cut reg_clk port, as it must"
+	@mkdir -p $(CLOCK_LATE)
+	GOOD_DB=$(PNR_DIR)/4_cts.odb BAD_DB=$(CLOCK_LATE).odb \
+	  $(OPENROAD) -log $(CLOCK_LATE)/build.log tests/cases/clock_leaf_delay.tcl >/dev/null
+	@if SPEF= $(MAKE) --no-print-directory clock-report CLOCK_DB=$(CLOCK_LATE).odb CLOCK_CORNERS=slow \
+	  CLOCK_LOGS=$(CLOCK_LATE) >$(CLOCK_LATE)/make.log 2>&1; then \
+	  cat $(CLOCK_LATE)/make.log; echo "clock_report passed a tree with a delayed leaf"; exit 1; fi
+	@grep '^clock_report: FAIL slow clk spread' $(CLOCK_LATE)/clock_slow.log
+	@latest=$$(sed -n 's/^clock_report: FAIL slow clk spread .*, latest \([^ ]*\) [0-9.]* ps$$/\1/p' $(CLOCK_LATE)/clock_slow.log); \
+	  test -n "$$latest" && grep -qxF "clock_leaf_delay: sink $$latest" $(CLOCK_LATE)/build.log
+	@after=$$(sed -n 's/^clock_report: FAIL slow clk spread .*, latest [^ ]* \([0-9.]*\) ps$$/\1/p' $(CLOCK_LATE)/clock_slow.log); \
+	  before=$$(sed -n 's/^clock_leaf_delay: .*, latest flop at \([0-9.]*\) ps$$/\1/p' $(CLOCK_LATE)/build.log); \
+	  echo "clock_leaf_delay: latest flop at $$before ps before the chain, $$after ps after"; \
+	  test -n "$$after" && test -n "$$before" && awk -v after=$$after -v before=$$before 'BEGIN { exit !(after >= before + 40) }'
+	@echo "clock_report rejected the tree with a weak buffer, the cut reg_clk port and the delayed leaf, as it must"
