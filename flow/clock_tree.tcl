@@ -124,12 +124,12 @@ proc centre {sinks} {
 }
 
 proc gate_master {count} {
-  foreach {limit master} {6 ICGx1_ASAP7_75t_L 14 ICGx2_ASAP7_75t_L 20 ICGx3_ASAP7_75t_L} {
+  foreach {limit master} {3 ICGx1_ASAP7_75t_L 8 ICGx2_ASAP7_75t_L 14 ICGx3_ASAP7_75t_L 20 ICGx4_ASAP7_75t_L} {
     if {$count <= $limit} {
       return $master
     }
   }
-  return ICGx4_ASAP7_75t_L
+  return ICGx5_ASAP7_75t_L
 }
 
 proc leaf_master {count} {
@@ -193,9 +193,9 @@ proc leaf_buffers {registers from prefix span count} {
 }
 
 set gate_span [expr {24.0 * $dbu}]
-set gate_count 24
+set gate_count 16
 set leaf_span [expr {24.0 * $dbu}]
-set leaf_count 24
+set leaf_count 16
 
 # floorplan
 # The strip lies between the north and south macro groups. Its middle row is the spine.
@@ -387,16 +387,22 @@ puts "clock_tree: reg_clk feeds [llength $reg_gates] gates and $reg_leaves leaf 
 # Sub-taps, then gates and leaf buffers, are sized against the mean arrival at the
 # registers' clock pins: a group that arrives early gets a weaker driver and a late
 # one a stronger, a step at a time, on placement estimates with the macros' pins aside.
+# Slew comes first. Clock pins may see 60 ps at TT, which is about 90 ps at SS, so a
+# driver whose pins see more than $slew_high at SS is made stronger whatever its
+# arrival, and one whose pins see more than $slew_low is never made weaker.
 set sizes(subtap) {BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
   BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set sizes(gate) {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
 set sizes(leaf) {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
 set balance_window 6.0
+set slew_high 75.0
+set slew_low 55.0
 set_propagated_clock [all_clocks]
 detailed_placement -max_displacement {80 50}
-foreach {round level} {1 subtap 2 subtap 3 leaf 4 leaf 5 leaf} {
+foreach {round level} {1 subtap 2 subtap 3 leaf 4 leaf 5 leaf 6 slew} {
   estimate_parasitics -placement
   set groups {}
+  set slews {}
   set total 0.0
   set count 0
   foreach pin [all_registers -clock_pins -clock clk] {
@@ -412,6 +418,10 @@ foreach {round level} {1 subtap 2 subtap 3 leaf 4 leaf 5 leaf} {
       set driver [$driver getInst]
     }
     dict lappend groups $driver $arrival
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {![dict exists $slews $driver] || [dict get $slews $driver] < $slew} {
+      dict set slews $driver $slew
+    }
     set total [expr {$total + $arrival}]
     incr count
   }
@@ -420,12 +430,17 @@ foreach {round level} {1 subtap 2 subtap 3 leaf 4 leaf 5 leaf} {
   dict for {inst arrivals} $groups {
     set master [[$inst getMaster] getName]
     set kind [expr {$level eq "subtap" ? "subtap" : ([is_gate $inst] ? "gate" : "leaf")}]
+    set slew [dict get $slews $inst]
     set step [lsearch $sizes($kind) $master]
     if {$step < 0} {
       continue
     }
     set group_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-    if {$group_mean < $mean - $balance_window && $step > 0} {
+    if {$slew > $slew_high && $step < [llength $sizes($kind)] - 1} {
+      incr step
+    } elseif {$level eq "slew"} {
+      continue
+    } elseif {$group_mean < $mean - $balance_window && $step > 0 && $slew < $slew_low} {
       incr step -1
     } elseif {$group_mean > $mean + $balance_window && $step < [llength $sizes($kind)] - 1} {
       incr step
