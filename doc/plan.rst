@@ -915,27 +915,58 @@ The grid is judged by that run and not by these estimates.
 Clock tree
 ----------
 
-The ``clk`` root is the south pin in the middle of the band. A trunk runs
-north through the macro-free 60 um of the band to the strip, with branches
-east and west along the strip and into the four groups. Within the band the
-trunk uses M5 and M6, because M7 there belongs to the chip. The macro clock
-pins hang on the same tree as the registers, at the far ends of the
-channels, so their branches run the full 84 um of each channel. The skew
-between a macro and its capture registers, which bears on the 0.43 ns stage,
-is then balanced within one tree.
+The ``clk`` tree is built by the project's own script from the floorplan, and
+its shape follows the data flow. The root is the south pin in the middle of
+the band. A trunk of three buffers runs north along the band's centre line to
+the middle of the strip. In the band the trunk is routed on M5 and M6,
+because M7 there belongs to the chip. From the trunk a spine runs east and
+west along the middle row of the strip as a binary tree of two levels (two
+half buffers, then four quarter buffers), so that each of the eight tap
+points is the same wire length from the trunk.
+
+The logic is not spread evenly along the strip, so a tap point holds as many
+tap buffers as its stretch needs. The clock gates and leaf buffers of each
+stretch are grouped by place, at most 12 to a group within 40 um, and each
+group has a sub-tap buffer at its centre. Each tap buffer drives at most six
+sub-taps. The tap buffers therefore carry about the same load, and the
+heavy middle of the strip gets more of them instead of a slower one.
+
+The tree balances the registers' clock pins, not the gates. Each gate sits
+at the centre of its registers and is fed straight from a sub-tap. Plain
+registers hang on leaf buffers in groups like the gates' own, also fed from
+a sub-tap, and a leaf buffer is sized to take about as long as a gate with
+its registers. A gate whose registers lie far apart is split into one gate
+per group, each a copy with the same enable, test enable and clock. Groups
+are cut at the median of their wider side until each spans at most 24 um
+(half-perimeter) and holds at most 16 registers. A group left with fewer
+than four registers joins its nearest neighbour, because a gate with one
+register clocks far ahead of the rest. On the 2.0 placement the 246 gates
+of ``clk`` become 797 (run r15).
+
+Once built, the tree is balanced on placement estimates. Sub-taps, then gates
+and leaf buffers, whose registers arrive more than 6 ps from the mean are
+stepped one drive size down (early) or up (late), in five rounds. Slew comes
+first: 60 ps at TT is about 90 ps at SS, so a driver whose clock pins see
+more than 75 ps at SS is made stronger whatever its arrival, one over 55 ps is
+never made weaker, and a last round mends slew alone. No stage after the tree
+moves a register to another leaf or changes the tree.
+
+The macro clock pins hang on the same tree, in a window ahead of the
+registers' mean (see Release 2.0 targets). Each half of the strip has a
+macro buffer beside its half buffer, on the same net, so that the long macro
+wires stay off the registers' tree. Each facing pair then has a buffer at its
+channel mouth and one beside its two clock pins at the far end of the
+channel. The macros are three stages after the trunk, against five for the
+registers.
 
 ``reg_clk`` has a small tree of its own, local to the front end at the south
-edge.
+edge: a buffer at the pin feeds the gates and the leaf buffers.
 
-Every clock pin must see at most 60 ps of slew at TT. The tree builder
-leaves some gated nets with registers in two subtables, and the bare trunk
-wire from the pin, well over that. After the tree is built, far pins of any
-clock net over 55 ps at SS are grouped by place behind a buffer at each
-group's centre, a lone far pin gets a repeater halfway, and a driver with
-only near pins over the limit is upsized.
-
-Flops and clock buffers use LVT. SLVT is used only where timing needs it,
-for at most 32% of the cells, and RVT is not used.
+The trunk, spine, tap, sub-tap and macro buffers are SLVT, about 170 cells.
+With LVT they took about 40 ps more to the taps, and the tree missed its
+insertion target (run r15). Gates, leaf buffers and flops are LVT, and RVT is
+not used. SLVT is otherwise used only where timing needs it, for at most 32%
+of the cells.
 
 Release 2.0 targets
 ~~~~~~~~~~~~~~~~~~~
@@ -988,9 +1019,8 @@ Placement repairs slew with a margin of 25 ps and splits wires longer than
 100 um, and slew is repaired again on the global route's parasitics, which
 know each wire's layers. The flow's constraints time the write data into the
 macros with hold at the launch edge, as shift mode does, so the repair after
-the tree covers both modes. At the tree, a register, gate or macro clock pin
-more than 60 um from its driver is split off behind a buffer, because a short
-gated leaf is routed on lower layers than the estimate assumes.
+the tree covers both modes. The clock tree is finished at its own stage, and
+no later stage changes it.
 
 What is left on the routed database is mended by a scripted ECO stage (``make eco``:
 ``flow/eco.sh`` runs ``flow/eco_extract.tcl``, ``flow/eco.tcl`` and
@@ -1010,12 +1040,12 @@ the slow and the fast corner.
   repair_design is not used here, because on a routed database it sizes by
   wire-load models and leaves the long lower-layer wires that cause the
   misses (a scan-enable branch of 50 um on M2 and M3 reached 380 ps).
-- Clock pins over 60 ps at SS get a repeater or a group buffer; pins between
-  the tree's own limit and 60 ps are left, since a buffer after routing moves
-  a clock against its data.
-- Hold: delay buffers from repair_timing at both corners, with 5 ps of
+- Hold: delay buffers from repair_timing at both corners, with 12 ps of
   margin, and with the write-data paths timed as in shift mode. Setup is not
-  given up for hold.
+  given up for hold. The block keeps 10 ps of hold at FF in both modes,
+  because the chip's flat timing reads hold inside a block a few picoseconds
+  worse than the block's own run, and the margin adds 2 ps for the difference
+  between the flow's extraction and sign-off's.
 - Only added and resized cells move in legalisation; every other cell is
   locked. Nets whose pins, cells or places changed lose their wires and get
   new guides from an incremental global route.

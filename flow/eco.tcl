@@ -310,39 +310,6 @@ dict for {name flag} $slew_nets {
 }
 puts "eco: $slew_repairs slew buffers on [dict size $slew_nets] nets"
 
-# 4. clock slew
-# Clock pins (of registers, clock gates and macros) may see 60 ps at TT. A clock net
-# with such a pin over 60 ps even at SS on the routed parasitics has its far pins
-# grouped behind buffers. Pins between the tree's own limit (55 ps at SS on
-# estimates) and 60 ps are left alone, since a buffer after routing moves a clock
-# against its data.
-set clock_slew_limit 60.0
-set clock_repairs 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
-    continue
-  }
-  set far {}
-  foreach iterm [$net getITerms] {
-    # the limit is the clock pins' own, not a tree buffer's input
-    if {![$iterm isInputSignal] || [regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
-      continue
-    }
-    if {[catch {iterm_pin $iterm} pin]} {
-      continue
-    }
-    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-    if {$slew > $clock_slew_limit} {
-      lappend far $iterm
-      puts [format "eco: clock pin %s at %.1f ps" [get_full_name $pin] $slew]
-    }
-  }
-  if {$far ne {}} {
-    incr clock_repairs [regroup $net $far 0 BUFx12_ASAP7_75t_L clkbuf_eco]
-  }
-}
-puts "eco: $clock_repairs clock slew buffers"
-
 # Only what was added or resized moves in legalisation.
 proc legalize {} {
   set locked {}
@@ -381,7 +348,7 @@ proc unswapped_masters {} {
 set eco_new_insts [unswapped_masters]
 legalize
 
-# 5. hold
+# 4. hold
 # Hold is repaired at both corners with the margin below, by delay buffers that the
 # resizer places; setup is not given up for it. The block keeps 10 ps at FF in both
 # modes, because the chip's flat timing reads hold inside a block a few picoseconds
