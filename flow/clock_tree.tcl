@@ -79,11 +79,13 @@ proc split_sinks {sinks span count} {
   return [concat [split_sinks $low $span $count] [split_sinks $high $span $count]]
 }
 
-# Groups of fewer than $least pins join the group with the nearest centre, so that no
-# gate or leaf buffer is left with a pin or two, which would clock far ahead of the rest.
+# Groups of fewer than $least pins join the group with the nearest centre within 30 um,
+# so that no gate or leaf buffer is left with a pin or two, which would clock far ahead
+# of the rest. A group with no neighbour that near stays alone, to keep its wire short.
 proc merge_small {groups least} {
   set kept {}
   set small {}
+  set alone {}
   foreach group $groups {
     if {[llength $group] < $least} {
       lappend small $group
@@ -106,9 +108,13 @@ proc merge_small {groups least} {
         set best_distance $distance
       }
     }
+    if {$best_distance > 30.0 * [[ord::get_db_tech] getDbUnitsPerMicron]} {
+      lappend alone $group
+      continue
+    }
     lset kept $best [concat [lindex $kept $best] $group]
   }
-  return $kept
+  return [concat $kept $alone]
 }
 
 proc centre {sinks} {
