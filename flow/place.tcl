@@ -88,7 +88,12 @@ foreach blockage $gap_blockages {
   odb::dbBlockage_destroy $blockage
 }
 
-# scan chains, stitched by location ahead of repair and detailed placement
+# tie cells, spare groups and scan chains
+# Tie repair runs ahead of the spares, which it would otherwise split into one tie per
+# pin, and the spares ahead of stitching, so that their flops join the chains by place.
+repair_tie_fanout [join $tie_low_cell /]
+repair_tie_fanout [join $tie_high_cell /]
+source $flow_dir/spares.tcl
 source $flow_dir/scan_stitch.tcl
 write_db $design_dir/3_1_global.odb
 if {[info exists ::env(PLACE_GLOBAL_ONLY)] && $::env(PLACE_GLOBAL_ONLY)} {
@@ -105,8 +110,6 @@ buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
 # Routed wires on M2 and M3 are slower than the placement estimate, and the long ones
 # (scan enable branches, enables that reach two subtables) ended over the 320 ps slew
 # limit after routing, so repair keeps a margin and splits wires longer than 100 um.
-repair_tie_fanout [join $tie_low_cell /]
-repair_tie_fanout [join $tie_high_cell /]
 estimate_parasitics -placement
 repair_design -slew_margin 25 -cap_margin 10 -max_wire_length 100
 
@@ -121,6 +124,8 @@ repair_timing -setup -repair_tns 100 -skip_buffer_removal
 detailed_placement -max_displacement $displacement
 optimize_mirroring
 check_placement -verbose
+# the spares, connected when they were made
+suppress_message ODB 383
 global_connect
 
 write_db $design_dir/3_place.odb

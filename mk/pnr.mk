@@ -21,14 +21,14 @@ pdn: floorplan
 
 place: pdn
 	@$(STAMP) $(BUILD)/stamps/place \
-	  --in flow/place.tcl flow/scan_stitch.tcl flow/measure.tcl flow/config.tcl $(PNR_SDC) $(PNR_DIR)/2_pdn.odb $(BUILD)/stamps/platform \
+	  --in flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/measure.tcl flow/config.tcl $(PNR_SDC) $(PNR_DIR)/2_pdn.odb $(BUILD)/stamps/platform \
 	  --out $(PNR_DIR)/3_place.odb -- \
 	  $(OPENROAD) -log $(PNR_LOGS)/3_place.log flow/place.tcl
 
 # global placement only, with the constraint checks that run ahead of it
 place-global: pdn
 	@$(STAMP) $(BUILD)/stamps/place-global \
-	  --in flow/place.tcl flow/scan_stitch.tcl flow/config.tcl $(PNR_SDC) $(PNR_DIR)/2_pdn.odb $(BUILD)/stamps/platform \
+	  --in flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/config.tcl $(PNR_SDC) $(PNR_DIR)/2_pdn.odb $(BUILD)/stamps/platform \
 	  --out $(PNR_DIR)/3_1_global.odb -- \
 	  env PLACE_GLOBAL_ONLY=1 $(OPENROAD) -log $(PNR_LOGS)/3_1_global.log flow/place.tcl
 
