@@ -360,6 +360,201 @@ if {$stitched} {
   puts "check_floorplan: scan chains are not stitched yet, chains not checked"
 }
 
+# spare cells
+set spare_reach 30.0
+set counter_reach 40.0
+set change_flops 19
+set change_gates 332
+set spare_least {sdfh 2 nand2 4 nor2 4 xor2 4 xnor2 3 aoi22 3 oai22 3 inv 4 buf 1 tiehi 1 tielo 1}
+set spare_master_patterns {
+  sdfh SDFHx*_ASAP7_75t_* sdfh_reg SDFHx*_ASAP7_75t_* nand2 NAND2x*_ASAP7_75t_* nor2 NOR2x*_ASAP7_75t_*
+  xor2 XOR2x*_ASAP7_75t_* xnor2 XNOR2x*_ASAP7_75t_* aoi22 AOI22x*_ASAP7_75t_* oai22 OAI22x*_ASAP7_75t_*
+  inv INVx*_ASAP7_75t_* buf BUFx4*_ASAP7_75t_* tiehi TIEHIx*_ASAP7_75t_* tielo TIELOx*_ASAP7_75t_*
+}
+set counter_patterns {
+  u_regport.counter_* u_regport.occupancy_reg* u_regport.*_count_reg*
+  enable_reg clear_request_reg errinj_*
+  u_update.state_reg* u_update.clear_state_reg* u_update.upd_status_q_reg* count_update_reg
+}
+
+proc plain_name {inst} {
+  return [string map {\\ ""} [$inst getName]]
+}
+
+proc clock_source {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set input ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A CLK}} {
+        set input $iterm
+      }
+    }
+    if {![regexp {^(BUF|HB|INV|ICG|CKINV)} [[$inst getMaster] getName]] || $input eq "" || [$input getNet] eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+set spare_groups [dict create]
+set registers {}
+set counters {}
+foreach inst [$block getInsts] {
+  set name [plain_name $inst]
+  set master [[$inst getMaster] getName]
+  if {[regexp {^spare_(g[0-9]+)_([a-z0-9_]+)_([0-9]+)$} $name -> group kind]} {
+    if {![dict exists $spare_master_patterns $kind]} {
+      check 0 "spare $name is of no known kind"
+      continue
+    }
+    check [expr {[string match [dict get $spare_master_patterns $kind] $master] && ![string match *xp* $master]}] \
+      "spare $name is a $master"
+    dict lappend spare_groups $group [list $inst $kind]
+    continue
+  }
+  if {![regexp {^(SDFH|DFFASR)} $master]} {
+    continue
+  }
+  lappend registers $inst
+  foreach pattern $counter_patterns {
+    if {[string match $pattern $name]} {
+      lappend counters $inst
+      break
+    }
+  }
+}
+check [expr {[dict size $spare_groups] > 0}] "no spare cells"
+check [expr {[llength $counters] > 0}] "no counter or control registers"
+
+set group_places [dict create]
+set group_flops [dict create]
+set group_gates [dict create]
+set spare_count 0
+set register_clock_spares 0
+dict for {group members} $spare_groups {
+  set mix [dict create]
+  set sum_x 0.0
+  set sum_y 0.0
+  set flops 0
+  set gates 0
+  foreach member $members {
+    lassign $member inst kind
+    dict incr mix $kind
+    set box [$inst getBBox]
+    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+    set name [plain_name $inst]
+    incr spare_count
+    foreach supply {VDD VSS} {
+      set iterm [$inst findITerm $supply]
+      check [expr {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getName] eq $supply}] \
+        "spare $name has no $supply"
+    }
+
+    # Gates and ties are kept, every gate input on a tie of its own group, every output open.
+    # Flops are left free, D on a tie of the group, on a clock and on scan_en.
+    set flop [string match sdfh* $kind]
+    if {$flop} {
+      incr flops
+      check [expr {![$inst isDoNotTouch]}] "spare flop $name is dont_touch"
+      set clock [clock_source [[$inst findITerm CLK] getNet]]
+      set expected [expr {$kind eq "sdfh_reg" ? "reg_clk" : "clk"}]
+      check [expr {$clock eq $expected}] "spare flop $name is clocked from '$clock', expected $expected"
+      if {$clock eq "reg_clk"} {
+        incr register_clock_spares
+      }
+      set enable [[$inst findITerm SE] getNet]
+      check [expr {$enable ne "NULL" && [clock_source $enable] eq "scan_en"}] "spare flop $name SE is not on scan_en"
+    } else {
+      check [$inst isDoNotTouch] "spare $name is not dont_touch"
+      if {![string match tie* $kind]} {
+        incr gates
+      }
+    }
+    foreach iterm [$inst getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      if {[$iterm isOutputSignal] && !$flop && ![string match tie* $kind]} {
+        check [expr {[$iterm getNet] eq "NULL"}] "spare $name output $pin is connected"
+      }
+      if {![$iterm isInputSignal] || $pin in {CLK SE SI}} {
+        continue
+      }
+      set net [$iterm getNet]
+      set tie ""
+      if {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+        set tie [plain_name [[$net getFirstOutput] getInst]]
+      }
+      check [regexp "^spare_${group}_tie(hi|lo)_\[0-9\]+\$" $tie] "spare $name input $pin is not tied in its group"
+    }
+  }
+  dict for {kind least} $spare_least {
+    set count [expr {[dict exists $mix $kind] ? [dict get $mix $kind] : 0}]
+    check [expr {$count >= $least}] "spare group $group has $count $kind, at least $least expected"
+  }
+  dict set group_places $group [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
+  dict set group_flops $group $flops
+  dict set group_gates $group $gates
+}
+check [expr {$register_clock_spares > 0}] "no spare flop on reg_clk"
+
+# coverage of the registers
+set worst 0.0
+set worst_name ""
+foreach inst $registers {
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  set nearest {}
+  dict for {group place} $group_places {
+    set distance [expr {hypot($x - [lindex $place 0], $y - [lindex $place 1])}]
+    if {$nearest eq {} || $distance < $nearest} {
+      set nearest $distance
+    }
+  }
+  if {$nearest ne {} && $nearest > $worst} {
+    set worst $nearest
+    set worst_name [plain_name $inst]
+  }
+}
+check [expr {$worst <= $spare_reach * $dbu}] \
+  [format "register %s is %.1f um from the nearest spare group, at most %.0f um" $worst_name [microns $worst] $spare_reach]
+
+# a change of ECO 1's size beside the counters
+set counter_flops 0
+set counter_gates 0
+if {$counters ne {}} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach inst $counters {
+    set box [$inst getBBox]
+    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  set counter_x [expr {$sum_x / [llength $counters]}]
+  set counter_y [expr {$sum_y / [llength $counters]}]
+  dict for {group place} $group_places {
+    if {hypot([lindex $place 0] - $counter_x, [lindex $place 1] - $counter_y) <= $counter_reach * $dbu} {
+      incr counter_flops [dict get $group_flops $group]
+      incr counter_gates [dict get $group_gates $group]
+    }
+  }
+}
+check [expr {$counter_flops >= $change_flops && $counter_gates >= $change_gates}] \
+  [format "%d spare flops and %d gates within %.0f um of the counters, at least %d and %d expected" \
+    $counter_flops $counter_gates $counter_reach $change_flops $change_gates]
+puts [format "check_floorplan: spares %d cells in %d groups, worst register %.1f um from a group (%s),\
+%d flops and %d gates within %.0f um of the counters" $spare_count [dict size $spare_groups] [microns $worst] \
+  $worst_name $counter_flops $counter_gates $counter_reach]
+
 puts "check_floorplan: $passes passed, [llength $failures] failed ($design_db)"
 if {[llength $failures] > 0} {
   exit 1

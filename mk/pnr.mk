@@ -5,7 +5,8 @@ PNR_PLATFORM = $(BUILD)/platform/lef/asap7_tech_7m.lef $(BUILD)/platform/make_tr
   $(BUILD)/platform/setRC.tcl $(BUILD)/stamps/platform
 PNR_SDC = $(sort $(wildcard constraints/*.sdc))
 
-.PHONY: floorplan pdn place place-global check-floorplan check-floorplan-fails picture ir-estimate ci-place
+.PHONY: floorplan pdn place place-global check-floorplan check-floorplan-fails check-floorplan-spares-fails \
+  picture ir-estimate ci-place
 
 floorplan: synth
 	@mkdir -p $(PNR_LOGS)
@@ -55,6 +56,18 @@ check-floorplan-fails: pdn
 	@grep -q '^FAIL: clk is on the west edge' $(PNR_LOGS)/floorplan_bad.log
 	@grep -q 'VDD M7 shapes inside the band' $(PNR_LOGS)/floorplan_bad.log
 	@echo "check_floorplan rejected the bad floorplan, as it must"
+
+# The check must fail on the placed database with the front end's spare group taken out
+# and its flops cut out of their chains.
+check-floorplan-spares-fails: place
+	GOOD_DB=$(PNR_DIR)/3_place.odb BAD_DB=$(PNR_DIR)/spares_bad.odb \
+	  $(OPENROAD) -log $(PNR_LOGS)/spares_bad_build.log tests/cases/spares_missing_group.tcl >/dev/null
+	@if DB=$(PNR_DIR)/spares_bad.odb $(OPENROAD) flow/check_floorplan.tcl >$(PNR_LOGS)/spares_bad.log 2>&1; then \
+	  echo "check_floorplan passed a layout without a spare group"; exit 1; fi
+	@grep '^FAIL' $(PNR_LOGS)/spares_bad.log
+	@grep -q '^FAIL: register .* from the nearest spare group' $(PNR_LOGS)/spares_bad.log
+	@grep -q '^FAIL: no spare flop on reg_clk' $(PNR_LOGS)/spares_bad.log
+	@echo "check_floorplan rejected the layout without a spare group, as it must"
 
 picture: place
 	DB=$(PNR_DIR)/3_place.odb DEF=$(PNR_DIR)/3_place.def $(OPENROAD) flow/picture.tcl
