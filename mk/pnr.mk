@@ -6,7 +6,7 @@ PNR_PLATFORM = $(BUILD)/platform/lef/asap7_tech_7m.lef $(BUILD)/platform/make_tr
 PNR_SDC = $(sort $(wildcard constraints/*.sdc))
 
 .PHONY: floorplan pdn place place-global check-floorplan check-floorplan-fails check-floorplan-spares-fails \
-  picture ir-estimate ci-place
+  spares picture ir-estimate ci-place
 
 floorplan: synth
 	@mkdir -p $(PNR_LOGS)
@@ -68,6 +68,12 @@ check-floorplan-spares-fails: place
 	@grep -q '^FAIL: register .* from the nearest spare group' $(PNR_LOGS)/spares_bad.log
 	@grep -q '^FAIL: no spare flop on reg_clk' $(PNR_LOGS)/spares_bad.log
 	@echo "check_floorplan rejected the layout without a spare group, as it must"
+
+SPARE_DB ?= $(PNR_DIR)/3_place.odb
+
+spares: place
+	DB=$(SPARE_DB) OUT=$(PNR_DIR)/reports/spares.txt $(OPENROAD) flow/spare_table.tcl
+	@cat $(PNR_DIR)/reports/spares.txt
 
 picture: place
 	DB=$(PNR_DIR)/3_place.odb DEF=$(PNR_DIR)/3_place.def $(OPENROAD) flow/picture.tcl
