@@ -57,10 +57,16 @@ if marked_file:
     with open(marked_file) as stream:
         marked = {line.split()[0].replace("\\", "") for line in stream if line.strip()}
 marked_layer = layout.layer(db.LayerInfo(105, 0, "MARKED"))
+spare_layer = layout.layer(db.LayerInfo(106, 0, "SPARE"))
 found_marked = 0
+spares = 0
 groups = {}
 for instance in top.each_inst():
-    if marked and str(instance.property(1)).replace("\\", "") in marked:
+    name = str(instance.property(1)).replace("\\", "")
+    if name.startswith("spare_"):
+        top.shapes(spare_layer).insert(instance.bbox().enlarged(1000, 1000))
+        spares += 1
+    if marked and name in marked:
         # three microns around each marked cell, so that one cell shows at 800 pixels
         top.shapes(marked_layer).insert(instance.bbox().enlarged(3000, 3000))
         found_marked += 1
@@ -96,6 +102,7 @@ styles = [
     ("M7", 0xf8dcc8, 0xf8dcc8, 0),
     ("OUTLINE", 0x2f6fb5, 0x2f6fb5, 0),
     ("MACRO", 0xb8b8b8, 0x505050, 0),
+    ("SPARE", 0x109040, 0x109040, 0),
     ("MARKED", 0xd02020, 0xd02020, 0),
     ("TEXT", 0x000000, 0x000000, 0),
 ]
@@ -132,4 +139,4 @@ box = top.dbbox()
 width = 800
 height = int(round(width * box.height() / box.width()))
 view.save_image(png, width, height)
-print(f"picture: {png} {width} x {height} px, {os.path.getsize(png)} bytes")
+print(f"picture: {png} {width} x {height} px, {os.path.getsize(png)} bytes, {spares} spare cells")
