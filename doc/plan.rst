@@ -831,6 +831,115 @@ West and east pins lie along the strip, and the south pins in the macro-free
 middle of the band, on M5 because M7 is reserved there. The tightest edge,
 the south, still has about 12 M5 tracks per pin.
 
+Spare cells
+~~~~~~~~~~~
+
+Release 2.0 carries spare cells, so that the next functional change can be
+made in the metal layers alone. The spares stand in groups, each with its own
+tie cells. Every gate input is tied within its group and every gate output is
+left open. The inputs of NOR2 and OAI22 are tied high and all others low, and
+a tie cell drives at most 64 pins. The gates and tie cells are
+``dont_touch``, so repair and the clock tree leave them as they are.
+
+The spare flops are left free, because the tree builder must treat them as
+ordinary sinks. They hang on ``clk``, have D tied low and SE on ``scan_en``,
+and are stitched into the chains by place like every other scan flop, so a
+flop that a change takes into use is already scanned. The front-end group
+also has two flops on ``reg_clk``, which join chain 7.
+
+The groups are placed by ``flow/spares.tcl`` after global placement and tie
+repair, and before the chains are stitched. Tie repair must come first,
+because it would give each spare input a tie cell of its own.
+
+============= ===== ===== ==== ==== ===== ===== ===== ==== ===== ===== =====
+Mix           SDFH  NAND2 NOR2 XOR2 XNOR2 AOI22 OAI22 INV  BUFx4 Ties  Cells
+============= ===== ===== ==== ==== ===== ===== ===== ==== ===== ===== =====
+Counter       4     8     8    12   8     8     8     8    1     3     68
+Light         2     4     4    4    3     3     3     4    1     2     30
+Front end     2 + 2 4     4    4    3     3     3     4    1     2     32
+============= ===== ===== ==== ==== ===== ===== ===== ==== ===== ===== =====
+
+Every cell is the x1 LVT cell of its kind (``SDFHx1_ASAP7_75t_L``,
+``NAND2x1_ASAP7_75t_L`` and so on) except ``BUFx4_ASAP7_75t_L``. A counter
+group has one ``TIEHI`` and two ``TIELO``, the others one of each.
+
+The groups are sized from functional ECO 1, the one change measured so far.
+It added 19 flops and 332 gates, mostly XOR, AND-OR and multiplexing logic,
+beside the counters in the register port. A change of that size must find
+its spares near the counter and control registers, and the rest of the
+block needs only a lighter grid. With 61 gates and 4 flops in a counter
+group, the counters get max(⌈332 / 61⌉, ⌈19 / 4⌉) = 6 groups.
+
+=========== ====== ========= ==================================================
+Groups      Count  Mix       Place
+=========== ====== ========= ==================================================
+Counter     6      Counter   The counter and control registers (below) are cut
+                             into six slices by x after global placement, and
+                             each slice has a group at its centroid.
+Front end   1      Front end The centroid of the registers in the gap between
+                             the south groups.
+Mouth       8      Light     The middle of each channel, 5 um into the strip.
+Grid        26     Light     Three rows at 1/6, 1/2 and 5/6 of the strip's
+                             height, in 10 columns. A point is left out where
+                             a group lies within 14 um or no register within
+                             28 um.
+Reach       0      Light     Each register that no group reaches within 28 um.
+=========== ====== ========= ==================================================
+
+The counts are those of run s1. The rows are 33.6 um apart, so a point of
+the strip is at most 16.8 um from a row. Every point is then within 28 um of
+a grid point if the columns are at most 2 × √(28² − 16.8²) = 44.8 um apart,
+which gives 10 columns over the core's 404.5 um. The grid is placed for
+28 um, so that the rule of 30 um still holds once detailed placement has
+moved the cells.
+
+In s1 the counter groups lie between x = 167.8 and 187.6 um at y = 102.7 to
+108.0 um, in the west half of the band near the strip's south edge, and
+the front-end group at (183.4, 3.0) um. The mouth groups stand at x = 44.3,
+130.8, 275.6 and 362.2 um, at y = 90.0 um on the south side and 180.7 um on
+the north side. The grid columns lie at x = 21.2 um and every 40.4 um after
+it, and the rows at y = 101.6, 135.3 and 168.8 um. The counter groups take
+the place of the fifth column in the first row, and the tenth column, which
+no register is near, is left out in every row.
+
+=========================================================== ================
+Counter and control registers                               Unit
+=========================================================== ================
+``counter_low``, ``counter_high``, ``counter_carry`` and    ``hlu_regport``
+their read registers, ``occupancy``, the counter inputs
+(``lookups_count`` and the other ``*_count``)
+``enable``, ``clear_request``, ``errinj_arm``,              ``hlu_regport``
+``errinj_bit``
+``state``, ``clear_state``, ``upd_status_q``,               ``hlu_update``
+``upd_done_q`` (``count_update``)
+=========================================================== ================
+
+The placed layout must keep to the following rule, which the floorplan check
+applies to every placed database:
+
+- Every group holds at least the light mix, with at least one ``TIEHI`` and
+  one ``TIELO`` and no cell of an ``xp`` size.
+- Every gate and tie cell is ``dont_touch`` and on both supplies. Every gate
+  input is on a tie cell of its own group, and every gate output is open.
+- No spare flop is ``dont_touch``. Its D is on a tie cell of its group, its
+  SE is reached from ``scan_en``, and its clock from ``clk`` (``reg_clk``
+  for the front end's second pair). At least one spare flop is on
+  ``reg_clk``, and every scan flop lies on a chain.
+- Every register lies within 30 um of the centroid of a group, measured in a
+  straight line from the register's centre.
+- The groups whose centroid lies within 40 um of the centroid of the counter
+  and control registers hold at least 19 flops and 332 gates.
+
+A spare is named ``spare_<group>_<cell>_<n>`` (for example
+``spare_g07_nand2_1`` or ``spare_g07_tielo_1``), with the groups numbered in
+the order of the table above. ``make spares`` lists every spare with its
+place and clock from the placed database, and each group with its centroid
+and mix.
+
+The s1 placement holds 1,460 spare cells in 41 groups, 2.4% of its 60,004
+cells. The worst register lies 25.7 um from a group, and the groups within
+40 um of the counters hold 28 flops and 418 gates.
+
 Power grid
 ----------
 
