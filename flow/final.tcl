@@ -20,6 +20,8 @@ read_sdc [file dirname $flow_dir]/constraints/flow.sdc
 # that already run over their rows.
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 check_placement -verbose
+# the spares, connected at placement
+suppress_message ODB 383
 global_connect
 
 # The database and DEF are written ahead of extraction, which drops the router's patches.
