@@ -32,6 +32,8 @@ e1   ECO 1 on r13, sign-off    8     +19.5    0          +6.1  0        0     62
 e2   ECO 1 on r13, sign-off    8     +20.6    0          +6.2  0        0     62,875  9,292      10.75%
 r14  1.0, release PASS         8     +21.3    0          +6.2  0        0     62,603  9,266      10.74%
 r14  ECO 1, release PASS       8     +20.6    0          +6.2  0        0     62,875  9,292      10.75%
+s0   Placement, global route   8     +3.7     0          ..    0        ..    58,532  8,610      11.47%
+s1   Placement, global route   8     +3.8     0          ..    0        ..    60,004  8,807      11.18%
 ==== ========================= ===== ======== ========== ===== ======== ===== ======= ========== =======
 
 Detailed routing of r08 had not finished when it was recorded. The r03 slack
@@ -94,3 +96,5 @@ Records
   checkout that built release 1.0 and functional ECO 1 on its database and
   ended ``SIGNOFF PASS`` for both configurations with ``--release``: the run
   of release 1.1.
+- s1_spares_place.rst: the first placement of release 2.0 with spare cells
+  (s1), against the same placement without them (s0).
