@@ -1,7 +1,7 @@
-set flow_dir [file dirname [info script]]
+set flow_dir [file dirname [file dirname [info script]]]
 source $flow_dir/config.tcl
 
-# New flops onto a clk leaf beside them and into the nearest clk chain
+# New flops onto a clock leaf beside them and into the nearest chain of their clock
 read_db $design_dir/2_place.odb
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -38,39 +38,99 @@ proc ungated_port {net} {
   return ""
 }
 
-# flops on the ungated clk tree, and the new ones
-set open {}
-set stream [open $report_dir/eco1_open_clocks.txt]
-foreach line [split [string trim [read $stream]] "\n"] {
-  lassign [split $line " "] name source
-  if {$source ne "clk"} {
-    error "eco1_clock_scan: $name is clocked by $source; only clk leaves are taken here"
+# the clock port behind a clock net, through buffers and gates
+proc clock_port {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set inst [[$net getFirstOutput] getInst]
+    set net [[$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]] getNet]
   }
+  error "feco_clock_scan: clock net [$net getName] is deeper than 32 cells"
+}
+
+# New flops and their clock sources. A flop behind a clock gate comes with the
+# registers of its gate, and those of them that the frozen layout has show where the
+# gate's branches are, since the tree may have split the gate into copies by place.
+set open {}
+set sources {}
+set gated {}
+set stream [open $report_dir/feco_open_clocks.txt]
+foreach line [split [string trim [read $stream]] "\n"] {
+  set fields [split $line " "]
+  lassign $fields name source
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
-    error "eco1_clock_scan: no cell $name"
+    error "feco_clock_scan: no cell $name"
   }
   dict set open $name $inst
+  dict set sources $name $source
+  if {[llength $fields] > 2} {
+    dict set gated $name [lrange $fields 2 end]
+  } elseif {[$block findBTerm $source] eq "NULL"} {
+    error "feco_clock_scan: $name is clocked by $source, which is neither a port nor a clock gate"
+  }
 }
 close $stream
 
+# flops on ungated leaves, by clock port
 set leaf_flops {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]] || [dict exists $open [$inst getName]]} {
     continue
   }
   set net [[$inst findITerm CLK] getNet]
-  if {$net ne "NULL" && [ungated_port $net] eq "clk"} {
-    lappend leaf_flops $inst
+  if {$net eq "NULL"} {
+    continue
+  }
+  set port [ungated_port $net]
+  if {$port ne ""} {
+    dict lappend leaf_flops $port $inst
   }
 }
-puts "eco1_clock_scan: [llength $leaf_flops] flops on ungated clk leaves"
+dict for {port flops} $leaf_flops {
+  puts "feco_clock_scan: [llength $flops] flops on ungated $port leaves"
+}
 
-# clock: the leaf of the nearest flop, at most four new sinks a leaf
+# Each new flop's leaf candidates: the ungated flops of its port, or the frozen
+# registers of its gate. Its chain candidates are the ungated flops of its clock port.
+set leaf_candidates {}
+set chain_candidates {}
+dict for {name inst} $open {
+  if {[dict exists $gated $name]} {
+    set registers {}
+    foreach register [dict get $gated $name] {
+      set frozen [$block findInst $register]
+      if {$frozen ne "NULL" && ![dict exists $open $register] && [[$frozen findITerm CLK] getNet] ne "NULL"} {
+        lappend registers $frozen
+      }
+    }
+    if {$registers eq {}} {
+      error "feco_clock_scan: the gate [dict get $sources $name] of $name clocks no frozen register"
+    }
+    dict set leaf_candidates $name $registers
+    set port [clock_port [[[lindex $registers 0] findITerm CLK] getNet]]
+  } else {
+    set port [dict get $sources $name]
+    if {![dict exists $leaf_flops $port]} {
+      error "feco_clock_scan: no ungated $port leaf for $name"
+    }
+    dict set leaf_candidates $name [dict get $leaf_flops $port]
+  }
+  if {![dict exists $leaf_flops $port]} {
+    error "feco_clock_scan: no ungated $port flop to chain $name after"
+  }
+  dict set chain_candidates $name [dict get $leaf_flops $port]
+}
+
+# clock: the leaf of the nearest candidate, at most four new sinks a leaf
 set leaf_added {}
 set clock_lines {}
 dict for {name inst} $open {
-  set ranked [lsort -integer -index 0 [lmap flop $leaf_flops {list [distance $inst $flop] $flop}]]
+  set ranked [lsort -integer -index 0 [lmap flop [dict get $leaf_candidates $name] {list [distance $inst $flop] $flop}]]
   foreach entry $ranked {
     set leaf [[[lindex $entry 1] findITerm CLK] getNet]
     set leaf_name [$leaf getName]
@@ -83,7 +143,7 @@ dict for {name inst} $open {
     break
   }
   if {[[$inst findITerm CLK] getNet] eq "NULL"} {
-    error "eco1_clock_scan: no leaf for $name"
+    error "feco_clock_scan: no leaf for $name"
   }
 }
 
@@ -108,11 +168,11 @@ proc scan_successors {net depth} {
   return $found
 }
 
-# scan: each new flop goes in after the nearest 1.0 flop on clk that is not a chain's
-# last, and takes its scan enable from that flop's branch
+# scan: each new flop goes in after the nearest frozen flop of its clock that is not a
+# chain's last, and takes its scan enable from that flop's branch
 set scan_lines {}
 dict for {name inst} $open {
-  set ranked [lsort -integer -index 0 [lmap flop $leaf_flops {list [distance $inst $flop] $flop}]]
+  set ranked [lsort -integer -index 0 [lmap flop [dict get $chain_candidates $name] {list [distance $inst $flop] $flop}]]
   set linked 0
   foreach entry $ranked {
     set before [lindex $entry 1]
@@ -134,7 +194,7 @@ dict for {name inst} $open {
     break
   }
   if {!$linked} {
-    error "eco1_clock_scan: no chain link for $name"
+    error "feco_clock_scan: no chain link for $name"
   }
 }
 
@@ -149,32 +209,23 @@ proc chain_flops {chain} {
       return $flops
     }
     if {[llength $next] > 1} {
-      error "eco1_clock_scan: chain $chain forks after [llength $flops] flops"
+      error "feco_clock_scan: chain $chain forks after [llength $flops] flops"
     }
     set inst [[lindex $next 0] getInst]
     lappend flops $inst
     set net [[$inst findITerm QN] getNet]
   }
-  error "eco1_clock_scan: chain $chain does not end"
+  error "feco_clock_scan: chain $chain does not end"
 }
 
-proc clock_port {net} {
-  for {set depth 0} {$depth < 32} {incr depth} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} {
-        return [$bterm getName]
-      }
-    }
-    set inst [[$net getFirstOutput] getInst]
-    set net [[$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]] getNet]
-  }
-  error "eco1_clock_scan: clock net [$net getName] is deeper than 32 cells"
+set chains 0
+while {[$block findBTerm "scan_in\[$chains\]"] ne "NULL"} {
+  incr chains
 }
-
 set stream [open $report_dir/scan_chains.txt w]
 puts $stream "chain clock   length  wire_um  first  last"
 set total 0
-for {set chain 0} {$chain < 8} {incr chain} {
+for {set chain 0} {$chain < $chains} {incr chain} {
   set flops [chain_flops $chain]
   set wire 0
   for {set index 1} {$index < [llength $flops]} {incr index} {
@@ -189,11 +240,11 @@ for {set chain 0} {$chain < 8} {incr chain} {
 puts $stream ""
 close $stream
 
-set stream [open $report_dir/eco1_clock_scan.txt w]
+set stream [open $report_dir/feco_clock_scan.txt w]
 puts $stream [join $clock_lines "\n"]
 puts $stream [join $scan_lines "\n"]
 close $stream
 puts [join $clock_lines "\n"]
 puts [join $scan_lines "\n"]
-puts "eco1_clock_scan: [dict size $open] flops on clk leaves and chains, $total flops on 8 chains"
+puts "feco_clock_scan: [dict size $open] flops on clock leaves and chains, $total flops on $chains chains"
 write_db $design_dir/3_clock_scan.odb

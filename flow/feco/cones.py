@@ -10,10 +10,12 @@ whose inputs differ from its namesake's on any pattern, or that has no namesake,
 changed or new; a register of the frozen netlist without a namesake is removed. Sign-off's
 equivalence check proves the result afterwards.
 
-Writes a JSON file for flow/eco1_import.py: the changed, new and removed registers, and
+Writes a JSON file for flow/feco/import.py: the changed, new and removed registers, and
 for the changed and new ones the gates of their cones with every connection, in the
 patched netlist's names. Boundary nets are named by their driver (register instance and
-pin, or port), which the frozen layout has under the same names.
+pin, or port), which the frozen layout has under the same names. A clock gate as a
+boundary also lists the registers that it clocks, so that a new flop behind it can be
+put on the gate's branch in the layout.
 """
 import argparse
 import json
@@ -41,6 +43,7 @@ class Cones:
         self.directions = directions
         self.driver = netlist.drivers(directions)
         self.memo = {}
+        self.gated = {}
         self.canonical = self.name_clock_gates()
 
     def name_clock_gates(self):
@@ -69,8 +72,9 @@ class Cones:
                     elif SEQUENTIAL.match(load_kind) and pin in ("CLK", "clk"):
                         sinks.append(load)
             if not sinks:
-                sys.exit(f"eco1_cones: FAIL clock gate {instance} clocks no register")
+                sys.exit(f"feco_cones: FAIL clock gate {instance} clocks no register")
             names[instance] = "ICG:" + min(sinks)
+            self.gated[instance] = sorted(sinks)
         return names
 
     def name(self, instance):
@@ -188,7 +192,7 @@ class Simulation:
                 continue
             expression = self.functions.get(kind, {}).get(pin)
             if expression is None:
-                sys.exit(f"eco1_cones: FAIL no function for {kind}/{pin}")
+                sys.exit(f"feco_cones: FAIL no function for {kind}/{pin}")
             self.values[current] = eval(expression, {}, {p: self.values[n] for p, n in inputs.items()}) & self.mask
             stack.pop()
         return self.values[net]
@@ -211,7 +215,7 @@ def main():
     for netlist in (frozen, patched):
         unknown = sorted({kind for kind, _ in netlist.cells.values() if kind not in directions})
         if unknown:
-            sys.exit(f"eco1_cones: FAIL no Liberty for {' '.join(unknown)}")
+            sys.exit(f"feco_cones: FAIL no Liberty for {' '.join(unknown)}")
     old = Cones(frozen, directions)
     new = Cones(patched, directions)
     functions = read_liberty_functions(args.liberty)
@@ -247,7 +251,10 @@ def main():
         if source[0] == "PORT":
             return {"port": source[1]}
         if new.is_boundary(source[0]):
-            return {"instance": source[0], "pin": source[1], "kind": patched.cells[source[0]][0]}
+            found = {"instance": source[0], "pin": source[1], "kind": patched.cells[source[0]][0]}
+            if source[0] in new.gated:
+                found["registers"] = new.gated[source[0]]
+            return found
         return {"gate": source[0], "pin": source[1]}
 
     cells = {}
@@ -285,14 +292,14 @@ def main():
         "foreign_loads": foreign_loads,
     }
     Path(args.out).write_text(json.dumps(result, indent=1) + "\n")
-    print(f"eco1_cones: {len(old_registers)} frozen and {len(new_registers)} patched registers, clock gates and macros")
-    print(f"eco1_cones: {len(changed)} changed, {len(added)} new, {len(removed)} removed; "
+    print(f"feco_cones: {len(old_registers)} frozen and {len(new_registers)} patched registers, clock gates and macros")
+    print(f"feco_cones: {len(changed)} changed, {len(added)} new, {len(removed)} removed; "
           f"{len(gates)} gates in their cones; {len(changed_outputs)} output ports changed")
     for label, names in (("changed", changed), ("new", added), ("removed", removed), ("output", changed_outputs)):
         for name in names:
-            print(f"eco1_cones: {label} {name}")
+            print(f"feco_cones: {label} {name}")
     if foreign_loads:
-        print(f"eco1_cones: FAIL frozen logic reads new registers: {' '.join(foreign_loads[:20])}")
+        print(f"feco_cones: FAIL frozen logic reads new registers: {' '.join(foreign_loads[:20])}")
         sys.exit(1)
 
 

@@ -1,4 +1,4 @@
-set flow_dir [file dirname [info script]]
+set flow_dir [file dirname [file dirname [info script]]]
 source $flow_dir/config.tcl
 
 read_db $design_dir/5_eco.odb
@@ -18,12 +18,12 @@ read_sdc [file dirname $flow_dir]/constraints/flow.sdc
 
 # rows taken by the ECO's cells
 set taken {}
-foreach list_file {eco1_added.txt eco1_repair_cells.txt} {
+foreach list_file {feco_added.txt feco_repair_cells.txt} {
   set stream [open $report_dir/$list_file]
   foreach line [split [string trim [read $stream]] "\n"] {
     set inst [$block findInst [lindex [split $line " "] 0]]
     if {$inst eq "NULL"} {
-      error "eco1_final: no cell [lindex [split $line " "] 0]"
+      error "feco_final: no cell [lindex [split $line " "] 0]"
     }
     set box [$inst getBBox]
     dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
@@ -31,10 +31,10 @@ foreach list_file {eco1_added.txt eco1_repair_cells.txt} {
   close $stream
 }
 
-# 1.0 fillers back in place, except where an ECO cell now stands
+# frozen fillers back in place, except where an ECO cell now stands
 set restored 0
 set removed {}
-set stream [open $report_dir/eco1_fillers.txt]
+set stream [open $report_dir/feco_fillers.txt]
 while {[gets $stream line] >= 0} {
   lassign [split $line " "] name master_name x y orient
   set master [$db findMaster $master_name]
@@ -60,13 +60,13 @@ while {[gets $stream line] >= 0} {
   incr restored
 }
 close $stream
-set stream [open $report_dir/eco1_fillers_removed.txt w]
+set stream [open $report_dir/feco_fillers_removed.txt w]
 puts $stream [join $removed "\n"]
 close $stream
-puts "eco1_final: $restored 1.0 fillers restored, [llength $removed] under ECO cells"
+puts "feco_final: $restored frozen fillers restored, [llength $removed] under ECO cells"
 
 # the gaps beside the ECO's cells
-filler_placement -prefix ECO1_FILLER_ {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+filler_placement -prefix [string toupper $::env(ECO_PREFIX)]FILLER_ {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 check_placement -verbose
 global_connect
 

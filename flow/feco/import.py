@@ -1,11 +1,12 @@
-"""Functional ECO 1, netlist step: the patched cones into the release 1.0 database.
+"""Netlist step of a functional ECO: the patched cones into the frozen final database.
 
-Run by OpenROAD's Python (openroad -python). Reads the 1.0 final database and the cone
-list of flow/eco1_cones.py, takes the fillers out (flow/eco1_final.tcl puts back those
+Run by OpenROAD's Python (openroad -python). Reads the frozen database and the cone
+list of flow/feco/cones.py, takes the fillers out (flow/feco/final.tcl puts back those
 that no new cell covers), disconnects the changed registers' inputs, sweeps the gates
 that then drive nothing, builds the new gates and scan flops from the patched netlist,
 and gives each new cell a starting place beside the cells it connects to. The new flops'
-clock pins stay open for flow/eco1_clock_scan.tcl.
+clock pins stay open for flow/feco/clock_scan.tcl. New gates and nets are named with
+ECO_PREFIX, new registers keep their netlist names.
 """
 import json
 import os
@@ -18,6 +19,7 @@ START = os.environ["ECO_START"]
 CONES = os.environ["ECO_CONES"]
 OUT = os.environ["ECO_OUT"]
 REPORTS = os.environ["ECO_REPORTS"]
+PREFIX = os.environ["ECO_PREFIX"]
 
 SEQUENTIAL = re.compile(r"^(DFF|SDF|ICG|DLL|DHL|fakeram)")
 CLOCK_PINS = {"CLK", "clk"}
@@ -46,9 +48,9 @@ for inst in list(block.getInsts()):
         x, y = inst.getLocation()
         fillers.append(f"{inst.getName()} {inst.getMaster().getName()} {x} {y} {inst.getOrient()}")
         odb.dbInst.destroy(inst)
-with open(os.path.join(REPORTS, "eco1_fillers.txt"), "w") as stream:
+with open(os.path.join(REPORTS, "feco_fillers.txt"), "w") as stream:
     stream.write("\n".join(fillers) + "\n")
-print(f"eco1_import: {len(fillers)} fillers taken out")
+print(f"feco_import: {len(fillers)} fillers taken out")
 
 # changed registers lose their old inputs
 scan_enable = block.findNet("scan_en")
@@ -56,13 +58,13 @@ old_net_names = []
 for register in cones["changed"]:
     inst = block.findInst(db_name(register))
     if inst is None:
-        sys.exit(f"eco1_import: FAIL changed register {register} is not in the database")
+        sys.exit(f"feco_import: FAIL changed register {register} is not in the database")
     for pin in cells[register]["inputs"]:
         if pin in CLOCK_PINS:
             continue
         iterm = inst.findITerm(pin)
         if iterm is None:
-            sys.exit(f"eco1_import: FAIL {register} has no pin {pin}")
+            sys.exit(f"feco_import: FAIL {register} has no pin {pin}")
         if iterm.getNet() is not None:
             old_net_names.append(iterm.getNet().getName())
         iterm.disconnect()
@@ -106,13 +108,13 @@ while pending:
             odb.dbNet.destroy(output)
     pending.extend(inputs)
     touched.update(inputs)
-with open(os.path.join(REPORTS, "eco1_swept.txt"), "w") as stream:
+with open(os.path.join(REPORTS, "feco_swept.txt"), "w") as stream:
     stream.write("\n".join(swept) + ("\n" if swept else ""))
 # nets that lost a pin keep wires to it until they are routed again
 touched = sorted(name for name in touched if block.findNet(name) is not None)
-with open(os.path.join(REPORTS, "eco1_touched_nets.txt"), "w") as stream:
+with open(os.path.join(REPORTS, "feco_touched_nets.txt"), "w") as stream:
     stream.write("\n".join(touched) + ("\n" if touched else ""))
-print(f"eco1_import: {len(swept)} gates swept")
+print(f"feco_import: {len(swept)} gates swept")
 
 # new cells
 new_insts = {}
@@ -122,22 +124,22 @@ for name in cones["gates"] + cones["added"]:
     if scan:
         kind = f"SDFH{scan.group(1)}_ASAP7_75t_{scan.group(2)}"
     elif SEQUENTIAL.match(kind):
-        sys.exit(f"eco1_import: FAIL new {name} is a {kind}, which this step does not place")
+        sys.exit(f"feco_import: FAIL new {name} is a {kind}, which this step does not place")
     master = db.findMaster(kind)
     if master is None:
-        sys.exit(f"eco1_import: FAIL no master {kind}")
-    inst_name = db_name(name) if name in cones["added"] else "eco1_" + plain(name)
+        sys.exit(f"feco_import: FAIL no master {kind}")
+    inst_name = db_name(name) if name in cones["added"] else PREFIX + plain(name)
     if block.findInst(inst_name) is not None:
-        sys.exit(f"eco1_import: FAIL {inst_name} exists already")
+        sys.exit(f"feco_import: FAIL {inst_name} exists already")
     new_insts[name] = odb.dbInst.create(block, master, inst_name)
 
 # their output nets
 new_nets = {}
 for name, inst in new_insts.items():
     for pin, net_name in cells[name]["outputs"].items():
-        net = odb.dbNet.create(block, "eco1_" + plain(net_name))
+        net = odb.dbNet.create(block, PREFIX + plain(net_name))
         if net is None:
-            sys.exit(f"eco1_import: FAIL net eco1_{plain(net_name)} exists already")
+            sys.exit(f"feco_import: FAIL net {PREFIX}{plain(net_name)} exists already")
         inst.findITerm(pin).connect(net)
         new_nets[(name, pin)] = net
 
@@ -150,36 +152,39 @@ def source_net(boundary):
             return new_nets[(boundary["instance"], boundary["pin"])]
         inst = block.findInst(db_name(boundary["instance"]))
         if inst is None:
-            sys.exit(f"eco1_import: FAIL boundary {boundary['instance']} is not in the database")
+            sys.exit(f"feco_import: FAIL boundary {boundary['instance']} is not in the database")
         net = inst.findITerm(boundary["pin"]).getNet()
         if net is None:
-            sys.exit(f"eco1_import: FAIL {boundary['instance']}/{boundary['pin']} has no net")
+            sys.exit(f"feco_import: FAIL {boundary['instance']}/{boundary['pin']} has no net")
         return net
     if "port" in boundary:
-        # an input port drives one buffer beside it in the 1.0 layout, and logic
+        # an input port drives one buffer beside it in the frozen layout, and logic
         # reads the buffer's output
         net = block.findBTerm(boundary["port"]).getNet()
         loads = [iterm for iterm in net.getITerms() if iterm.isInputSignal()]
         if len(loads) == 1 and loads[0].getInst().getMaster().getName().startswith("BUF"):
             return loads[0].getInst().findITerm("Y").getNet()
         return net
-    sys.exit(f"eco1_import: FAIL no source for {boundary}")
+    sys.exit(f"feco_import: FAIL no source for {boundary}")
 
 
 # inputs of the new cells and of the changed registers
+# A new flop's clock pin is listed with its source, a port or a clock gate, and for a
+# gate with the registers that the gate clocks in the patched netlist.
 open_clocks = []
 for name, spec in cells.items():
     inst = new_insts.get(name) or block.findInst(db_name(name))
     for pin, boundary in spec["inputs"].items():
         if pin in CLOCK_PINS:
             if name in new_insts:
-                open_clocks.append(f"{inst.getName()} {boundary.get('port') or boundary.get('instance')}")
+                source = boundary.get("port") or boundary.get("instance")
+                open_clocks.append(" ".join([inst.getName(), source] + [db_name(r) for r in boundary.get("registers", [])]))
             continue
         inst.findITerm(pin).connect(source_net(boundary))
     if name in new_insts and inst.getMaster().getName().startswith("SDFH"):
         inst.findITerm("SE").connect(scan_enable)
         inst.findITerm("SI").connect(inst.findITerm("QN").getNet())
-with open(os.path.join(REPORTS, "eco1_open_clocks.txt"), "w") as stream:
+with open(os.path.join(REPORTS, "feco_open_clocks.txt"), "w") as stream:
     stream.write("\n".join(open_clocks) + "\n")
 
 # starting places: the mean of the placed cells on each new cell's nets, repeated so
@@ -207,13 +212,13 @@ for _ in range(8):
             places[inst.getName()] = (sum(xs) // len(xs), sum(ys) // len(ys))
 for name, inst in new_insts.items():
     if inst.getName() not in places:
-        sys.exit(f"eco1_import: FAIL {inst.getName()} connects to no placed cell")
+        sys.exit(f"feco_import: FAIL {inst.getName()} connects to no placed cell")
     x, y = places[inst.getName()]
     inst.setLocation(x, y)
     inst.setPlacementStatus("PLACED")
-with open(os.path.join(REPORTS, "eco1_added.txt"), "w") as stream:
+with open(os.path.join(REPORTS, "feco_added.txt"), "w") as stream:
     stream.write("\n".join(f"{inst.getName()} {inst.getMaster().getName()}" for inst in new_insts.values()) + "\n")
 
-print(f"eco1_import: {len(new_insts)} cells added ({len(cones['added'])} registers), "
+print(f"feco_import: {len(new_insts)} cells added ({len(cones['added'])} registers), "
       f"{len(cones['changed'])} registers rewired, {len(open_clocks)} clock pins left for the clock step")
 odb.write_db(db, OUT)

@@ -1,6 +1,6 @@
 """Cells that an ECO layout has and its start layout had not, for the run record's picture.
 
-usage: eco1_marked.py START.def ECO.def OUT.txt
+usage: marked.py START.def ECO.def OUT.txt
 
 Reads the COMPONENTS of both DEF files and writes one line per new cell, its
 name and master, fillers left out. Stops with an error if either file has no
@@ -9,7 +9,7 @@ COMPONENTS section or no new cell is found.
 import re
 import sys
 
-FILLER = re.compile(r"^(FILLCELL_|FILLER|ECO1_FILLER_)")
+FILLER = re.compile(r"^(FILLCELL_|FILLER|ECO[0-9A-Z_]*_FILLER_)")
 
 
 def components(path):
@@ -26,7 +26,7 @@ def components(path):
                 match = re.match(r"\s*-\s+(\S+)\s+(\S+)", line)
                 if match:
                     cells[match.group(1)] = match.group(2)
-    sys.exit(f"eco1_marked: {path} has no complete COMPONENTS section")
+    sys.exit(f"feco_marked: {path} has no complete COMPONENTS section")
 
 
 def main():
@@ -37,11 +37,11 @@ def main():
                  if name not in start and not FILLER.search(name)
                  and not eco[name].startswith(("FILLER", "DECAP", "TAPCELL")))
     if not new:
-        sys.exit("eco1_marked: no new cell found")
+        sys.exit("feco_marked: no new cell found")
     with open(out, "w") as stream:
         for name in new:
             stream.write(f"{name} {eco[name]}\n")
-    print(f"eco1_marked: {len(new)} new cells of {len(eco)} in {out}")
+    print(f"feco_marked: {len(new)} new cells of {len(eco)} in {out}")
 
 
 main()

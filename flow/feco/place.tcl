@@ -1,17 +1,17 @@
-set flow_dir [file dirname [info script]]
+set flow_dir [file dirname [file dirname [info script]]]
 source $flow_dir/config.tcl
 
-# New cells into free sites beside their starting places, with every 1.0 cell held
+# New cells into free sites beside their starting places, with every frozen cell held
 read_db $design_dir/1_import.odb
 set block [ord::get_db_block]
 
 set added {}
-set stream [open $report_dir/eco1_added.txt]
+set stream [open $report_dir/feco_added.txt]
 foreach line [split [string trim [read $stream]] "\n"] {
   set name [lindex [split $line " "] 0]
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
-    error "eco1_place: no cell $name"
+    error "feco_place: no cell $name"
   }
   dict set added [$inst getName] $inst
 }
@@ -31,4 +31,4 @@ foreach inst $held {
 check_placement -verbose
 
 write_db $design_dir/2_place.odb
-puts "eco1_place: [dict size $added] new cells placed, [llength $held] cells held"
+puts "feco_place: [dict size $added] new cells placed, [llength $held] cells held"

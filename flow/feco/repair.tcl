@@ -1,8 +1,8 @@
-set flow_dir [file dirname [info script]]
+set flow_dir [file dirname [file dirname [info script]]]
 source $flow_dir/config.tcl
 
-# One repair round on the ECO's own cells, with every 1.0 cell held, and the guides of
-# every net that the ECO changed. Old nets carry the 1.0 layout's extracted parasitics;
+# One repair round on the ECO's own cells, with every frozen cell held, and the guides of
+# every net that the ECO changed. Old nets carry the frozen layout's extracted parasitics;
 # new nets have none until they are routed, so the round judges them on cell delays.
 read_db $design_dir/3_clock_scan.odb
 set block [ord::get_db_block]
@@ -20,7 +20,7 @@ read_sdc [file dirname $flow_dir]/constraints/flow.sdc
 source $rc_tcl
 set_dont_use $dont_use
 
-# as in the 1.0 flow's ECO stage: hold on the write data paths at the launch edge
+# as in the flow's ECO stage: hold on the write data paths at the launch edge
 set write_data [get_cells {g_subtable*.u_subtable.*write_data[*}]
 set write_data_pins [get_pins {g_subtable*.u_subtable.g_bank*.u_sram.u_macro/wd_in*}]
 set_multicycle_path -hold 1 -from $write_data -to $write_data_pins
@@ -31,7 +31,7 @@ foreach corner {slow fast} {
 
 # the ECO's cells
 set added {}
-set stream [open $report_dir/eco1_added.txt]
+set stream [open $report_dir/feco_added.txt]
 foreach line [split [string trim [read $stream]] "\n"] {
   dict set added [lindex [split $line " "] 0] 1
 }
@@ -50,13 +50,13 @@ proc worst_slacks {} {
 }
 
 lassign [worst_slacks] setup_slack hold_slack
-puts [format "eco1_repair: before repair worst slack setup %.1f ps, hold %.1f ps" $setup_slack $hold_slack]
+puts [format "feco_repair: before repair worst slack setup %.1f ps, hold %.1f ps" $setup_slack $hold_slack]
 report_checks -path_delay min_max -group_path_count 10 -format full_clock_expanded \
-  -fields {slew cap fanout} -digits 1 > $report_dir/eco1_before.rpt
+  -fields {slew cap fanout} -digits 1 > $report_dir/feco_before.rpt
 
 # nets to route again: new nets, nets on an ECO cell, and nets that lost a pin
 set reroute {}
-set stream [open $report_dir/eco1_touched_nets.txt]
+set stream [open $report_dir/feco_touched_nets.txt]
 foreach name [split [string trim [read $stream]] "\n"] {
   if {$name ne ""} {
     dict set reroute $name 1
@@ -85,15 +85,15 @@ foreach net [$block getNets] {
 dict for {name flag} $reroute {
   set net [$block findNet $name]
   if {$net eq "NULL"} {
-    error "eco1_repair: no net $name"
+    error "feco_repair: no net $name"
   }
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
 
-# 1.0 cells are held: nothing of theirs is sized, swapped or removed, and nets among
-# 1.0 cells alone get no buffer
+# frozen cells are held: nothing of theirs is sized, swapped or removed, and nets among
+# frozen cells alone get no buffer
 foreach inst [$block getInsts] {
   if {[dict exists $frozen [$inst getName]]} {
     $inst setDoNotTouch 1
@@ -108,9 +108,10 @@ foreach net [$block getNets] {
 repair_design -max_utilization 90
 repair_timing -setup -setup_margin 5.0 -max_utilization 90
 
-# Hold buffers go ahead of the capturing pins, which are often a 1.0 flop's scan input
-# after a new flop, so the 1.0 cells are released for this step alone: hold repair
-# only adds buffers, and the check below stops the step if any 1.0 cell was changed.
+# Hold buffers go ahead of the capturing pins, which are often a frozen flop's scan
+# input after a new flop, so the frozen cells are released for this step alone: hold
+# repair only adds buffers, and the check below stops the step if any frozen cell was
+# changed.
 foreach inst [$block getInsts] {
   $inst setDoNotTouch 0
 }
@@ -123,12 +124,12 @@ foreach net [$block getNets] {
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $frozen $name] && [dict get $frozen $name] ne [[$inst getMaster] getName]} {
-    error "eco1_repair: 1.0 cell $name changed from [dict get $frozen $name] to [[$inst getMaster] getName]"
+    error "feco_repair: frozen cell $name changed from [dict get $frozen $name] to [[$inst getMaster] getName]"
   }
 }
 foreach name [dict keys $frozen] {
   if {[$block findInst $name] eq "NULL"} {
-    error "eco1_repair: 1.0 cell $name was removed"
+    error "feco_repair: frozen cell $name was removed"
   }
 }
 
@@ -160,24 +161,24 @@ foreach inst $held {
 check_placement -verbose
 
 lassign [worst_slacks] setup_slack hold_slack
-puts [format "eco1_repair: after repair worst slack setup %.1f ps, hold %.1f ps (changed nets without parasitics)" \
+puts [format "feco_repair: after repair worst slack setup %.1f ps, hold %.1f ps (changed nets without parasitics)" \
   $setup_slack $hold_slack]
 report_checks -path_delay min_max -group_path_count 10 -format full_clock_expanded \
-  -fields {slew cap fanout} -digits 1 > $report_dir/eco1_after.rpt
-report_check_types -max_slew -max_capacitance -violators > $report_dir/eco1_after_drv.rpt
+  -fields {slew cap fanout} -digits 1 > $report_dir/feco_after.rpt
+report_check_types -max_slew -max_capacitance -violators > $report_dir/feco_after_drv.rpt
 
-set stream [open $report_dir/eco1_repair_cells.txt w]
+set stream [open $report_dir/feco_repair_cells.txt w]
 foreach inst $repaired {
   puts $stream "[$inst getName] [[$inst getMaster] getName]"
 }
 close $stream
-puts "eco1_repair: [llength $repaired] repair cells, [dict size $reroute] nets to route again"
+puts "feco_repair: [llength $repaired] repair cells, [dict size $reroute] nets to route again"
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 set_global_routing_layer_adjustment M2-M4 0.25
 set_global_routing_layer_adjustment M5-$max_routing_layer 0.10
-global_route -verbose -congestion_report_file $report_dir/eco1_congestion.rpt
-set stream [open $report_dir/eco1_nets.txt w]
+global_route -verbose -congestion_report_file $report_dir/feco_congestion.rpt
+set stream [open $report_dir/feco_nets.txt w]
 puts $stream [join [lsort [dict keys $reroute]] "\n"]
 close $stream
 write_db $design_dir/5_eco_placed.odb

@@ -1,9 +1,9 @@
 #!/bin/sh
-# Detailed route of the ECO's nets by the 1.0 flow's own route step (flow/eco_route.tcl),
-# run in the ECO's build folder, with the retry scheme of flow/eco.sh: up to six
+# Detailed route of the ECO's nets by the main flow's own route step (flow/eco_route.tcl),
+# run in the ECO's layout folder, with the retry scheme of flow/eco.sh: up to six
 # attempts while the router stops on a pin without an access point (exit code 3) or
 # ends with violations (exit code 4), each with the blocking or violating nets cleared.
-# usage: BUILD=build/eco1/layout flow/eco1_route.sh OPENROAD_COMMAND...
+# usage: BUILD=ECO_LAYOUT_FOLDER flow/feco/route.sh OPENROAD_COMMAND...
 set -e
 build=${BUILD:?}
 reports=$build/hlu/reports
@@ -20,7 +20,7 @@ while :; do
     exit 0
   fi
   if { [ "$status" -ne 3 ] && [ "$status" -ne 4 ]; } || [ "$attempt" -ge "$attempts" ]; then
-    echo "eco1_route: attempt $attempt failed with status $status" >&2
+    echo "feco_route: attempt $attempt failed with status $status" >&2
     exit 1
   fi
   attempt=$((attempt + 1))
