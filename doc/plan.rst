@@ -983,6 +983,95 @@ the slow and the fast corner.
   access point) on a register that the ECO did not touch; the stage then
   clears every net of that cell and routes again, up to five attempts.
 
+Functional ECOs
+~~~~~~~~~~~~~~~
+
+A change of function after sign-off is made on the frozen final database, not
+by a new run of the flow. It is written as patches on the RTL, the reference
+model, the testbench and ``design.json``. ``make feco ECO=eco/<n>`` applies
+them to a copy, synthesizes the copy and carries the logic that differs into
+the frozen layout, where every frozen cell keeps its place and size. The
+layout has no spare cells, so the new cells take free sites and the ECO
+changes the base layers as well as the metal. Each target runs the ones above
+it.
+
+==================== ==========================================================
+Target               Action
+==================== ==========================================================
+``feco-src``         Copies ``rtl/``, ``model/``, ``tb/`` and ``design.json``
+                     to ``src`` and applies every ``$(ECO)/*.patch`` with
+                     ``patch -p1`` and no fuzz. A patch that does not apply
+                     stops the lane.
+``feco-synth``       Synthesizes the copy with ``flow/synth.tcl`` in ``synth``,
+                     with a platform copy of its own
+``feco-cones``       Compares each register's input cone in the patched and the
+                     frozen netlist by random simulation, and lists the
+                     changed, new and removed registers with the gates behind
+                     them
+``feco-import``      Takes the fillers out, disconnects the inputs of changed
+                     registers, removes the gates left without loads, and adds
+                     the new gates and scan flops beside the cells they connect
+                     to
+``feco-place``       Legalizes the new cells with every frozen cell locked
+``feco-clock-scan``  Puts each new flop on a clock leaf beside it and into the
+                     nearest scan chain of its clock
+``feco-repair``      One repair round on the new cells, timed with the frozen
+                     layout's parasitics on unchanged nets, then a global route
+                     of every changed net
+``feco-route``       The flow's ECO route step, with its retries
+``feco-final``       Fillers restored where no new cell stands, extraction and
+                     timing reports
+``feco-gds``         GDS and its layer check
+``feco-picture``     The ECO layout with its new cells marked
+==================== ==========================================================
+
+=========================== ======================================================
+Variable                    Use
+=========================== ======================================================
+``ECO``                     Folder of the patches. Its name ``<n>`` names the build
+                            folder and prefixes new gates, nets and fillers with
+                            ``eco<n>_``.
+``ECO_DIR``                 Build folder, ``build/feco/<n>`` by default
+``ECO_START``               Frozen final database, ``build/hlu/final.odb``
+``ECO_START_SPEF``          Its parasitics, ``build/hlu/final.spef``
+``ECO_FROZEN_NETLIST``      Frozen synthesized netlist, ``build/hlu/1_synth.v``
+=========================== ======================================================
+
+The lane never builds the frozen inputs and stops when one is missing,
+because they must be those of the signed-off release. It is therefore run
+from a checkout of the release commit, with that release's build. The layout
+steps write to ``layout/hlu`` under the build folder, and their lists and
+reports are named ``feco_*``.
+
+A new flop with no clock gate is put on the leaf of the nearest frozen flop
+that its clock port reaches through buffers alone. A new flop behind an
+existing gate is put on the branch of the nearest frozen register of that
+gate, which on the release 2.0 tree can be one of the gate's split copies. A
+leaf or branch takes at most four new flops. Each new flop is linked into the
+chain after the nearest ungated flop of its clock that does not end a chain,
+and takes that flop's scan enable. The lane stops where it cannot keep the
+frozen layout as it is:
+
+- Frozen logic reads a new register.
+- A new register is not a plain flop. New clock gates, latches and macros are
+  not placed. Gates are matched by the first register that they clock (by
+  name), so a new register that sorts first in an existing enable group
+  counts as a new gate.
+- A repair changes or removes a frozen cell.
+
+To add an ECO, the patches are written as unified diffs against the files of
+the release (``a/rtl/...`` and ``b/rtl/...``) and put in ``eco/<n>``.
+``make feco-repair ECO=eco/<n>`` then shows the cone counts, the clock and
+scan links and the slack before routing, and ``make feco ECO=eco/<n>`` goes
+on to GDS. The lane has no testbench run or sign-off level of its own. Each
+ECO adds them, since its checks and limits are its own.
+
+Functional ECO 1 (``OCCUPANCY``, release 1.1) was the first use, on r13's
+layout. Release 2.0 has it in the RTL. Run from a checkout of release 1.1 on
+r14's 1.0 database, the lane gives databases through ``feco-repair`` that are
+equal byte for byte to those of r14's ECO, with 360 cells added (19 flops,
+332 cone gates and 9 hold buffers), 88 removed and none moved or resized.
+
 Size
 ----
 
