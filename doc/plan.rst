@@ -1053,6 +1053,8 @@ and takes that flop's scan enable. The lane stops where it cannot keep the
 frozen layout as it is:
 
 - Frozen logic reads a new register.
+- A frozen register has no namesake in the patched netlist. Removed registers
+  are not taken out of the layout or its chains.
 - A new register is not a plain flop. New clock gates, latches and macros are
   not placed. Gates are matched by the first register that they clock (by
   name), so a new register that sorts first in an existing enable group
@@ -1071,6 +1073,8 @@ layout. Release 2.0 has it in the RTL. Run from a checkout of release 1.1 on
 r14's 1.0 database, the lane gives databases through ``feco-repair`` that are
 equal byte for byte to those of r14's ECO, with 360 cells added (19 flops,
 332 cone gates and 9 hold buffers), 88 removed and none moved or resized.
+``flow/feco/final.tcl`` on r14's routed ECO database writes r14's ECO final
+database again, byte for byte.
 
 Size
 ----

@@ -41,6 +41,10 @@ cones = json.load(open(CONES))
 cells = cones["cells"]
 os.makedirs(REPORTS, exist_ok=True)
 
+# a register that the patch removes would stay in the layout and its chain
+if cones["removed"]:
+    sys.exit(f"feco_import: FAIL removed registers are not taken out: {' '.join(cones['removed'][:20])}")
+
 # fillers out
 fillers = []
 for inst in list(block.getInsts()):
