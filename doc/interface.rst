@@ -107,7 +107,7 @@ are not issued by edge t + 1, and Q(t) the number taken up to edge t that are
 not retired by edge t. Let A(t) be 2 if the readies are 1 at edge t + 1,
 otherwise 1 if an update waits to be taken, otherwise 0. While
 ``CTRL.ENABLE`` is 1 and no table clear is pending or running, the readies are
-1 at edge t + 2 exactly when P(t) + A(t) + 2 is at most ``WINDOW_DEPTH``,
+1 at edge t + 2 exactly when P(t) + A(t) + 2 is at most ``WINDOW_DEPTH`` + 1,
 Q(t) + A(t) + 2 is at most 32, and no update waits that is not taken at
 edge t + 1.
 
@@ -117,8 +117,13 @@ after edge t, the readies are 0 at edge t + 1, P(t) + 1 is at most
 ``WINDOW_DEPTH`` and Q(t) + 1 is at most 32. It then counts as a key taken at
 edge t + 1.
 
-Note that this rule keeps room for four arrivals, so the window never holds
-more than ``WINDOW_DEPTH`` - 1 keys.
+The rule counts on one key leaving the window in the two cycles after edge
+t + 1, since the oldest pending key is issued in every cycle in which no update
+write blocks it, and update writes are never in consecutive cycles. The window
+therefore holds at most ``WINDOW_DEPTH`` keys. It holds exactly
+``WINDOW_DEPTH`` keys at an edge only where an update write blocked every
+pending key in one of the two cycles before that edge, and otherwise at most
+``WINDOW_DEPTH`` - 1.
 
 Update port
 ~~~~~~~~~~~

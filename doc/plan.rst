@@ -139,7 +139,9 @@ pending clear, because the clear itself waits for the engine to drain.
 The lookup readies are always equal. They are 1 only while the core is out
 of reset, ``CTRL.ENABLE`` is 1, no table clear is pending or running, the
 window and the reorder buffer each have room for two more keys after this
-cycle's arrivals, and no update key is being taken.
+cycle's arrivals, and no update key is being taken. The window's room counts
+one key issued in the two cycles after the arrivals, because only an update
+write can stop the grant, and two writes are never in consecutive cycles.
 
 hlu_window
 ~~~~~~~~~~
@@ -431,13 +433,18 @@ one cycle, so ``WINDOW_DEPTH`` is 8. The finished block at depth 8 holds
 62,603 cells (r13). Every depth in the range therefore lies above the
 estimate, and depth 8, the bottom of the range, is the nearest.
 
-The room rule of the readies keeps space for four arrivals, so the window
-never holds more than ``WINDOW_DEPTH`` - 1 keys and its last place is never
-used. The bench saw at most 7 pending keys at depth 8. The last place's
-storage and conflict logic therefore serve no function, and some throughput
-is lost. This is kept because the rule is simple and the throughput target
-is met. The measured cost of the place is listed among the open items of the
-HLU release notes.
+In release 1.x the room rule of the readies kept space for four arrivals
+with no key issued, so the window never held more than ``WINDOW_DEPTH`` - 1
+keys, and its last place, with its storage and conflict logic, served no
+function. From release 2.0 the rule counts one key issued in the two cycles
+after the arrivals (see Issue and ready timing in the HLU interface
+specification). The window then fills its last place only where an update
+write blocks every pending key, and at depth 8 all eight places can hold a
+key. The count cannot go over the depth, because the oldest key is issued
+in every cycle that no write blocks, and two update writes are at least the
+update's own pipeline apart. The bench checks both bounds at every edge, and
+its ``window_fill`` run fills the window while every key waits on the bank
+that an update writes.
 
 Reorder buffer
 --------------

@@ -94,7 +94,9 @@ module hlu_intake
   // Room is counted for the keys that the open ports could still deliver:
   // keys in the lane registers, up to two more at the next edge (or an
   // update key), and the two that a ready raised now would admit. Keys
-  // granted in this cycle leave the window before those arrive.
+  // granted in this cycle leave the window before those arrive, and so does
+  // one more in the next two cycles, since only an update write stops the
+  // grant and writes never come in consecutive cycles.
   logic [COUNT_WIDTH-1:0] lanes;
   logic [COUNT_WIDTH-1:0] arrivals;
   logic [COUNT_WIDTH-1:0] window_need;
@@ -118,7 +120,7 @@ module hlu_intake
   assign granted_one = window_granted[0] | window_granted[1];
   assign granted_two = window_granted[0] & window_granted[1];
 
-  assign window_fits = (window_need <= COUNT_WIDTH'(WINDOW_DEPTH)) | (granted_one & (window_need <= COUNT_WIDTH'(WINDOW_DEPTH + 1))) | (granted_two & (window_need <= COUNT_WIDTH'(WINDOW_DEPTH + 2)));
+  assign window_fits = (window_need <= COUNT_WIDTH'(WINDOW_DEPTH + 1)) | (granted_one & (window_need <= COUNT_WIDTH'(WINDOW_DEPTH + 2))) | (granted_two & (window_need <= COUNT_WIDTH'(WINDOW_DEPTH + 3)));
   assign window_fits_single = (window_need_single <= COUNT_WIDTH'(WINDOW_DEPTH)) | (granted_one & (window_need_single <= COUNT_WIDTH'(WINDOW_DEPTH + 1))) | (granted_two & (window_need_single <= COUNT_WIDTH'(WINDOW_DEPTH + 2)));
   assign reorder_fits = (outstanding + arrivals + COUNT_WIDTH'(2)) <= COUNT_WIDTH'(REORDER_DEPTH);
   assign reorder_fits_single = (outstanding + COUNT_WIDTH'(1)) <= COUNT_WIDTH'(REORDER_DEPTH);
