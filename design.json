@@ -42,7 +42,8 @@
       "+test=reset_traffic +seed=8",
       "+test=reset_transfer +seed=9",
       "+test=occupancy +seed=11",
-      "+test=occupancy_clear +seed=12 +reg_period_ns=0.25"
+      "+test=occupancy_clear +seed=12 +reg_period_ns=0.25",
+      "+test=window_fill +seed=13"
     ]
   },
   "spec": "doc/plan.rst",

@@ -349,6 +349,8 @@ module hlu_tb;
   longint room_full_edges = 0;
   longint room_pair_edges = 0;
   longint room_injections = 0;
+  longint room_window_full = 0;
+  longint room_window_full_partial = 0;
   int room_window_most = 0;
 
   bit history_ready [HISTORY];
@@ -357,6 +359,8 @@ module hlu_tb;
   bit history_update [HISTORY];
   key_t history_update_key [HISTORY];
   logic [15:0] history_block [HISTORY];
+  bit history_stalled [HISTORY];
+  bit history_all_blocked [HISTORY];
   int history_results [HISTORY];
 
   function automatic room_entry room_new(key_t key, bit update);
@@ -403,6 +407,8 @@ module hlu_tb;
     history_update[slot] = upd_valid && upd_ready && !upd_op[1];
     history_update_key[slot] = upd_key;
     history_block[slot] = '0;
+    history_stalled[slot] = 0;
+    history_all_blocked[slot] = 0;
     history_results[slot] = int'(res0_valid) + int'(res1_valid);
   endfunction
 
@@ -428,11 +434,32 @@ module hlu_tb;
     bit expected;
     bit observed = history_ready[int'((i + 1) % HISTORY)];
 
-    // grant
+    // window bound after edge i - 1
     if (room_window.size() > room_window_most)
       room_window_most = room_window.size();
-    if (room_window.size() > window_depth - 1)
-      fail($sformatf("%0d keys in the window at edge %0d, more than %0d", room_window.size(), i, window_depth - 1));
+    if (room_window.size() > window_depth)
+      fail($sformatf("%0d keys in the window after edge %0d, more than %0d", room_window.size(), i - 1, window_depth));
+    // A full window needs a grant that issued nothing in one of the two cycles
+    // before. The write that stops it blocks the oldest key, and the younger
+    // keys may be blocked or may conflict with the oldest.
+    if (room_window.size() == window_depth) begin
+      room_window_full++;
+      if (!history_stalled[int'((i - 1) % HISTORY)] && !history_stalled[int'((i - 2) % HISTORY)])
+        fail($sformatf("%0d keys in the window after edge %0d, but the grant issued keys at edges %0d and %0d",
+                       room_window.size(), i - 1, i - 2, i - 1));
+      else if (!history_all_blocked[int'((i - 1) % HISTORY)] && !history_all_blocked[int'((i - 2) % HISTORY)])
+        room_window_full_partial++;
+    end
+
+    // writes are never in consecutive cycles, which the room rule relies on
+    if (block != '0 && history_block[int'((i - 1) % HISTORY)] != '0)
+      fail($sformatf("update writes block the grant at edges %0d and %0d", i - 1, i));
+
+    // grant
+    history_all_blocked[slot] = block != '0 && room_window.size() > 0;
+    foreach (room_window[p])
+      if (!room_blocked(room_window[p], block))
+        history_all_blocked[slot] = 0;
     if (room_window.size() > 0) begin
       first = !room_blocked(room_window[0], block);
       for (int p = 0; p < room_window.size(); p++) begin
@@ -443,6 +470,7 @@ module hlu_tb;
           second = p;
       end
     end
+    history_stalled[slot] = room_window.size() > 0 && !first && second < 0;
     if (held)
       model_deferrals++;
     if (first && second >= 0)
@@ -475,9 +503,9 @@ module hlu_tb;
     outstanding = room_reorder.size();
     arrivals = history_ready[slot] ? 2 : int'(room_waiting);
     inject = room_waiting && !history_ready[slot] && pending + 1 <= window_depth && outstanding + 1 <= REORDER_DEPTH;
-    room = pending + arrivals + 2 <= window_depth && outstanding + arrivals + 2 <= REORDER_DEPTH;
+    room = pending + arrivals + 2 <= window_depth + 1 && outstanding + arrivals + 2 <= REORDER_DEPTH;
     expected = room && (!room_waiting || inject);
-    if (pending + arrivals + 2 > window_depth)
+    if (pending + arrivals + 2 > window_depth + 1)
       room_full_edges++;
     if (observed && !expected)
       fail($sformatf("readies 1 at edge %0d with %0d keys pending, %0d outstanding, %0d arriving%s (window depth %0d)",
@@ -1387,6 +1415,54 @@ module hlu_tb;
       lookups(pairs, LANES_BOTH);
       wait_drained();
     end
+  endtask
+
+  // Every key uses the bank of subtable 0 that the update writes, at a row other
+  // than the key before it, so the grant issues one key a cycle and each write
+  // blocks the whole window. The window then reaches its last place.
+  task automatic test_window_fill();
+    key_t update_key;
+    logic [1:0] bank;
+    key_t run [$];
+    longint full_before;
+    longint partial_before;
+
+    program_seeds(SEEDS_RANDOM);
+    enable_engine();
+    update_key = random_key();
+    bank = model.hash(0, update_key)[1:0];
+    while (run.size() < 4000) begin
+      key_t key = random_key();
+      index_t index = model.hash(0, key);
+      if (index[1:0] == bank && index != model.hash(0, update_key)
+          && (run.size() == 0 || index != model.hash(0, run[run.size() - 1])))
+        run.push_back(key);
+    end
+
+    // an insert into the empty table goes to subtable 0, and its delete writes the same bucket
+    full_before = room_window_full;
+    partial_before = room_window_full_partial;
+    lookups(run, LANES_BOTH);
+    for (int i = 0; i < 40 && errors == 0; i++) begin
+      update_wait(OP_INSERT, update_key, 16'(random32()), ST_INSERTED, "insert beside a full window");
+      if (model.last_subtable != 0)
+        fail($sformatf("insert went to subtable %0d, not 0", model.last_subtable));
+      update_wait(OP_DELETE, update_key, 0, ST_DELETED, "delete beside a full window");
+      if (model.last_subtable != 0)
+        fail($sformatf("delete wrote subtable %0d, not 0", model.last_subtable));
+    end
+    if (lookup_queue.size() == 0)
+      fail("the lookup run ended before the updates");
+    stop_source();
+    wait_drained();
+
+    $display("FIGURE window_full_edges %0d", room_window_full - full_before);
+    if (room_window_full == full_before)
+      fail($sformatf("the window never held %0d keys", window_depth));
+    if (room_window_full_partial != partial_before)
+      fail($sformatf("%0d full-window edges after a write that did not block every key",
+                     room_window_full_partial - partial_before));
+    check_counters(-1, "after the window fill");
   endtask
 
   task automatic test_regport();
@@ -2386,14 +2462,16 @@ module hlu_tb;
       "counter_top": test_counter_top();
       "occupancy": test_occupancy();
       "occupancy_clear": test_occupancy_clear();
+      "window_fill": test_window_fill();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
     wait_drained();
     $display("checked %0d results, %0d updates and %0d register accesses; largest latency %0d cycles; longest register access %0.1f ns",
              results_checked, updates_finished, register_accesses, max_latency, longest_transfer_ns);
-    $display("grant model: %0d deferral cycles, %0d edges issuing two keys, %0d edges with the window short of room, %0d update keys taken, at most %0d keys in the window",
-             model_deferrals, room_pair_edges, room_full_edges, room_injections, room_window_most);
+    $display("grant model: %0d deferral cycles, %0d edges issuing two keys, %0d edges with the window short of room, %0d update keys taken, at most %0d keys in the window, %0d edges with it full (%0d of them with some key not blocked by the write)",
+             model_deferrals, room_pair_edges, room_full_edges, room_injections, room_window_most, room_window_full,
+             room_window_full_partial);
     if (errors == 0) begin
       $display("BENCH PASS");
       $finish;
