@@ -121,9 +121,10 @@ The rule counts on one key leaving the window in the two cycles after edge
 t + 1, since the oldest pending key is issued in every cycle in which no update
 write blocks it, and update writes are never in consecutive cycles. The window
 therefore holds at most ``WINDOW_DEPTH`` keys. It holds exactly
-``WINDOW_DEPTH`` keys at an edge only where an update write blocked every
-pending key in one of the two cycles before that edge, and otherwise at most
-``WINDOW_DEPTH`` - 1.
+``WINDOW_DEPTH`` keys at an edge only where the grant issued no key in one of
+the two cycles before that edge, and otherwise at most ``WINDOW_DEPTH`` - 1.
+In such a cycle an update write blocks the oldest pending key, and every
+younger pending key is either blocked too or conflicts with the oldest.
 
 Update port
 ~~~~~~~~~~~

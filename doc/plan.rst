@@ -438,13 +438,14 @@ with no key issued, so the window never held more than ``WINDOW_DEPTH`` - 1
 keys, and its last place, with its storage and conflict logic, served no
 function. From release 2.0 the rule counts one key issued in the two cycles
 after the arrivals (see Issue and ready timing in the HLU interface
-specification). The window then fills its last place only where an update
-write blocks every pending key, and at depth 8 all eight places can hold a
-key. The count cannot go over the depth, because the oldest key is issued
-in every cycle that no write blocks, and two update writes are at least the
-update's own pipeline apart. The bench checks both bounds at every edge, and
-its ``window_fill`` run fills the window while every key waits on the bank
-that an update writes.
+specification). The window then fills its last place only after a cycle in
+which an update write blocks the oldest pending key and no other key can be
+issued, and at depth 8 all eight places can hold a key. The count cannot go
+over the depth, because the oldest key is issued in every cycle that no
+write blocks, and two update writes are at least the update's own pipeline
+apart. The bench checks both bounds at every edge, and its ``window_fill``
+run fills the window while every key waits on the bank that an update
+writes.
 
 Reorder buffer
 --------------
