@@ -22,11 +22,11 @@ Results
 Model                   States       Run time     Result
 ======================= ============ ============ ===========================
 ``hlu_messages.m``      6,597,864    204 s        No error, drain proved
-``hlu_pipeline.m``      1,934,566    112 s        No error, drain proved
+``hlu_pipeline.m``      4,289,950    203 s        No error, drain proved
 ======================= ============ ============ ===========================
 
 Run times are wall time on two threads. Most of each is the liveness proof
-that follows the state search (33 s of search for the message model, 44 s for
+that follows the state search (33 s of search for the message model, 66 s for
 the pipeline model).
 
 Every check passes at these sizes. The pipeline model also reports how often
@@ -85,8 +85,14 @@ The pipeline model also proves two latency bounds:
 * The oldest window entry is issued at the first grant, unless that grant
   blocks its bank for an update write. It is then issued at the next grant,
   so it is held back at most once.
-* A key that has become the oldest outstanding key is finished within two
-  edges and retires at the third.
+* A key that is the oldest outstanding key and has left the lane registers
+  is finished within two edges and retires at the third.
+
+It also checks the window bound of the interface (Issue and ready timing):
+the window never takes a key beyond its depth, and it is full only after a
+grant at which an update write blocked every window entry, at that edge or
+the one before. In the model every key uses the bank that a write blocks, so
+this is the only way a grant can issue nothing.
 
 The bound in the interface (a key deferred by bank conflicts waits at most
 ``WINDOW_DEPTH`` extra cycles) is not checked per key, because a wait counter
@@ -104,8 +110,13 @@ inputs sampled at the same edge: the lane keys, an update and the registered
 readies for the next cycle. Splitting the edge this way computes the engine
 once for all input choices and does not change what is reachable.
 
-The stages are the window entry at acceptance, the grant into the issue
-registers, the macro access with compare and reorder write, and retirement.
+The stages are the lane input registers, which take a key at acceptance,
+the window entry at the next edge, the grant into the issue registers, the
+macro access with compare and reorder write, and retirement. The readies
+follow the room rule of the interface. They count the window and the lane
+registers after the edge, and the keys taken at that edge stand in for the
+arrivals that the rule counts, which are never fewer, so the model admits
+at least every key that the design can.
 The update follows the plan's steps: accept, inject through lane 1 in a cycle
 with both lookup readies low, probe, decide, announce (the grant blocks the
 written bank), write, and ``upd_done`` registered with the write.
@@ -117,7 +128,8 @@ Window depth                    4
 Reorder buffer                  8 entries, twice the largest window depth
 Subtables, banks, rows          2, 2, 2
 Slots per bucket                1
-Keys                            3, lookups on keys 0 and 1 only
+Keys                            3, lookups on keys 0 and 1 on lane 0 and
+                                on key 0 on lane 1
 Result values                   1
 Lanes                           2 in, 2 issue, 2 result
 =============================== ==============================================
@@ -128,26 +140,29 @@ Keys 0 and 2 can therefore be issued together with a shared read, key 1
 conflicts with both, and after inserts of key 1 and key 2 an insert of key 0
 finds both of its buckets full.
 
-Depth 4 is the smallest at which a younger key can be issued past a
-conflicting older one. The readies need room for two keys after the
-arrivals of the cycle, so at depth 3 the window holds three keys only behind
-an update write, and no key passes another.
+Depth 4 is the smallest at which the window bound holds as the interface
+states it. At depth 3 two keys can enter an empty window and two more follow
+at the next edge with one key granted in between, so the window fills with
+no update write. At depth 8 the same sequence gives at most four keys.
 
 The reorder buffer is sized by the plan's rule (HLU design plan, Reorder
 buffer): twice the largest window depth, a power of two so that the sequence
 number wraps by itself. The design has 32 entries, and the model, whose only
-depth is 4, has 8 with a 3-bit sequence number. In the model at most seven
-of the eight entries are ever allocated, and with the reorder term removed
-from the readies the buffer still never overflows. The reorder room in the
+depth is 4, has 8 with a 3-bit sequence number. In the model all eight
+entries are in use in some states, and with the reorder term removed from
+the readies the buffer still never overflows. The reorder room in the
 readies matters in the design, whose longer pipeline between acceptance and
-the reorder write holds up to eight keys more than the model's.
+the reorder write holds up to six keys more than the model's.
 
 The pipeline model leaves out:
 
-* the lane input registers and the hash cycle, and the capture and compare
-  registers between the macro and the reorder write. These stages only delay
-  keys, so the model's latency is shorter than the design's, and the update
-  decides in the cycle of its probe's read.
+* the capture and compare registers between the macro and the reorder
+  write. These stages only delay keys, so the model's latency is shorter
+  than the design's, and the update decides in the cycle of its probe's read.
+* lookups of key 1 on lane 1. With them the model has about 10.4 million
+  states and its drain proof runs well past five minutes. Lane 1 still
+  carries key 0, which shares a bucket with key 0 and conflicts with key 1
+  on lane 0, so both shared reads and conflicts within a pair remain.
 * a second result value, so a replacement is checked by its status and the
   bank access but is not visible to lookups. The message model covers it.
 * ``CTRL.ENABLE`` and ``CLEAR`` writes. The clear after reset is modelled,
@@ -235,8 +250,9 @@ Variant                                     Fault                               
                                             while the lookup port is open
 =========================================== ===================================== ============================================
 
-A reorder buffer one entry smaller than the readies assume is not caught,
-because the readies never let the model allocate the eighth entry.
+A reorder buffer one entry smaller than the readies assume is caught too
+(sequence number reused while outstanding, after 251,560 states), because
+the lane registers let the model allocate the eighth entry.
 
 Decisions the specification leaves open
 ---------------------------------------

@@ -25,6 +25,7 @@ type
   lane_t: 0..1;
   pos_t: 0..DEPTH-1;
   window_count_t: 0..DEPTH;
+  lane_count_t: 0..2;
   oldest_wait_t: 0..OLDEST_WAIT_LIMIT;
   head_age_t: 0..HEAD_AGE_LIMIT;
   lane_input_t: 0..LANE_KEYS;
@@ -76,6 +77,8 @@ var
   table: table_t;
   reference: table_t;
 
+  lanes: array [lane_t] of entry_t;
+  lane_count: lane_count_t;
   window: array [pos_t] of entry_t;
   window_count: window_count_t;
   conflict: array [pos_t] of array [pos_t] of boolean;
@@ -286,6 +289,8 @@ begin
     issue[l].valid := false;
   end;
 
+  undefine lanes;
+  lane_count := 0;
   for p: pos_t do
     clear_window_position(p);
   end;
@@ -318,10 +323,8 @@ begin
   transfers := false;
 end;
 
--- sequence number at acceptance, then the window entry and its matrix rows
+-- sequence number at acceptance into the lane registers
 procedure accept_key(var key_in: key_in_t; update_pending: boolean);
-var
-  n: window_count_t;
 begin
   assert rob[rob_tail].state = Free "sequence number reused while outstanding";
   assert rob_used < ROB_SIZE "reorder buffer overflow";
@@ -343,11 +346,20 @@ begin
   rob_tail := next_seq(rob_tail);
   rob_used := rob_used + 1;
 
+  lanes[lane_count].key := key_in.key;
+  lanes[lane_count].seq := key_in.seq;
+  lanes[lane_count].probe := key_in.probe;
+  lane_count := lane_count + 1;
+end;
+
+-- window entry and its matrix rows, one edge after acceptance
+procedure enter_window(key_in: entry_t);
+var
+  n: window_count_t;
+begin
   n := window_count;
   assert n < DEPTH "probe window overflow";
-  window[n].key := key_in.key;
-  window[n].seq := key_in.seq;
-  window[n].probe := key_in.probe;
+  window[n] := key_in;
   for p: pos_t do
     if p < n then
       conflict[n][p] := conflicts(key_in.key, window[p].key);
@@ -380,6 +392,7 @@ var
   blocked: boolean;
   blocked_sub: sub_t;
   blocked_bank: bank_t;
+  blocked_window: boolean;
   eligible: array [pos_t] of boolean;
   first: window_count_t;
   second: window_count_t;
@@ -414,7 +427,8 @@ begin
   for l: lane_t do
     lane_result[l] := false;
   end;
-  if rob[rob_head].state != Finished & rob_used > 0 then
+  -- age of the oldest key once it has left the lane registers
+  if rob[rob_head].state != Finished & rob_used > lane_count then
     assert head_age < HEAD_AGE_LIMIT "oldest key not retired within the bound";
     head_age := head_age + 1;
   else
@@ -529,10 +543,14 @@ begin
     blocked_bank := bank_of(update_key, update_sub);
   end;
   first := DEPTH;
+  blocked_window := blocked & window_count > 0;
   for p: pos_t do
     eligible[p] := p < window_count;
     if eligible[p] & blocked then
       eligible[p] := bank_of(window[p].key, blocked_sub) != blocked_bank;
+    end;
+    if eligible[p] then
+      blocked_window := false;
     end;
     if eligible[p] & first = DEPTH then
       first := p;
@@ -615,6 +633,21 @@ begin
   merge := new_merge;
   n := kept_count;
   window_count := n;
+
+  -- keys taken at the last edge enter the window
+  for l: lane_t do
+    if l < lane_count then
+      enter_window(lanes[l]);
+    end;
+  end;
+  undefine lanes;
+  lane_count := 0;
+  -- Every key uses bank 0 of both subtables, so a write at the last grant
+  -- (the update now in UpdWrite) blocked the whole window there.
+  cover "probe window full" window_count = DEPTH;
+  if window_count = DEPTH then
+    assert blocked_window | old_update = UpdWrite "probe window full without an update write blocking it";
+  end;
 
   -- update probe enters through lane 1
   if old_update = UpdInject then
@@ -723,13 +756,15 @@ begin
 end;
 
 -- port transfers at the same edge, after the internal work of the edge
--- key0, key1: lane keys, LANE_KEYS when none is offered
+-- key0, key1: lane keys, LANE_KEYS when none is offered; lane 1 offers key 0
+-- only, which keeps the run within five minutes
 -- update_in: 0 none, then the inserts, then the deletes
 ruleset key0: lane_input_t; key1: lane_input_t; update_in: update_input_t do
 rule "port transfers"
   transfers &
   (key0 = LANE_KEYS | lookup_ready) &
   (key1 = LANE_KEYS | lookup_ready) &
+  (key1 = LANE_KEYS | key1 = 0) &
   (update_in = 0 | update_ready)
 ==>
 var
@@ -781,7 +816,7 @@ begin
 
   -- injection slot for a held update
   if update_state = UpdHeld & update_in = 0 then
-    if window_count < DEPTH & rob_used < ROB_SIZE then
+    if window_count + lane_count + 1 <= DEPTH & rob_used < ROB_SIZE then
       update_state := UpdInject;
     end;
   end;
@@ -790,11 +825,11 @@ begin
   end;
 
   cover "reorder buffer within two entries of full" rob_used + 2 > ROB_SIZE;
-  cover "probe window full" window_count = DEPTH;
 
-  -- registered readies
+  -- Registered readies. The room counts one key issued at the next two
+  -- grants, which holds because writes are never at consecutive grants.
   lookup_ready := clear_state = ClearNone & update_state != UpdInject &
-                  window_count + 2 <= DEPTH & rob_used + 2 <= ROB_SIZE;
+                  window_count + lane_count + 2 <= DEPTH + 1 & rob_used + 2 <= ROB_SIZE;
   update_ready := clear_state = ClearNone & update_state = UpdIdle;
   transfers := false;
 end;
@@ -816,6 +851,11 @@ invariant "reorder count matches the pointers"
 invariant "every window entry owns a waiting reorder entry"
   forall p: pos_t do
     p < window_count -> (rob[window[p].seq].state = Waiting & rob[window[p].seq].probe = window[p].probe)
+  end;
+
+invariant "every lane key owns a waiting reorder entry"
+  forall l: lane_t do
+    l < lane_count -> (rob[lanes[l].seq].state = Waiting & rob[lanes[l].seq].probe = lanes[l].probe)
   end;
 
 invariant "every issued key owns a waiting reorder entry"
