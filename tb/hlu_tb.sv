@@ -1417,52 +1417,85 @@ module hlu_tb;
     end
   endtask
 
-  // Every key uses the bank of subtable 0 that the update writes, at a row other
-  // than the key before it, so the grant issues one key a cycle and each write
-  // blocks the whole window. The window then reaches its last place.
-  task automatic test_window_fill();
-    key_t update_key;
-    logic [1:0] bank;
-    key_t run [$];
-    longint full_before;
-    longint partial_before;
+  // Lookups on both lanes while an update key is inserted and deleted 40 times.
+  // Every key uses the bank that the update writes, at a row other than the key
+  // before it, so the grant issues one key a cycle and each write blocks the
+  // whole window. The window then reaches its last place.
+  task automatic fill_behind_writes(key_t update_key, int subtable, key_t run [$], string what);
+    longint full_before = room_window_full;
+    longint partial_before = room_window_full_partial;
 
-    program_seeds(SEEDS_RANDOM);
-    enable_engine();
-    update_key = random_key();
-    bank = model.hash(0, update_key)[1:0];
-    while (run.size() < 4000) begin
-      key_t key = random_key();
-      index_t index = model.hash(0, key);
-      if (index[1:0] == bank && index != model.hash(0, update_key)
-          && (run.size() == 0 || index != model.hash(0, run[run.size() - 1])))
-        run.push_back(key);
-    end
-
-    // an insert into the empty table goes to subtable 0, and its delete writes the same bucket
-    full_before = room_window_full;
-    partial_before = room_window_full_partial;
     lookups(run, LANES_BOTH);
     for (int i = 0; i < 40 && errors == 0; i++) begin
-      update_wait(OP_INSERT, update_key, 16'(random32()), ST_INSERTED, "insert beside a full window");
-      if (model.last_subtable != 0)
-        fail($sformatf("insert went to subtable %0d, not 0", model.last_subtable));
-      update_wait(OP_DELETE, update_key, 0, ST_DELETED, "delete beside a full window");
-      if (model.last_subtable != 0)
-        fail($sformatf("delete wrote subtable %0d, not 0", model.last_subtable));
+      update_wait(OP_INSERT, update_key, 16'(random32()), ST_INSERTED, {what, ", insert beside a full window"});
+      if (model.last_subtable != subtable)
+        fail($sformatf("%s: insert went to subtable %0d, not %0d", what, model.last_subtable, subtable));
+      update_wait(OP_DELETE, update_key, 0, ST_DELETED, {what, ", delete beside a full window"});
+      if (model.last_subtable != subtable)
+        fail($sformatf("%s: delete wrote subtable %0d, not %0d", what, model.last_subtable, subtable));
     end
     if (lookup_queue.size() == 0)
-      fail("the lookup run ended before the updates");
+      fail($sformatf("%s: the lookup run ended before the updates", what));
     stop_source();
     wait_drained();
 
-    $display("FIGURE window_full_edges %0d", room_window_full - full_before);
+    $display("FIGURE window_full_edges_%s %0d", what, room_window_full - full_before);
     if (room_window_full == full_before)
-      fail($sformatf("the window never held %0d keys", window_depth));
+      fail($sformatf("%s: the window never held %0d keys", what, window_depth));
     if (room_window_full_partial != partial_before)
-      fail($sformatf("%0d full-window edges after a write that did not block every key",
-                     room_window_full_partial - partial_before));
-    check_counters(-1, "after the window fill");
+      fail($sformatf("%s: %0d full-window edges after a write that did not block every key",
+                     what, room_window_full_partial - partial_before));
+  endtask
+
+  task automatic test_window_fill();
+    key_t update_key;
+    key_t run [$];
+    key_t stored [$];
+    int rows [$];
+
+    // random seeds, keys on one bank of subtable 0 picked with the model's hash;
+    // an insert into the empty table goes to subtable 0 and its delete writes
+    // the same bucket
+    program_seeds(SEEDS_RANDOM);
+    enable_engine();
+    update_key = random_key();
+    while (run.size() < 4000) begin
+      key_t key = random_key();
+      index_t index = model.hash(0, key);
+      if (index[1:0] == model.hash(0, update_key)[1:0] && index != model.hash(0, update_key)
+          && (run.size() == 0 || index != model.hash(0, run[run.size() - 1])))
+        run.push_back(key);
+    end
+    fill_behind_writes(update_key, 0, run, "random");
+    check_counters(-1, "after the window fill under random seeds");
+
+    // Stored keys on bank 1 of subtable 3, where the other subtables hold a
+    // key each in bucket 0. The lanes take the keys in pairs, the older key
+    // of each pair with key bit 42 set and the younger one without, and half
+    // of the rows have bit 7 set. A key corrupted on its way through the last
+    // places then reads the wrong bucket or compares a wrong key and misses.
+    disable_engine();
+    program_seeds(SEEDS_LAST);
+    wait_drained();
+    enable_engine();
+    for (int r = 0; r < 256; r++)
+      rows.insert(random_below(rows.size() + 1), r);
+    for (int s = 0; s < 3; s++)
+      update_wait(OP_INSERT, (random_key() << 10) | 46'd2, 16'(random32()), ST_INSERTED, "bucket 0 filler");
+    for (int i = 0; i < 64; i++) begin
+      key_t key = (random_key() << 10) | (46'(rows[i]) << 2) | 46'd1;
+      key[42] = i % 2 == 0;
+      stored.push_back(key);
+      update_wait(OP_INSERT, key, 16'(random32()), ST_INSERTED, "stored key on subtable 3");
+      if (model.last_subtable != 3)
+        fail($sformatf("stored key went to subtable %0d, not 3", model.last_subtable));
+    end
+    update_key = (random_key() << 10) | (46'(rows[64]) << 2) | 46'd1;
+    run.delete();
+    for (int i = 0; i < 4000; i++)
+      run.push_back(stored[i % 64]);
+    fill_behind_writes(update_key, 3, run, "stored");
+    check_counters(-1, "after the window fill on stored keys");
   endtask
 
   task automatic test_regport();
