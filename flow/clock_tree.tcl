@@ -389,6 +389,15 @@ if {$reg_registers ne {}} {
 }
 puts "clock_tree: reg_clk feeds [llength $reg_gates] gates and $reg_leaves leaf buffers"
 
+proc clock_input {inst} {
+  return [$inst findITerm [expr {[is_gate $inst] ? "CLK" : "A"}]]
+}
+
+proc delayed {inst} {
+  set driver [[[clock_input $inst] getNet] getFirstOutput]
+  return [string match clkbuf_delay_* [[$driver getInst] getName]]
+}
+
 # balance
 # Sub-taps, then gates and leaf buffers, are sized against the mean arrival at the
 # registers' clock pins: a group that arrives early gets a weaker driver and a late
@@ -398,7 +407,8 @@ puts "clock_tree: reg_clk feeds [llength $reg_gates] gates and $reg_leaves leaf 
 # arrival, and one whose pins see more than $slew_low is never made weaker.
 set sizes(subtap) {BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
   BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
-set sizes(gate) {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
+set sizes(gate) {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L
+  ICGx6p67DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L}
 set sizes(leaf) {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
 set balance_window 6.0
 set slew_high 75.0
@@ -445,6 +455,18 @@ foreach {round level} {1 subtap 2 subtap 3 leaf 4 leaf 5 leaf 6 slew} {
     if {$slew > $slew_high && $step < [llength $sizes($kind)] - 1} {
       incr step
     } elseif {$level eq "slew"} {
+      continue
+    } elseif {$group_mean < $mean - 2 * $balance_window && $step == 0 && $kind ne "subtap"
+              && ![delayed $inst]} {
+      # The weakest driver is still early, as a few registers alone are (spare flops
+      # for the most part): a delay buffer goes in front of it, once.
+      set input [clock_input $inst]
+      set from [$input getNet]
+      lassign [$input getAvgXY] found x y
+      $input disconnect
+      set delays [expr {[info exists delays] ? $delays + 1 : 1}]
+      $input connect [clock_buffer BUFx2_ASAP7_75t_L clkbuf_delay_$delays $x $y $from]
+      incr moves
       continue
     } elseif {$group_mean < $mean - $balance_window && $step > 0 && $slew < $slew_low} {
       incr step -1
