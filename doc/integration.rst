@@ -29,9 +29,9 @@ clock insertion up to 2.0 ps, and the ``upd_key``, ``upd_op`` and
 FF, into ``upd_ready``, which lost 5.4 ps. The ECO's copy of the core reset
 gating now also loads that register's output, and the ``rst_n`` port
 buffer. The other outputs' paths were not traced. The chip must time the
-block with the views of release 1.1. ``make eco1-handoff`` writes the views of release 1.1 to
-``build/eco1/handoff/``, and the small ones are committed in
-``views/1.1/``.
+block with the views of release 1.1, which the ECO lane of commit f8d9633
+writes (``make eco1-handoff``); the small ones are committed in
+``views/1.1/`` of that commit.
 
 Hand-off views
 --------------

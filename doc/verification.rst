@@ -44,14 +44,13 @@ Run                          Main subject
                              transfer
 ============================ =================================================
 
-Release 1.1
------------
+OCCUPANCY
+---------
 
-Release 1.1 adds ``OCCUPANCY`` (HLU interface, Registers). The testbench and
-the reference model change by the patches ``eco/tb.patch``,
-``eco/model.patch``, ``eco/model_test.patch`` and ``eco/design.patch``,
-which ``make eco1-src`` applies to a copy under ``build/eco1/src``, and
-``make eco1-bench`` runs the patched bench on the patched RTL. The model
+``OCCUPANCY`` (HLU interface, Registers) came with release 1.1, as
+functional ECO 1, and is part of the RTL from release 2.0. Its testbench and
+reference model changes, which release 1.1 kept as patches beside the frozen
+sources, are in ``tb/`` and ``model/``. The model
 counts ``INSERTED`` up and ``DELETED`` down modulo 2^16, clears the count
 with every table clear and the core reset, and keeps the number of entries
 stored beside it. ``OCCUPANCY`` is checked exactly wherever the other

@@ -34,8 +34,11 @@ r14  1.0, release PASS         8     +21.3    0          +6.2  0        0     62
 r14  ECO 1, release PASS       8     +20.6    0          +6.2  0        0     62,875  9,292      10.75%
 s0   Placement, global route   8     +3.7     0          ..    0        ..    58,532  8,610      11.47%
 s1   Placement, global route   8     +3.8     0          ..    0        ..    60,004  8,807      11.18%
+t1i  Clock tree, global route  8     +2.1     0          +14.4 0        ..    61,073  8,953      11.27%
+t1j  Clock tree                8     +6.3     0          +14.9 ..       ..    62,713  9,166      11.00%
 ==== ========================= ===== ======== ========== ===== ======== ===== ======= ========== =======
 
+The cells of t1i are those after the clock tree, before global route's repair.
 Detailed routing of r08 had not finished when it was recorded. The r03 slack
 is that of the functional paths; the scan controls' setup is
 judged in the shift mode (r02). The r01 slack has ideal clocks and no wires.
@@ -98,3 +101,6 @@ Records
   of release 1.1.
 - s1_spares_place.rst: the first placement of release 2.0 with spare cells
   (s1), against the same placement without them (s0).
+- t1_clock_tree.rst: the tree-stage runs that built the release 2.0 clock
+  tree to its plan, from the builder's tree of release 1.0 to a mean of
+  304 ps and a spread of 54 ps at SS on placement estimates.
