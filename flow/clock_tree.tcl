@@ -310,12 +310,13 @@ set tap_count 6
 set subtaps 0
 set taps 0
 set region 0
+set outside_margin [expr {5.0 * $dbu}]
 foreach span $spans {
   lassign $span west east parent
   set members {}
   foreach iterm $drivers {
     lassign [sink_place $iterm] x y
-    if {$x >= $west && ($x < $east || $east == $strip_east)} {
+    if {$x >= $west && ($x < $east || $east == $strip_east) && $y >= $strip_south - $outside_margin} {
       lappend members $iterm
     }
   }
@@ -355,6 +356,40 @@ foreach span $spans {
   }
   incr region
 }
+# The register port's front end lies south of the strip, beside the pins. Its
+# sub-taps hang on tap buffers of their own at the strip's south edge, fed from the
+# quarter net above them, so that their long wire does not load a strip tap.
+set outside {}
+foreach iterm $drivers {
+  lassign [sink_place $iterm] x y
+  if {$y < $strip_south - $outside_margin} {
+    lappend outside $iterm
+  }
+}
+if {$outside ne {}} {
+  foreach group [split_sinks $outside $subtap_span $subtap_count] {
+    lassign [centre $group] x y
+    set parent {}
+    foreach span $spans {
+      lassign $span west east net
+      if {$x >= $west && $x <= $east} {
+        set parent $net
+      }
+    }
+    set edge_net [clock_buffer BUFx16f_ASAP7_75t_SL clkbuf_tap_south_$taps $x $strip_south $parent]
+    set net [clock_buffer BUFx12f_ASAP7_75t_SL clkbuf_subtap_$subtaps $x $y $edge_net]
+    foreach iterm $group {
+      if {[$iterm getNet] ne "NULL"} {
+        $iterm disconnect
+      }
+      $iterm connect $net
+    }
+    incr subtaps
+    incr taps
+  }
+}
+puts "clock_tree: [llength $outside] gates and leaf buffers south of the strip"
+
 puts "clock_tree: clk trunk of [expr {$trunk_stages + 1}] buffers, [dict size $spine_nets] spine buffers,\
   $taps tap buffers, $subtaps sub-taps and $leaves leaf buffers"
 if {[llength [net_sinks $clk_net]] != 1} {
