@@ -314,3 +314,98 @@ off both (``runs/r14_clean_run.rst``).
        hand-off views of release 1.1 (abstract, netlist, SDC and timing
        models) are written from the ECO database.
      - Sign-off's port checks and ``rebuilt`` in the ECO's clean run (r14)
+
+Release 2.0
+-----------
+
+The plan of release 2.0 (HLU design plan, Clock tree and Spare cells, and
+the room rule in the HLU interface, Issue and ready timing) was reviewed in
+the same way before its scripts were written. The review of release 1.1
+added three findings, listed after the cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 34 8 33 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - 98 spare SDFH flops placed before stitching break the shift with SE
+       tied, and placed after it they fail the floorplan check's chain
+       count.
+     - Serious
+     - Spare flops have SE on ``scan_en`` and D tied, and are created after
+       tie repair and before stitching, so that each joins the nearest chain
+       of its clock.
+     - ``make check-floorplan`` (chains and spares) and ``make scan-shift``
+       through all eight chains at their new lengths (s1)
+   * - 2
+     - An ICGx1 adds 46 to 75 ps at SS. Balanced as a sink, a gate puts its
+       registers one gate delay late, the spread passes 60 ps, and port
+       registers behind gates drift toward sign-off's 55.6 ps with no stage
+       after routing left to mend them.
+     - Serious
+     - The tree balances register clock pins. Each gate sits at its
+       registers' centre and is fed from a sub-tap, plain registers hang on
+       leaf buffers behind the same sub-taps, and the drivers are sized
+       against the registers' mean.
+     - ``make clock-report`` at SS on the tree (t1) and on the final layout,
+       and sign-off's port-register check
+   * - 3
+     - The macros' typical-only hold does not scale with the tree (the FF
+       tree is about 0.63 of SS), so macros 40 ps early at FF are 64 ps
+       early at SS, and a spread over every sink reads about 94 ps.
+     - Serious
+     - The spread is taken over the flops, and the macro clock pins have a
+       window of their own, 20 to 80 ps ahead of the flops' mean at SS.
+     - ``make clock-report`` (macro window) and sign-off's hold at every
+       macro pin at FF
+   * - 4
+     - An even grid of about 640 spares leaves some 108 gates and 24 flops
+       within 60 um of the counters, too few for a change like ECO 1.
+     - Serious
+     - Six groups beside the counter and control registers hold at least
+       19 flops and 332 gates within 40 um, with a lighter grid elsewhere.
+     - The floorplan check's spare rule on the placed spares (s1: 28 flops
+       and 418 gates within 40 um, every register within 25.7 um of a group)
+   * - 5
+     - A registered room rule cannot count the grant of its own cycle, so
+       the eighth place may fill only in some cycles.
+     - Minor
+     - The interface states when the window holds ``WINDOW_DEPTH`` keys.
+     - The bench's window bound at every edge and ``+test=window_fill``
+   * - 6
+     - Tie-fanout repair after the spares would give every spare input a
+       tie of its own.
+     - Minor
+     - Tie repair runs before the spares are created, and the spare gates
+       and ties are ``dont_touch``.
+     - The repair session of s1, which left every spare gate and tie as made
+   * - 7
+     - A change in the register port's front end would find no ``reg_clk``
+       flop nearby.
+     - Minor
+     - The front end's group holds two ``reg_clk`` spare flops.
+     - The floorplan check's spare rule (its failing case removes that group)
+   * - 8
+     - The record, the hand-off views and CI's early row were written for
+       release 1.x.
+     - Minor
+     - The ``hlu_eco1`` row leaves ``signoff/pending``, and the clean run
+       of 2.0 writes the record and the views.
+     - The release run of 2.0
+   * - 9
+     - The tree was judged at SS alone, while clock pins may see 60 ps at TT.
+     - Minor
+     - The clock report judges sink slew at TT, and the tree's sizing rounds
+       hold 75 ps at SS.
+     - ``make clock-report`` at TT (t1)
+   * - 10
+     - 10 ps of hold at FF costs hold buffers.
+     - Minor
+     - The repair margin after routing is 12 ps, and the hold buffers are
+       counted in the run record.
+     - The run record of release 2.0

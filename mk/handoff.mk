@@ -177,3 +177,24 @@ views:
 	  test -f $(HANDOFF_DIR)/$$view || { echo "views: no $(HANDOFF_DIR)/$$view" >&2; exit 1; }; \
 	done
 	cp $(addprefix $(HANDOFF_DIR)/,$(VIEWS_COMMITTED)) views/
+
+# Arcs of the built timing models against a release's, corner by corner, with the arcs
+# that moved by more than 2 ps listed (OLD_VIEWS is the release's folder of views).
+OLD_VIEWS ?= views
+.PHONY: compare-models compare-models-fails
+compare-models:
+	@for corner in $(HANDOFF_CORNERS); do \
+	  echo "compare_models: $$corner"; \
+	  $(PYTHON) flow/compare_models.py --old $(OLD_VIEWS)/hlu_$$corner.lib --new $(HANDOFF_DIR)/hlu_$$corner.lib \
+	    --sdc $(HANDOFF_DIR)/hlu_func_model.sdc || exit 1; \
+	done
+
+# the comparison must fail on a model with one of upd_done's timing groups taken out
+compare-models-fails:
+	@mkdir -p $(BUILD)/tests
+	$(PYTHON) tests/cases/timing_model_dropped_arc.py views/hlu_SS.lib $(BUILD)/tests/hlu_SS_dropped.lib
+	@if $(PYTHON) flow/compare_models.py --old views/hlu_SS.lib --new $(BUILD)/tests/hlu_SS_dropped.lib \
+	  --sdc views/hlu_func_model.sdc >$(BUILD)/tests/compare_models_dropped.log 2>&1; then \
+	  cat $(BUILD)/tests/compare_models_dropped.log; echo "compare_models passed a model with an arc missing"; exit 1; fi
+	@grep '^compare_models: FAIL arc upd_done' $(BUILD)/tests/compare_models_dropped.log
+	@echo "compare_models rejected the model with an arc missing, as it must"
