@@ -22,7 +22,7 @@ Results
 Model                   States       Run time     Result
 ======================= ============ ============ ===========================
 ``hlu_messages.m``      6,597,864    204 s        No error, drain proved
-``hlu_pipeline.m``      4,289,950    203 s        No error, drain proved
+``hlu_pipeline.m``      4,289,950    199 s        No error, drain proved
 ======================= ============ ============ ===========================
 
 Run times are wall time on two threads. Most of each is the liveness proof

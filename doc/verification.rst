@@ -12,8 +12,9 @@ to three references in every run:
 * a grant and retirement model, exact to the edge, which follows the rules of
   the HLU interface (Issue and ready timing). It checks the readies in both
   directions, the number of results at each edge, the intake of update keys
-  and ``DEFERRALS``. It also checks that the window never holds more than
-  ``WINDOW_DEPTH`` - 1 keys.
+  and ``DEFERRALS``. It also checks the window bound of the interface after
+  every edge and that update writes never block the grant in consecutive
+  cycles (see Window occupancy).
 * port rules: equal lookup readies, ``res1_valid`` only with ``res0_valid``,
   ``upd_status`` 0 without ``upd_done``, and readies and valids at 0 while
   their reset is asserted
@@ -42,6 +43,10 @@ Run                          Main subject
                              their minimum lengths
 ``+test=reset_transfer``     Each reset in every core cycle of a register
                              transfer
+``+test=window_fill``        Both lanes on keys that use the bank written by
+                             a stream of updates, under random seeds and then
+                             on keys stored in subtable 3. Each part must
+                             fill the window.
 ============================ =================================================
 
 Release 1.1
@@ -76,27 +81,26 @@ Run                        Main subject
 ========================== ==========================================================
 
 Sign-off's mutation check on the patched design drew no mutant in the new
-logic. Its survivors are the four listed below for release 1.0. Three are on
-the same lines; mutant 12 is on line 381 of the patched ``hlu_regport.sv``,
-which holds the same ``core_rdata`` register, moved down by the new counter's
-lines. ``make bench-counter-top`` runs on the 1.0 bench only, so on the
-patched design mutant 12 rests on the argument below without a run. The paired reads assume that the core cycle on which a read lands
-depends only on the clock phase, which holds in the zero-delay simulation.
+logic. Its survivors were the four of release 1.0, listed below with their
+release 2.0 verdicts. Mutant 12 lies on line 381 of ``hlu_regport.sv`` with
+``OCCUPANCY`` in place, which holds the same ``core_rdata`` register, moved
+down by the new counter's lines. The paired reads assume that the core cycle
+on which a read lands depends only on the clock phase, which holds in the
+zero-delay simulation.
 
 Window occupancy
 ----------------
 
-Three of the mutation arguments below rest on one property of the window.
 Let W(c) be the number of valid window entries in core cycle c, L(c) the
 number of keys in the lane input registers or the update key in the hash stage
 (``lanes`` in ``hlu_intake``), and G(c) the number of keys granted in cycle c.
 Then W(c+1) = W(c) + L(c) - G(c), and with D = ``WINDOW_DEPTH`` the window
-never holds more than D - 1 keys:
+never holds more than D keys:
 
 * If L(c) comes from lookups, the readies were 1 in cycle c-1, so
-  ``window_fits`` held in cycle c-2. This gives W(c) <= D - 2 - G(c-1),
+  ``window_fits`` held in cycle c-2. This gives W(c) <= D - 1 - G(c-1),
   because the keys that entered the lane registers in cycle c-1 are at most
-  the arrivals that the rule counted. Hence W(c+1) <= D - G(c-1) - G(c).
+  the arrivals that the rule counted. Hence W(c+1) <= D + 1 - G(c-1) - G(c).
 * The grant issues the oldest key unless an update write blocks it.
   ``write_block`` is high for one cycle of each update, and during a table
   clear, which starts only when the engine is empty. G is therefore 0 with
@@ -104,14 +108,52 @@ never holds more than D - 1 keys:
   was empty instead, W(c+1) is at most 4.
 * If L(c) is an update key, ``window_fits_single`` held in cycle c-1, so
   W(c+1) <= D - G(c). No write can block the oldest key in cycle c, because
-  the update being taken is the only one in progress.
+  the update being taken is the only one in progress, so W(c+1) <= D - 1.
 * If L(c) is 0, the window does not grow.
 
-At the design's depth of 8 the window thus holds at most 7 keys, and its last
-place (position 7) is never valid. The HLU interface (Issue and ready timing)
-and the HLU design plan (Window depth) state the same bound. Every run checks
-it through the grant model, which is tied to the design by the readies and the
-result counts at each edge.
+W(c+1) = D therefore needs a cycle c-1 or c in which keys were pending and
+none was granted. In that cycle a write blocks the oldest key, and every
+younger key is blocked too or conflicts with the oldest. In every other
+cycle the window holds at most D - 1 keys. At the design's depth of 8 all
+eight places can hold a key. The HLU interface (Issue and ready timing) and
+the HLU design plan (Window depth) state the same bound.
+
+Every run checks the bound through the grant model, which is tied to the
+design by the readies and the result counts at each edge. A run fails if the
+window holds more than D keys after an edge, or exactly D keys where the
+grant issued a key at both of the two edges before, or if update writes block
+the grant at two consecutive edges. The model counts the edges with a full
+window and, among them, those where the write left some pending key
+unblocked.
+
+The sign-off bench check with the 2.0 rule gives these figures against the
+release 1.x rule (r13):
+
+============================== ================ ================
+Figure                         Release 1.x      Release 2.0
+============================== ================ ================
+Workload, keys per cycle       1.654            1.735
+Latency without conflicts      8 cycles         8 cycles
+Most keys in the window        7                8
+Full-window edges, window_fill (no such run)    80 and 80
+============================== ================ ================
+
+Six other runs filled the window as well. In ``conflict`` the write had
+blocked every pending key at each of its 7 full edges. In ``update``,
+``workload``, ``occupancy``, ``regport`` and ``reset_traffic``, at 14 edges in
+all, the write had blocked the oldest key while some younger key was not
+blocked but conflicted with the oldest, so a full window does not need every
+pending key to be blocked. In ``window_fill`` every key uses the written bank,
+and in each of its two parts every one of the 40 inserts and 40 deletes filled
+the window once.
+
+The window checks were seen to fail on the release 1.x intake, with
+``window_fits`` taken from release 1.1, in a copy of the RTL under ``build/``,
+on the random-seed part of ``window_fill``. With the committed testbench the
+run failed at once on the readiness check (readies 0 at edge 6616 with room: 5
+keys pending, 9 outstanding, 2 arriving). With the testbench's room rule also
+set back to release 1.x, the readies passed and the run failed on its own
+requirement alone (the window never held 8 keys, at most 7).
 
 Note also that the data of a window position that is not valid reaches no
 output. The grant and the ``held`` signal mask each position with its valid
@@ -126,19 +168,23 @@ Mutation check
 
 ``signoff run signoff/hlu.toml --only mutants`` draws 30 mutants over all
 modules and 20 in control logic, numbered below as in its ``mutants.csv``.
-Four of them survive the sign-off runs. Three change no output under any
-inputs from reset, and the fourth needs a counter to reach 2^29.
+The draw with the 2.0 room rule is the one of release 1.x. Before
+``window_fill`` had its stored-key part, the same four mutants survived as
+in release 1.x (27 of 30 and 19 of 20 caught). Mutants 2 and 21 act only on
+the window's last place, which the 1.x rule never filled and the 2.0 rule
+does, and the stored-key part now catches both (29 of 30 and 19 of 20).
+Mutant 12 needs a counter to reach 2^29, and mutant 100 changes no output.
 
 === ====================== ==================================== ===========================
 No. Place                  Mutation                             Verdict
 === ====================== ==================================== ===========================
-2   ``hlu_window.sv:152``  ``g_shift[6].keep`` stuck at 1 in    Changes no output
+2   ``hlu_window.sv:152``  ``g_shift[6].keep`` stuck at 1 in    Caught by ``window_fill``
                            bit 42 of ``entry_shift``
-12  ``hlu_regport.sv:353`` ``core_rdata[29]`` stuck at 0        Needs 2^24 cycles of
+12  ``hlu_regport.sv:381`` ``core_rdata[29]`` stuck at 0        Needs 2^24 cycles of
                                                                 traffic
-21  ``hlu_window.sv:225``  ``g_position[7].stored[85]`` stuck   Changes no output
+21  ``hlu_window.sv:225``  ``g_position[7].stored[85]`` stuck   Caught by ``window_fill``
                            at 0
-100 ``hlu_intake.sv:122``  ``window_need_single <=              Changes no output
+100 ``hlu_intake.sv:124``  ``window_need_single <=              Changes no output
                            WINDOW_DEPTH + 2`` inverted in
                            ``window_fits_single``
 === ====================== ==================================== ===========================
@@ -149,12 +195,12 @@ Mutant 2
 Each queue position takes exactly one of three sources in every cycle: its
 own entry (``keep``), the entry one place above (``one``) or the entry two
 places above (``two``). With ``keep`` of position 6 stuck at 1 on bit 42 (key
-bit 42), the old bit 42 of position 6 is ORed into its new value whenever it
-takes another source. That source is position 7 or position 8, and position 8
-is the constant zero beyond the queue. Neither is ever valid, so position 6
-becomes invalid in every cycle in which the mutation acts, and its data is
-unused until a new key is written there whole. The mutant is equivalent at
-the design's depth of 8.
+bit 42), the old bit 42 of position 6 is ORed into the key that moves down
+from position 7. Position 7 holds a key whenever the window is full, and the
+next grant moves it to position 6. In the stored-key part of ``window_fill``
+the lanes take pairs whose older key has bit 42 set and whose younger key
+has it clear, so the moved key compares as another key and a stored key
+returns a miss.
 
 Mutant 12
 ~~~~~~~~~
@@ -165,9 +211,10 @@ or more. ``ID`` (``0x484C5501``) has bit 29 clear, and every other register
 apart from the counters is at most 10 bits wide. The fastest counter is
 ``PARITY``, which rises by at most 32 per cycle (two keys, each reading
 sixteen slots in error). Bit 29 is therefore first read as 1 after about
-16.8 million cycles, or 18.6 ms of core time. Verilator simulates the HLU and its testbench at about 18,000 core
-cycles per second, so such a run takes about 15 minutes and cannot join the
-sign-off runs, which must finish within 40 seconds together.
+16.8 million cycles, or 18.6 ms of core time. Verilator simulates the HLU and
+its testbench at about 22,000 core cycles per second, so such a run takes
+about 13 minutes and cannot join the sign-off runs, which must finish within
+40 seconds together.
 
 The run ``+test=counter_top`` reaches the bit. ``make bench-counter-top``
 runs it on the ``make bench`` build, and ``make signoff`` runs it as one of
@@ -183,42 +230,44 @@ mutant as a survivor.
 Mutant 21
 ~~~~~~~~~
 
-Bit 85 of a window entry is bit 9 of the subtable 3 index (row bit 7).
-Position 7 is never valid at the design's depth of 8, so its stored entry,
-including this bit, reaches no output. The mutant is equivalent.
+Bit 85 of a window entry is bit 9 of the subtable 3 index (row bit 7). A key
+written into position 7 loses the bit and reads the wrong row of subtable 3
+for the rest of its life. In the stored-key part of ``window_fill`` every
+lookup key is stored in subtable 3 and half of them have row bit 7 set, so
+such a key returns a miss.
 
 Mutant 100
 ~~~~~~~~~~
 
 ``window_fits_single`` admits an update key when W + L + 1 is at most D, at
-most D + 1 with one key granted, or at most D + 2 with two granted. From the
-window bound, L = 2 implies W <= D - 2 and L <= 1 implies W <= D - 1, so
-W + L + 1 is never more than D + 1. Two keys granted include one, so the
-second term already holds wherever the third does, and the inverted third term
-(more than D + 2) is never true. The mutant is equivalent at every depth.
+most D + 1 with one key granted, or at most D + 2 with two granted, and its
+result counts only while an update waits. Two keys granted include one, so
+the third term matters only where W + L + 1 is more than D + 1. From the
+window bound, W + L is at most D in every cycle except those after a grant
+that issued nothing, with lookups in the lane registers or no key there.
+Such a grant is stopped by an update write, and no other update can wait
+until that update's ``upd_done``, two edges after the blocked issue. Where
+an update waits, W + L + 1 is therefore at most D + 1, and the inverted third
+term (more than D + 2) is never true there. The mutant is equivalent at every
+depth from 8 to 16.
 
 Hand-applied mutations
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Each mutation was applied by hand to a copy of the RTL under ``build/``, each
-behind a plusarg of its own so that one build served all four. The testbench
-was built on that copy and run with every sign-off run. The long run was made
-on the same copy and on the unchanged design.
+Mutants 2 and 21 were applied by hand to copies of the RTL under ``build/``,
+and the testbench was built on each copy. The long run was made on the
+unchanged design.
 
 =========================== ================================================
 Mutation                    Result
 =========================== ================================================
-None                        All nine sign-off runs pass. ``counter_top``
-                            passes in 923 s, and ``PARITY`` reads
-                            ``0x20200098`` after 16,844,433 cycles.
-Mutant 2                    All nine sign-off runs pass
-Mutant 12                   All nine sign-off runs pass. ``counter_top``
-                            fails, with ``PARITY`` read as ``0x00200098``
-                            against ``0x20200098``.
-Mutant 21                   All nine sign-off runs pass
-Mutant 100                  All nine sign-off runs pass
+None                        All twelve sign-off runs pass. ``counter_top``
+                            passes in 748 s, and ``PARITY`` reads
+                            ``0x20200098`` after 16,844,466 cycles.
+Mutant 2                    ``window_fill`` fails at the first full window
+                            of its stored-key part, with a miss for a
+                            stored key (result ``0xb122`` expected)
+Mutant 21                   ``window_fill`` fails at the second full window
+                            of its stored-key part, with a miss for a
+                            stored key (result ``0x1d9`` expected)
 =========================== ================================================
-
-The window bound check was seen to fail on a run that tells the testbench a
-depth of 7 while the design has 8 (``+window_depth=7``). It reported 9 edges
-with 7 keys in the window.
