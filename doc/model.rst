@@ -143,7 +143,7 @@ finds both of its buckets full.
 Depth 4 is the smallest at which the window bound holds as the interface
 states it. At depth 3 two keys can enter an empty window and two more follow
 at the next edge with one key granted in between, so the window fills with
-no update write. At depth 8 the same sequence gives at most four keys.
+no update write.
 
 The reorder buffer is sized by the plan's rule (HLU design plan, Reorder
 buffer): twice the largest window depth, a power of two so that the sequence
@@ -160,9 +160,9 @@ The pipeline model leaves out:
   write. These stages only delay keys, so the model's latency is shorter
   than the design's, and the update decides in the cycle of its probe's read.
 * lookups of key 1 on lane 1. With them the model has about 10.4 million
-  states and its drain proof runs well past five minutes. Lane 1 still
-  carries key 0, which shares a bucket with key 0 and conflicts with key 1
-  on lane 0, so both shared reads and conflicts within a pair remain.
+  states, and its search and drain proof together run past five minutes.
+  Lane 1 still carries key 0, so a pair can share a bucket (key 0 on both
+  lanes) or conflict (key 1 on lane 0).
 * a second result value, so a replacement is checked by its status and the
   bank access but is not visible to lookups. The message model covers it.
 * ``CTRL.ENABLE`` and ``CLEAR`` writes. The clear after reset is modelled,
