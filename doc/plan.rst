@@ -1205,8 +1205,10 @@ Target               Action
 ``feco-clock-scan``  Puts each new flop on a clock leaf beside it and into the
                      nearest scan chain of its clock
 ``feco-repair``      One repair round on the new cells, timed with the frozen
-                     layout's parasitics on unchanged nets, then a global route
-                     of every changed net
+                     layout's parasitics on unchanged nets, hold with the
+                     flow's 12 ps margin, then a global route of every changed
+                     net. Cells and nets that are ``dont_touch`` in the frozen
+                     layout (the spare cells) stay so.
 ``feco-route``       The flow's ECO route step, with its retries
 ``feco-final``       Fillers restored where no new cell stands, extraction and
                      timing reports

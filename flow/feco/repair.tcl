@@ -92,6 +92,20 @@ dict for {name flag} $reroute {
   }
 }
 
+# cells and nets that are dont_touch in the frozen layout (the spare cells) stay so
+set kept_insts {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    dict set kept_insts [$inst getName] 1
+  }
+}
+set kept_nets {}
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} {
+    dict set kept_nets [$net getName] 1
+  }
+}
+
 # frozen cells are held: nothing of theirs is sized, swapped or removed, and nets among
 # frozen cells alone get no buffer
 foreach inst [$block getInsts] {
@@ -113,12 +127,16 @@ repair_timing -setup -setup_margin 5.0 -max_utilization 90
 # repair only adds buffers, and the check below stops the step if any frozen cell was
 # changed.
 foreach inst [$block getInsts] {
-  $inst setDoNotTouch 0
+  if {![dict exists $kept_insts [$inst getName]]} {
+    $inst setDoNotTouch 0
+  }
 }
-repair_timing -hold -hold_margin 5.0 -max_utilization 90
+repair_timing -hold -hold_margin 12.0 -max_utilization 90
 
 foreach net [$block getNets] {
-  $net setDoNotTouch 0
+  if {![dict exists $kept_nets [$net getName]]} {
+    $net setDoNotTouch 0
+  }
 }
 
 foreach inst [$block getInsts] {
