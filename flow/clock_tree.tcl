@@ -428,9 +428,17 @@ proc clock_input {inst} {
   return [$inst findITerm [expr {[is_gate $inst] ? "CLK" : "A"}]]
 }
 
-proc delayed {inst} {
-  set driver [[[clock_input $inst] getNet] getFirstOutput]
-  return [string match clkbuf_delay_* [[$driver getInst] getName]]
+# delay buffers already in front of a driver
+proc delays {inst} {
+  set count 0
+  while {1} {
+    set driver [[[clock_input $inst] getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match clkbuf_delay_* [[$driver getInst] getName]]} {
+      return $count
+    }
+    set inst [$driver getInst]
+    incr count
+  }
 }
 
 # balance
@@ -446,6 +454,7 @@ set sizes(gate) {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASA
   ICGx6p67DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L}
 set sizes(leaf) {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
 set balance_window 6.0
+set delay_buffers 0
 set slew_high 75.0
 set slew_low 55.0
 set_propagated_clock [all_clocks]
@@ -482,6 +491,11 @@ foreach {round level} {1 subtap 2 subtap 3 leaf 4 leaf 5 leaf 6 slew} {
     set master [[$inst getMaster] getName]
     set kind [expr {$level eq "subtap" ? "subtap" : ([is_gate $inst] ? "gate" : "leaf")}]
     set slew [dict get $slews $inst]
+    # a sub-tap's own output slew, not its registers', bounds its weakening
+    if {$kind eq "subtap"} {
+      set output [get_pins [$inst getName]/Y]
+      set slew [expr {max([get_property $output slew_max_rise], [get_property $output slew_max_fall])}]
+    }
     set step [lsearch $sizes($kind) $master]
     if {$step < 0} {
       continue
@@ -492,15 +506,15 @@ foreach {round level} {1 subtap 2 subtap 3 leaf 4 leaf 5 leaf 6 slew} {
     } elseif {$level eq "slew"} {
       continue
     } elseif {$group_mean < $mean - 2 * $balance_window && $step == 0 && $kind ne "subtap"
-              && ![delayed $inst]} {
+              && [delays $inst] < 2} {
       # The weakest driver is still early, as a few registers alone are (spare flops
-      # for the most part): a delay buffer goes in front of it, once.
+      # for the most part): a delay buffer goes in front of it, twice at most.
       set input [clock_input $inst]
       set from [$input getNet]
       lassign [$input getAvgXY] found x y
       $input disconnect
-      set delays [expr {[info exists delays] ? $delays + 1 : 1}]
-      $input connect [clock_buffer BUFx2_ASAP7_75t_L clkbuf_delay_$delays $x $y $from]
+      incr delay_buffers
+      $input connect [clock_buffer BUFx2_ASAP7_75t_L clkbuf_delay_$delay_buffers $x $y $from]
       incr moves
       continue
     } elseif {$group_mean < $mean - $balance_window && $step > 0 && $slew < $slew_low} {
@@ -513,7 +527,7 @@ foreach {round level} {1 subtap 2 subtap 3 leaf 4 leaf 5 leaf 6 slew} {
     $inst swapMaster [[ord::get_db] findMaster [lindex $sizes($kind) $step]]
     incr moves
   }
-  puts [format "clock_tree: balance round %d (%s), mean %.1f ps over %d clock pins, %d resized" \
+  puts [format "clock_tree: balance round %d (%s), mean %.1f ps over %d clock pins, %d resized or delayed" \
     $round $level $mean $count $moves]
   detailed_placement -max_displacement {80 50}
 }
