@@ -1065,8 +1065,16 @@ and leaf buffers, whose registers arrive more than 6 ps from the mean are
 stepped one drive size down (early) or up (late), in five rounds. Slew comes
 first: 60 ps at TT is about 90 ps at SS, so a driver whose clock pins see
 more than 75 ps at SS is made stronger whatever its arrival, one over 55 ps is
-never made weaker, and a last round mends slew alone. No stage after the tree
-moves a register to another leaf or changes the tree.
+never made weaker, and a last round mends slew alone. A gate or leaf buffer
+that is still early at its weakest size, as the spare flops' small groups
+are, gets a BUFx2 in front of it, two at most. No stage after the tree moves
+a register to another leaf or changes the tree.
+
+The register port's front end and the core reset synchronizers lie south of
+the strip, beside their pins. Their sub-taps hang on tap buffers of their own
+at the strip's south edge, fed from the quarter net above them. From a strip
+tap their 125 um wire put the reset synchronizer 35.5 ps after the mean
+(run r15 at the tree stage), and with its own tap it is within 13 ps.
 
 The macro clock pins hang on the same tree, in a window ahead of the
 registers' mean (see Release 2.0 targets). Each half of the strip has a
