@@ -36,6 +36,7 @@ s0   Placement, global route   8     +3.7     0          ..    0        ..    58
 s1   Placement, global route   8     +3.8     0          ..    0        ..    60,004  8,807      11.18%
 t1i  Clock tree, global route  8     +2.1     0          +14.4 0        ..    61,073  8,953      11.27%
 t1j  Clock tree                8     +6.3     0          +14.9 ..       ..    62,713  9,166      11.00%
+r15  ECO, GDS, sign-off        8     +5.2     0          +12.1 0        0     63,201  9,363      10.51%
 ==== ========================= ===== ======== ========== ===== ======== ===== ======= ========== =======
 
 The cells of t1i are those after the clock tree, before global route's repair.
@@ -104,3 +105,6 @@ Records
 - t1_clock_tree.rst: the tree-stage runs that built the release 2.0 clock
   tree to its plan, from the builder's tree of release 1.0 to a mean of
   304 ps and a spread of 54 ps at SS on placement estimates.
+- r15_trial.rst: the first full run of release 2.0 from a clean checkout,
+  with the clock tree's figures on the final layout and the spread that
+  missed its target by 4.3 ps.
