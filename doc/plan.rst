@@ -1060,9 +1060,11 @@ than four registers joins its nearest neighbour, because a gate with one
 register clocks far ahead of the rest. On the 2.0 placement the 246 gates
 of ``clk`` become 797 (run r15).
 
-Once built, the tree is balanced on placement estimates. Sub-taps, then gates
-and leaf buffers, whose registers arrive more than 6 ps from the mean are
-stepped one drive size down (early) or up (late), in five rounds. Slew comes
+Once built, the tree is balanced on placement estimates, in five rounds that
+step a driver one drive size down (early) or up (late) when it is more than
+6 ps from the mean. Sub-taps come first and are judged by their own output,
+at the clock pins of their gates and leaf buffers. Gates and leaf buffers
+follow, judged by the mean arrival at their registers. Slew comes
 first: 60 ps at TT is about 90 ps at SS, so a driver whose clock pins see
 more than 75 ps at SS is made stronger whatever its arrival, one over 55 ps is
 never made weaker, and a last round mends slew alone. A gate or leaf buffer

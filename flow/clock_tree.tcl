@@ -470,10 +470,17 @@ foreach {round level} {1 subtap 2 subtap 3 leaf 4 leaf 5 leaf 6 slew} {
       continue
     }
     set arrival [get_property $pin arrival_max_rise]
-    set driver [sta::sta_to_db_inst [get_cells -of_objects \
-      [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]]
+    set cell [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+    set driver [sta::sta_to_db_inst $cell]
+    # A sub-tap is judged by its own output, at the clock pins of its gates and leaf
+    # buffers, so that the gates' delays stay out of it.
     if {$level eq "subtap"} {
       set input [expr {[is_gate $driver] ? "CLK" : "A"}]
+      foreach cell_pin [get_pins -of_objects $cell] {
+        if {[get_property $cell_pin lib_pin_name] eq $input} {
+          set arrival [get_property $cell_pin arrival_max_rise]
+        }
+      }
       set driver [[[$driver findITerm $input] getNet] getFirstOutput]
       set driver [$driver getInst]
     }
