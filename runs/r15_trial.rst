@@ -91,7 +91,10 @@ by the mean of all its registers, which mixes the gates' own delays into the
 sub-tap's, and sub-taps stop at BUFx6f, so an early sub-tap with strong
 gates stays early. A trial that added sizing rounds on global-route
 parasitics to the tree step gave 58.5 ps on global-route parasitics against
-55.3 ps without them, and was not kept.
+55.3 ps without them, and was not kept. Sizing each sub-tap by the arrival at
+its own gates' and leaf buffers' clock pins gave 46.0 ps there, and is in
+the tree step from commit f2739fe (``runs/t1_clock_tree.rst``, t1n). It has
+not been routed.
 
 Sign-off
 --------

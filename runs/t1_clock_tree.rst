@@ -21,8 +21,8 @@ t1 is the series of tree-stage runs that built ``flow/clock_tree.tcl`` in
 its place. Each ran ``flow/cts.tcl`` to the tree database
 (``CTS_TREE_ONLY=1``) and measured the arrivals at SS on placement
 estimates. The first five used r14's placed database (release 1.0 netlist),
-the rest the placement of main at commit 0643171 (t1f to t1i) or at
-5f04192 with the spare cells (t1j, t1k). Figures are over the clock pins of
+the rest the placement of main at commit 0643171 (t1f to t1i), at 5f04192
+with the spare cells (t1j, t1k), or r15's placement (t1l to t1n). Figures are over the clock pins of
 the ``clk`` flops unless a row says otherwise.
 
 ===== ============================================== ======== ============= =============
@@ -47,6 +47,10 @@ t1i   Slew first in the sizing rounds, groups of     303.4    281 to 322    -40 
 t1j   Spare cells placed (94 more clk flops)         303.7    260 to 333    -40 to -23
 t1k   A delay buffer in front of the weakest         304.3    278 to 333    -41 to -24
       early drivers; gates up to ICGx8DC
+t1l   r15's placement; the front end's own taps      307.9    275 to 329    -44 to -27
+t1m   Two delay buffers at most; a sub-tap's own     308.0    277 to 329    -44 to -27
+      output slew bounds its weakening
+t1n   Sub-taps judged at their own output            307.8    277 to 329    -44 to -27
 ===== ============================================== ======== ============= =============
 
 In t1a the sub-taps of the middle of the strip drove up to 30 gates each and
@@ -117,3 +121,16 @@ lies between registers that talk to each other. Repair mends it, but the
 margin after the tree is smaller than release 1.0's. A route of t1i's
 database was started and stopped after the spare cells landed, so the tree
 has not yet been measured on routed parasitics here.
+
+After r15
+---------
+
+r15 routed t1l's tree and read a spread of 64.3 ps on its final layout
+(``runs/r15_trial.rst``). Against r15's routed arrivals, global-route
+parasitics place each gate group within 3.5 ps (rms), and placement
+estimates within 7.0 ps, so the later trees were also measured on
+global-route parasitics of their tree database. t1l's own tree read
+55.3 ps there. t1n, which sizes each sub-tap by the arrival at its gates'
+and leaf buffers' clock pins instead of by its registers' mean, read
+46.0 ps, with the same 52.1 ps as t1m on placement estimates. t1n has not
+been routed.
