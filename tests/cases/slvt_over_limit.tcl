@@ -27,7 +27,8 @@ foreach inst $cells {
     break
   }
   set name [[$inst getMaster] getName]
-  if {![string match *_ASAP7_75t_L $name]} {
+  # spare cells are dont_touch and keep their masters
+  if {![string match *_ASAP7_75t_L $name] || [$inst isDoNotTouch]} {
     continue
   }
   set twin [$db findMaster [string range $name 0 end-1]SL]
