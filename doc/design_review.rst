@@ -408,4 +408,5 @@ added three findings, listed after the cases.
      - Minor
      - The repair margin after routing is 12 ps, and the hold buffers are
        counted in the run record.
-     - The run record of release 2.0
+     - r15: +12.0 ps at FF in both modes with 2,179 hold buffers, against
+       +7.0 ps with 2,455 in release 1.0

@@ -99,4 +99,58 @@ not been routed.
 Sign-off
 --------
 
-Not complete when this record was written.
+``signoff run signoff/hlu.toml --record`` (65 minutes) ended:
+
+::
+
+   SIGNOFF FAIL hlu (not signed off): 28 passed; failed: rebuilt, faults;
+     not applicable: frozen, antenna, levels, record
+   ERROR faults       6 of 8 items passed, 184 s
+   FAIL  rebuilt      1 of 7 items passed, 0 s
+
+Every check of the layout passed: ``slack`` 39 of 39, ``clocks`` 16 of 16,
+``electrical``, ``ir``, ``drc``, ``lvs``, ``equiv``, ``rtl``, ``gatesim``
+24 of 24, ``crossings``, ``structure`` (with the spare cells), ``bench`` 16
+of 16, ``coverage`` and ``mutants``. The two failures are not in the layout:
+
+- ``rebuilt`` compares the committed views, which are still release 1.0's,
+  with r15's. It passes once the release run's views are committed.
+- ``faults``: the build of ``slvt_over_limit`` stopped on a spare cell,
+  which is ``dont_touch`` (``ODB-0368 Attempt to change master of
+  dont_touch instance spare_g01_inv_4``). The fault now leaves ``dont_touch``
+  cells alone, and on r15's final database its copy makes ``check_slvt``
+  fail as it must (commit after r15). ``clock_buffer_weakened`` ran its
+  command without the fault first, and that failed, because the clock
+  report fails on r15's spread. It needs the spread within its target.
+
+``record`` wrote r15's figures to the checkout's ``runs/signoff.csv``. They
+are not committed, since r15 is not the release run.
+
+============================== ================== ================== ==========
+Figure                         r14 (1.0)          r15                Target
+============================== ================== ================== ==========
+Setup, func, SS                +40.9 ps           +23.4 ps           > 0
+Hold, func and shift, FF       +7.0 ps            +12.0 ps           10 ps
+Shift setup, SS                +890.4 ps          +831.3 ps          > 0
+Port registers from the mean   33.3 ps            24.5 ps            55.6 ps
+Sign-off clock latency, SS     ..                 268.5 ps           ..
+Cells (finished block)         62,603             63,201, of them    about
+                                                  1,460 spares       50,000
+SLVT share                     10.74%             10.51%             32%
+Power on the workload, TT      137.0 mW           138.4 mW           ..
+Static IR drop                 17.0 mV            19.7 mV (2.81%)    21 mV
+Wire length                    1,152,279 um       1,168,641 um       ..
+Router violations, DRC         0, 0               0, 0               0
+Throughput (bench)             1.654              1.735              1.4
+============================== ================== ================== ==========
+
+The static IR drop rose by 2.7 mV, to 1.3 mV inside the specification's 3%.
+Its cause has not been traced.
+
+Own checks
+----------
+
+``scan-shift`` passed through all eight chains (146 s), and ``fourstate``,
+``gds-layers`` and ``measure`` passed. The clock report fails at SS on the
+spread, as above. The remaining own checks had not finished when this
+record was written.
