@@ -18,6 +18,14 @@ placement matched, so the run went on from the clock tree. Everything after
 the tree is therefore from 24aecba. The build is
 ``/var/cache/hlu2-r15`` on the build machine.
 
+.. image:: r15_final.png
+
+The picture is r15's final layout, drawn by ``flow/picture.py`` from its
+final DEF, with the 1,460 spare cells in green, each drawn one micron larger
+on every side. The largest mark, south of the strip's middle, is the six
+groups beside the counters, and the mark at the south edge is the front
+end's group.
+
 Stages
 ------
 
