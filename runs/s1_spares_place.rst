@@ -84,13 +84,41 @@ meets a single buffer made during global placement, so ``buffer_ports``
 leaves it. In s1 the spare flops' SE pins join that net before the port
 buffers are inserted.
 
+Clock tree
+----------
+
+Both placements were also taken through ``make cts THREADS=4`` with the
+tree step as it stands. The spare flops became ordinary sinks: the ``clk``
+flops hang on leaf buffers of ``clk_regs`` (``clkbuf_leaf_92_clk_regs``
+drives five of them), and the two ``reg_clk`` flops on the buffers of
+``reg_clk_regs``. The floorplan check passed on s1's tree database with the
+same figures as at placement (11,407 passed, 0 failed), so every spare gate
+and tie cell came through the tree's repair unchanged.
+
+====================================== ================ ================
+After the clock tree                   s0 (no spares)   s1 (spares)
+====================================== ================ ================
+Worst setup slack at SS                +12.9 ps         +4.5 ps
+Worst hold slack                       +14.8 ps         +14.9 ps
+Setup skew, ``clk``                    198.4 ps         182.7 ps
+Clock buffers                          1,528            1,557
+Hold buffers                           2,168            2,384
+Cells                                  62,333           64,043
+====================================== ================ ================
+
+The worst setup path of s1 runs from ``inject_active_reg`` to
+``u_window.conflict[14]_reg``. The same paths are 17.4 ps and more in s0,
+where the reset path to ``upd_status[1]`` is the worst. The builder made
+s1's tree with 94 more sinks on ``clk_regs``, and the cause of the 8.4 ps
+was not traced. Release 2.0 builds its tree to a plan, so these figures
+only show that the spares pass through the present tree step.
+
 Not run
 -------
 
-The clock tree, routing and sign-off were not run, so it is not yet known
-whether the tree builder treats the spare flops as it should, or how
-sign-off's structure and equivalence checks take the spare flops and open
-gate outputs, which the synthesized netlist does not have.
+Routing and sign-off were not run, so it is not yet known how sign-off's
+structure and equivalence checks take the spare flops and the open gate
+outputs, which the synthesized netlist does not have.
 
 A first run without spares was discarded, because ``flow/place.tcl`` was
 edited while it ran and OpenROAD reads its script as it goes. s0 was then
