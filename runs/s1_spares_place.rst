@@ -88,7 +88,8 @@ Clock tree
 ----------
 
 Both placements were also taken through ``make cts THREADS=4`` with the
-tree step as it stands. The spare flops became ordinary sinks: the ``clk``
+tree step of commit 0643171, which still used the flow's tree builder of
+release 1.0. The spare flops became ordinary sinks: the ``clk``
 flops hang on leaf buffers of ``clk_regs`` (``clkbuf_leaf_92_clk_regs``
 drives five of them), and the two ``reg_clk`` flops on the buffers of
 ``reg_clk_regs``. The floorplan check passed on s1's tree database with the
@@ -111,7 +112,8 @@ The worst setup path of s1 runs from ``inject_active_reg`` to
 where the reset path to ``upd_status[1]`` is the worst. The builder made
 s1's tree with 94 more sinks on ``clk_regs``, and the cause of the 8.4 ps
 was not traced. Release 2.0 builds its tree to a plan, so these figures
-only show that the spares pass through the present tree step.
+only show that the spares pass through a tree step. Their run through the
+planned tree is t1j (``runs/t1_clock_tree.rst``).
 
 Not run
 -------
