@@ -158,7 +158,18 @@ Its cause has not been traced.
 Own checks
 ----------
 
-``scan-shift`` passed through all eight chains (146 s), and ``fourstate``,
-``gds-layers`` and ``measure`` passed. The clock report fails at SS on the
-spread, as above. The remaining own checks had not finished when this
-record was written.
+================ ======= ===================================================
+Step             Result  Note
+================ ======= ===================================================
+scan-shift       pass    all eight chains, 146 s
+fourstate        pass
+gds-layers       pass    nothing on M8, M9, V7, V8 or V9
+measure          pass    SLVT 10.51%
+clock-report     fail    spread 64.3 ps at SS, as above
+abstract         pass
+floorplan        pass    spare rule and chains on the final layout
+exceptions       pass
+counter-top      ..      still running when this record was written
+check-fails      ..      not started when this record was written
+================ ======= ===================================================
+
