@@ -158,6 +158,10 @@ Its cause has not been traced.
 Own checks
 ----------
 
+Of the 15 steps of ``make signoff``, 13 passed and two failed, sign-off
+and the clock report, for the reasons above. The list of failing cases that
+r15 ran had 14 checks. ``compare-models-fails`` was added after r15.
+
 ================ ======= ===================================================
 Step             Result  Note
 ================ ======= ===================================================
@@ -169,7 +173,7 @@ clock-report     fail    spread 64.3 ps at SS, as above
 abstract         pass
 floorplan        pass    spare rule and chains on the final layout
 exceptions       pass
-counter-top      ..      still running when this record was written
-check-fails      ..      not started when this record was written
+counter-top      pass    1,406 s
+check-fails      pass    all 14 checks rejected their bad inputs
 ================ ======= ===================================================
 
