@@ -158,7 +158,7 @@ Its cause has not been traced.
 Own checks
 ----------
 
-Of the 15 steps of ``make signoff``, 13 passed and two failed, sign-off
+Of the 13 steps of ``make signoff``, 11 passed and two failed, sign-off
 and the clock report, for the reasons above. The list of failing cases that
 r15 ran had 14 checks. ``compare-models-fails`` was added after r15.
 
