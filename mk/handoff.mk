@@ -189,6 +189,37 @@ compare-models:
 	    --sdc $(HANDOFF_DIR)/hlu_func_model.sdc || exit 1; \
 	done
 
+# Each port arc of the built layout split into the clock arrival at its register and the
+# data part, one corner a session, for tracing the arcs that compare-models lists.
+# PORT_ARCS_OLD names a folder of another layout's files (port_arcs_CORNER.tsv) to
+# compare with.
+PORT_ARCS_OLD ?=
+PORT_ARCS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/port_arcs_$(corner).tsv)
+.PHONY: port-arcs port-arcs-fails
+port-arcs: port-arcs-fails $(PORT_ARCS)
+	$(if $(PORT_ARCS_OLD),@for corner in $(HANDOFF_CORNERS); do \
+	  echo "port_arcs: $$corner"; \
+	  $(PYTHON) flow/port_arcs.py --old $(PORT_ARCS_OLD)/port_arcs_$$corner.tsv \
+	    --new $(HANDOFF_DIR)/port_arcs_$$corner.tsv || exit 1; \
+	done)
+
+$(PORT_ARCS): $(HANDOFF_DIR)/port_arcs_%.tsv: flow/port_arcs.tcl flow/config.tcl $(HANDOFF_DB) $(HANDOFF_SPEF) \
+  $(HANDOFF_DIR)/hlu_func_model.sdc
+	CORNER=$* DB=$(HANDOFF_DB) SPEF=$(HANDOFF_SPEF) SDC=$(HANDOFF_DIR)/hlu_func_model.sdc OUT=$@.part \
+	  $(OPENROAD) -log $(HANDOFF_DIR)/logs/port_arcs_$*.log flow/port_arcs.tcl
+	@mv $@.part $@
+
+# the comparison must fail on a file with a line cut short
+port-arcs-fails:
+	@mkdir -p $(BUILD)/tests
+	@if $(PYTHON) flow/port_arcs.py --old tests/cases/port_arcs_good.tsv --new tests/cases/port_arcs_cut.tsv \
+	  >$(BUILD)/tests/port_arcs_cut.log 2>&1; then \
+	  cat $(BUILD)/tests/port_arcs_cut.log; echo "port_arcs passed a file with a line cut short"; exit 1; fi
+	@grep -q "^port_arcs: FAIL tests/cases/port_arcs_cut.tsv:2: cannot parse" $(BUILD)/tests/port_arcs_cut.log
+	@$(PYTHON) flow/port_arcs.py --old tests/cases/port_arcs_good.tsv --new tests/cases/port_arcs_good.tsv \
+	  >$(BUILD)/tests/port_arcs_good.log
+	@echo "port_arcs rejected the file with a line cut short, as it must"
+
 # the comparison must fail on a model with one of upd_done's timing groups taken out
 compare-models-fails:
 	@mkdir -p $(BUILD)/tests
