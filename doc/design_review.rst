@@ -408,5 +408,50 @@ added three findings, listed after the cases.
      - Minor
      - The repair margin after routing is 12 ps, and the hold buffers are
        counted in the run record.
-     - r15: +12.0 ps at FF in both modes with 2,179 hold buffers, against
+     - r16: +11.4 ps at FF in both modes with 2,164 hold buffers, against
        +7.0 ps with 2,455 in release 1.0
+
+Findings from the review of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 34 8 33 22
+
+   * - No.
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - ECO 1 copied the core reset gating, so the clock-to-output arcs of
+       the readies, result valids and update outputs were 11.1 to 13.7 ps
+       later at SS in release 1.1 than in release 1.0.
+     - Minor
+     - ``OCCUPANCY`` is in the RTL, and synthesis gives one core reset
+       gating. The arcs of the 2.0 timing models are compared with 1.0's,
+       and each that moved by more than 2 ps is traced to its clock and
+       data parts.
+     - ``make compare-models`` and ``make port-arcs`` against release
+       1.0 on r16: the late arcs still start at the reset synchronizer,
+       whose clock arrives 123.0 ps earlier at SS, and their data parts
+       moved by -57.6 to +30.2 ps with placement (HLU release notes,
+       Release 2.0)
+   * - 2
+     - The integration tables (pin map, clock trees, Vt mix) were still
+       r13's, and the chip must re-balance its clock to the block's new
+       insertion.
+     - Serious
+     - The tables are generated again from the release run of 2.0, and the
+       integration notes give the insertion that the chip balances to at
+       SS, TT and FF, against release 1.0's.
+     - ``make integration-tables RUN=r16`` and the HLU integration
+       notes, Release 2.0
+   * - 3
+     - ``signoff run --release`` was not run at release 1.1's release commit
+       itself.
+     - Minor
+     - It runs at the release commit of 2.0, and only a commit that changes
+       documents may follow it.
+     - The release commit's ``make signoff`` with ``--release`` on r16's
+       build (``runs/r16_clean_run.rst``, Release run)

@@ -8,6 +8,81 @@ supply. The middle third of its width is left free on M7 for the chip's
 cross-pipe buses. Its ports, registers and behaviour are defined in the HLU
 interface, and its design in the HLU design plan.
 
+Release 2.0
+-----------
+
+Release 2.0 is a full-layer respin on the outline, pins, supply straps,
+macro places and M7 band of release 1.0. The abstract ``hlu.lef`` is the
+same file as release 1.0's, byte for byte, but every cell and wire is placed
+and routed again: the chip takes the whole GDS and every view of release
+2.0, and times the block with its timing models and constraint views
+(``views/``, run r16, commit 4c5d733). The function is that of release 1.1,
+``OCCUPANCY`` included. The figures and tables below are r16's unless a run
+is named.
+
+Clock re-balance
+~~~~~~~~~~~~~~~~
+
+The ``clk`` tree of release 2.0 is built to a plan (HLU design plan, Clock
+tree), and its insertion is much shorter than release 1.0's. The chip must
+balance its clock again to the new insertion. A chip tree left balanced to
+release 1.0 would clock the chip's registers at the block's ports about
+112 ps late against the block at SS (51 ps at FF): each block output would
+gain that much setup and lose it from hold at the chip's capturing register,
+and each block input would lose it from setup, which is more than any port
+budget's margin.
+
+The timing models carry the insertion as the clock pins' clock-tree arcs,
+and the constraint views count each port budget from the register nearest
+the mean arrival at the registers (Hand-off views). Both, rising edge,
+release 1.0 (r13's views, committed at commit 8b74f39) against release 2.0
+(r16):
+
+=========== ====== ======================= ======================= =======================
+Clock       Corner Model arc, min (ps)     Model arc, max (ps)     Budget reference (ps)
+=========== ====== ======================= ======================= =======================
+``clk``     SS     309.4 to 217.0 (-92.4)  417.8 to 296.3 (-121.6) 382.2 to 269.7 (-112.5)
+``clk``     TT     237.7 to 177.6 (-60.1)  317.6 to 243.3 (-74.3)  291.2 to 215.9 (-75.3)
+``clk``     FF     197.1 to 157.7 (-39.4)  264.3 to 216.9 (-47.4)  239.9 to 188.6 (-51.3)
+``reg_clk`` SS     100.9 to 54.8 (-46.1)   113.5 to 69.0 (-44.5)   115.9 to 65.7 (-50.2)
+``reg_clk`` TT     75.2 to 40.1 (-35.1)    85.3 to 49.9 (-35.4)    85.7 to 47.9 (-37.8)
+``reg_clk`` FF     60.8 to 31.6 (-29.2)    69.6 to 38.8 (-30.8)    69.2 to 37.6 (-31.6)
+=========== ====== ======================= ======================= =======================
+
+The chip balances the registers that face the block's ports to the budget
+reference of each clock, at each corner. The reference registers are
+``u_regport.g_seed[96].row_value[2]_reg`` for ``clk`` and
+``u_regport.port_rdata[28]_reg`` for ``reg_clk``; the constraint views name
+them, with the mean at each corner in a comment.
+
+Timing arcs
+~~~~~~~~~~~
+
+Every arc of the timing models moved by more than 2 ps against release 1.0
+(902 of 902 at each corner, ``make compare-models``). ``make port-arcs``
+splits each port path into the clock arrival at its register and the data
+part; the run record of r16 gives the comparison for every port group at SS
+and FF. The clock part moved by the insertion above, -123.0 ps at the core
+reset synchronizer at SS. The data parts moved by -124.8 to +120.6 ps at SS with
+the new placement and repair, 919 of the 1,028 port paths by 50 ps or
+less. The readies, the result
+valids and the update outputs still launch their latest clock-to-output
+from the core reset synchronizer through one reset gating, as in release
+1.0: the synchronizer's output loads one gate, as in 1.0, where release
+1.1's copy of the gating added a second. Their arcs are 92.8 to 180.6 ps
+earlier at SS than in release 1.0 (36.9 to 90.2 ps at FF).
+
+Spare cells
+~~~~~~~~~~~
+
+The layout holds 1,460 spare cells in 41 groups for a later metal-only
+change (HLU design plan, Spare cells): scan flops, NAND2, NOR2, XOR2,
+XNOR2, AOI22, OAI22, inverters and a BUFx4 with its own tie cells in each
+group. ``make spares`` lists each with its group, master and place. The
+spare flops are on ``clk`` leaves (two on ``reg_clk``) and in the scan
+chains, with D tied and SE on ``scan_en``, so they shift with their chain.
+A metal-only change on release 2.0 needs only new metal and via masks.
+
 Release 1.1
 -----------
 
@@ -69,8 +144,8 @@ port budget from the mean clock arrival at the registers, which the sign-off
 tools find once the clock tree is built. In the views the clocks are
 propagated, and each budget is set against the clock pin of one register,
 the one nearest that mean at SS, TT and FF together. A comment above it
-gives the mean at each corner. On the r13 layout that register lies within
-0.3 ps of the mean at every corner, in both modes. ``make handoff`` reads
+gives the mean at each corner. On the r13 layout of release 1.0 that
+register lay within 0.3 ps of the mean at every corner, in both modes. ``make handoff`` reads
 each SDC view in a plain OpenSTA session, with the netlist, the SS Liberty
 and the SPEF, and fails on any error or warning.
 
@@ -106,13 +181,13 @@ own timing on its parasitics, at each corner, and fails on a difference over
 
 - paths inside the block and the crossings between ``clk`` and ``reg_clk``;
 - the block's on-chip variation derates, which the model's arcs do not carry.
-  With them the block's own timing was worse than the model by up to 29.2 ps
-  for input setup, 28.7 ps for input hold and 43.3 ps for clock to output at
-  SS (17.8, 17.2 and 26.0 ps at FF, run r13), and the chip must hold that
-  margin, above all for hold;
-- the earliest clock-to-output, which lies up to 257 ps before the modelled
-  arc at SS (167 ps at FF, r13), so hold at the chip's capturing registers
-  must not rest on the model's arc;
+  With them the block's own timing was worse than the model by up to 26.9 ps
+  for input setup, 25.9 ps for input hold and 37.7 ps for clock to output at
+  SS (16.7, 16.4 and 23.7 ps at FF, run r16; 29.2, 28.7 and 43.3 ps at SS in
+  release 1.0, r13), and the chip must hold that margin, above all for hold;
+- the earliest clock-to-output, which lies up to 232.4 ps before the modelled
+  arc at SS (135.2 ps at FF, r16; 257 ps at SS in r13), so hold at the chip's
+  capturing registers must not rest on the model's arc;
 - the output slew at the pin, 135 ps at SS on ``res0_hit`` against the
   model's 30 ps (r10);
 - the asserting edge of the resets, and the scan ports.
@@ -168,8 +243,8 @@ Supply
 ------
 
 ``VDD`` and ``VSS`` are at 0.7 V typical. On the testbench workload at TT
-the block draws 137.0 mW, about 196 mA per rail (run r13, an estimate). Of
-this the logic takes 8.4 mW and the sixteen macros 128.6 mW. Each macro's
+the block draws 138.4 mW, about 198 mA per rail (run r16, an estimate). Of
+this the logic takes 9.8 mW and the sixteen macros 128.6 mW. Each macro's
 own Liberty power is 2.57 to 2.60 mW, and sign-off adds the specification's
 5.45 mW to each, so every macro is taken at 8.02 to 8.05 mW. The design
 clocks every macro on every core cycle, so these figures hold for any
@@ -275,11 +350,14 @@ of every access that it meets. After ``rst_n`` the engine clears its table
 for 256 core cycles and stays disabled until software enables it.
 
 Each clock tree is measured on the final layout with its extracted
-parasitics, one corner per session. Insertion delay runs from the root port
-to the clock pins of the registers. Setup skew is the worst that OpenSTA
-finds between a launching and a capturing clock pin on a timed path, clock
-gates included, and it contains the setup uncertainty. Slew is the worst at
-any pin of the tree.
+parasitics, one corner per session, by ``make clock-report``. Insertion
+delay runs from the root port to the clock pins of the flops, as the latest
+rising arrival with the constraints' derates; earliest, mean, latest and
+spread are taken over the flops, and the macros' clock pins are given apart,
+as their distance from the flops' mean (negative is earlier). Sinks count
+the clock pins of flops, clock gates and macros. Sink slew is the worst at
+any sink pin, and tree slew the worst at any pin of the tree, buffer inputs
+included.
 
 .. include:: generated/clocks.rst
 
@@ -287,11 +365,11 @@ Scan
 ----
 
 =========== ========================== ============ ======================
-Chain       Ports                      Clock        Flops (estimate)
+Chain       Ports                      Clock        Flops (r16)
 =========== ========================== ============ ======================
-0 to 6      ``scan_in[6:0]``,          ``clk``      About 1,290 each
-            ``scan_out[6:0]``
-7           ``scan_in[7]``,            ``reg_clk``  About 80
+0 to 6      ``scan_in[6:0]``,          ``clk``      1,146 or 1,147 each,
+            ``scan_out[6:0]``                       spare flops included
+7           ``scan_in[7]``,            ``reg_clk``  60
             ``scan_out[7]``
 =========== ========================== ============ ======================
 
@@ -336,8 +414,9 @@ every entry again.
 What was not checked
 --------------------
 
-The sign-off runs of r13 and of r13r, the release run, judged the block
-alone. The following lie outside them or were only estimated:
+The sign-off runs of release 2.0 (r16 and the release commit's run on its
+build) judged the block alone, as r13 and r13r did for release 1.0. The
+following lie outside them or were only estimated:
 
 - The macro has a typical-only timing view and no layout. Every arc through a
   macro is an estimate at SS and FF, DRC and LVS take the macros as black

@@ -1103,17 +1103,19 @@ spread are taken over the clock pins of the flops of ``clk``, the macro clock
 pins aside, as the latest rising arrival with the constraints' derates. Slew
 is the worse of rise and fall at every sink pin of both clocks: register,
 macro and clock-gate clock pins. The release 1.0 figures are those of r14's
-final layout.
+final layout, and release 2.0's those of r16's, its release run
+(``runs/r16_clean_run.rst``).
 
-================================= ======= ====================== ==============
-Figure                            Corner  Target                 r14
-================================= ======= ====================== ==============
-Mean insertion of the flops       SS      at most 330 ps         410.9 ps
-Spread of the flop arrivals       SS      at most 60 ps          93.0 ps
-Macro clock pins                  SS      20 to 80 ps before     71.1 ps before
-                                          the flops' mean        to 6.7 ps after
-Sink slew                         TT      at most 60 ps          41.5 ps
-================================= ======= ====================== ==============
+================================= ======= ====================== ============== ==============
+Figure                            Corner  Target                 r14            r16
+================================= ======= ====================== ============== ==============
+Mean insertion of the flops       SS      at most 330 ps         410.9 ps       292.0 ps
+Spread of the flop arrivals       SS      at most 60 ps          93.0 ps        58.9 ps
+Macro clock pins                  SS      20 to 80 ps before     71.1 ps before 41.1 to 51.7
+                                          the flops' mean        to 6.7 ps      ps before
+                                                                 after
+Sink slew                         TT      at most 60 ps          41.5 ps        56.9 ps
+================================= ======= ====================== ============== ==============
 
 ``make clock-report`` measures them at SS, TT and FF, one corner a session,
 and fails where one is over. It runs on the final layout with extracted

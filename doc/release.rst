@@ -2,10 +2,178 @@ HLU release notes
 =================
 
 Each release of the HLU block is a tagged commit whose ``make signoff`` builds
-the layout from a clean checkout and signs it off. Release 1.1 is built on
-release 1.0 by functional ECO 1, and its notes give what changed. The notes
-of release 1.0 follow as they were at its release, with one open item added
-by the review of release 1.0 (the window's unused last place).
+the layout from a clean checkout and signs it off. Release 2.0 is a
+full-layer respin of the block; release 1.1 is built on release 1.0 by
+functional ECO 1. The notes of the earlier releases follow as they were at
+their release, with one open item added to release 1.0 by its review (the
+window's unused last place).
+
+Release 2.0
+-----------
+
+Release 2.0 is the HLU block at the commit tagged v2.0. It is a full-layer
+respin of release 1.0 on the same outline, pins, supply straps, macro places
+and M7 band, with ``OCCUPANCY`` in the RTL, every place of the probe window
+in use, a ``clk`` tree built to a plan, spare cells, and 10 ps of hold at FF
+in both modes. Its layout was built by one ``make signoff`` from a clean
+checkout (r16), and ``signoff run signoff/hlu.toml --release`` judged it at
+the release commit.
+
+What changed against release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Function: ``OCCUPANCY`` at ``0x038`` is part of ``hlu_regport`` and
+  ``hlu_update`` (HLU interface, Registers), with release 1.1's function.
+  Synthesis gives one core reset gating, where release 1.1 had the ECO's
+  copy beside the original. The model and testbench carry ECO 1's tests,
+  ``+test=occupancy`` among them.
+- Window: the readies take room for ``WINDOW_DEPTH`` + 1 keys, so all eight
+  places of the window can hold a key (HLU interface, Issue and ready
+  timing). The window fills its last place only after a cycle in which the
+  grant issued nothing; the bench checks that bound at every edge, and
+  ``+test=window_fill`` fills the window while every key waits on the bank
+  that an update writes. The workload run holds 1.735 keys per cycle
+  (1.654 in releases 1.0 and 1.1), with a latency of 8 cycles.
+- Clock tree: ``flow/clock_tree.tcl`` builds the ``clk`` tree to the HLU
+  design plan (Clock tree): a trunk north through the band, a spine of half
+  and quarter buffers to eight taps at equal wire length, sub-taps over
+  gate and leaf groups, clock gates split by place and fed from their
+  sub-taps, leaf buffers for plain registers, and the macros from buffers of
+  their own. The skew stage after routing and the ECO stage's clock-pin
+  repair have left the flow: no stage after the tree changes it. On the
+  final layout at SS the flops' mean insertion is 292.0 ps (410.9 ps in
+  release 1.0), their spread 58.9 ps (93.0 ps), the macros
+  41.1 to 51.7 ps ahead of their mean, and the worst sink slew at TT 56.9
+  ps. ``make clock-report`` judges these targets at SS, TT and FF in
+  ``make signoff``.
+- Spare cells: 1,460 cells in 41 groups, placed after global placement and
+  tie repair by ``flow/spares.tcl`` (HLU design plan, Spare cells), sized
+  from ECO 1 beside the counters, with a lighter grid elsewhere. The spare
+  flops are on ``clk`` leaves (two on ``reg_clk``) and in the scan chains.
+  ``make spares`` lists them, and the floorplan check holds them to their
+  coverage rule.
+- Hold: the repair after routing keeps a 12 ps margin, for +11.4 ps of
+  hold at FF in both modes at sign-off (7.0 ps in release 1.0), with
+  2,164 hold buffers (2,455 in release 1.0's final layout).
+- Layout: every cell and wire is placed and routed again. The abstract
+  ``hlu.lef`` is release 1.0's file byte for byte; the GDS, netlist,
+  parasitics, timing models and constraint views are new, and the chip must
+  take all of them.
+- Views: every arc of the timing models moved by more than 2 ps against
+  release 1.0, and the chip must balance its clock again to the block's
+  shorter insertion (HLU integration notes, Release 2.0).
+- Flow: the ECO lane of release 1.1 and its sign-off level ``hlu_eco1``
+  have left main, and the scripts that fit any functional ECO stay under
+  ``flow/feco/`` (``make feco ECO=...``). ``make compare-models``,
+  ``make port-arcs`` and ``make release-views`` compare a build's timing
+  with a release's.
+
+The release run
+~~~~~~~~~~~~~~~
+
+r16 built the release: ``make signoff RUN=r16 THREADS=7
+SIGNOFF_FLAGS=--record`` from a clean checkout of commit 4c5d733, with
+``build/`` a link to an empty folder (``runs/r16_clean_run.rst``). It ran
+from synthesis to sign-off and the project's own checks in one pass. Its
+sign-off ended ``SIGNOFF FAIL hlu: 29 passed; failed: rebuilt``, because
+the committed views were still release 1.0's; every check of the design
+and the layout passed, ``faults`` 8 of 8 among them. Its views (``make
+views``, with the manifest naming r16 and 4c5d733) and its record
+(``runs/signoff.csv``) were committed in the release commit, which differs
+from 4c5d733 in those, in documents, run records and generated tables, and
+in report and comparison scripts that neither the flow nor sign-off's
+inputs read (``flow/port_arcs.*``, ``flow/clock_table.py``, the ``views``,
+``release-views`` and ``port-arcs`` targets and their test cases). At the
+release commit, ``make signoff RUN=r16 THREADS=7 SIGNOFF_FLAGS=--release``
+ran on r16's build, where every stage stamp matched and nothing was
+rebuilt, and ran ``signoff run signoff/hlu.toml --release`` and the own
+checks again; its outcome is in the run record, under Release run.
+
+Figures
+~~~~~~~
+
+From r16's sign-off and clock report, against release 1.0's (r14's
+sign-off of the 1.0 layout; release 1.1's figures differ from 1.0's by a few
+picoseconds, see Release 1.1).
+
+============================== ========================= ============================ ============================
+Target                         Specification             Release 1.0 (r14)            Release 2.0 (r16)
+============================== ========================= ============================ ============================
+Core clock                     900 MHz at SS             setup +40.9 ps at SS, hold   setup +43.6 ps at SS, hold
+                                                         +7.0 ps at FF                +11.4 ps at FF
+Scan shift                     100 MHz                   setup +890.4 ps at SS, hold  setup +823.3 ps at SS, hold
+                                                         +7.0 ps at FF                +11.4 ps at FF
+Port register skew, ``clk``    5% of the period          33.3 ps at SS (limit 55.6)   16.0 ps at SS (limit 55.6)
+Clock insertion, SS            330 ps (2.0)              410.9 ps                     292.0 ps
+Clock spread of the flops, SS  60 ps (2.0)               93.0 ps                      58.9 ps
+Macro clock pins, SS           20 to 80 ps ahead (2.0)   71.1 ahead to 6.7 after      41.1 to 51.7 ps ahead
+Sink slew at TT                60 ps (2.0)               41.5 ps                      56.9 ps
+Hold buffers                   ..                        2,455                        2,164
+Throughput                     1.4 keys per cycle        1.654                        1.735
+Latency without conflicts      10 cycles at most         8                            8
+Cells                          about 50,000              62,603                       63,180, of them 1,460 spares
+Cell area                      ..                        9,266.0 um2                  9,358.6 um2
+SLVT share                     32% at most               10.74%                       10.56%
+Static IR drop                 3% per rail (21 mV)       VDD 17.0 mV (2.43%), VSS     VDD 19.5 mV (2.78%), VSS
+                                                         16.9 mV (2.41%)              19.2 mV (2.75%)
+Power on the workload          no limit                  137.0 mW at TT               138.4 mW at TT
+Clock group power at TT        ..                        8.89 mW                      6.45 mW
+Wire length                    ..                        1,152,419 um                 1,169,386 um
+Router violations, DRC         0                         0, pass                      0, pass
+DRC and LVS                    clean                     pass                         pass
+============================== ========================= ============================ ============================
+
+The clock figures and hold buffers are those of ``make clock-report`` and
+of the final layouts (r14's report on its 1.0 layout). The clock group
+power is OpenSTA's ``report_power`` at TT with default data activity, so
+only that row of power is comparable between the two.
+
+Review findings of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+1. Clock-to-output arcs. With ECO 1 in the RTL there is one core reset
+   gating, and the reset synchronizer's output loads one gate, as in release
+   1.0. ``make compare-models`` against release 1.0's views (``make
+   release-views``) found every one of the 902 arcs moved by more than 2 ps
+   at each corner, and ``make port-arcs`` traces each port path to its clock
+   and data parts (``runs/r16_port_arcs.txt``). The late clock-to-output of
+   ``lk0_ready``, ``lk1_ready``, ``res0_valid``, ``res1_valid``,
+   ``upd_ready``, ``upd_done`` and ``upd_status`` still starts at the core
+   reset synchronizer. Its clock arrives 123.0 ps earlier at SS with the new
+   tree (57.5 ps at FF). The data parts, the same gating cells in the same
+   order, moved by -57.6 to +30.2 ps at SS with placement and buffering: in
+   ``res0_valid`` the gating's NOR2 now drives a buffer beside it (1.2 fF)
+   where it drove a long wire (17.5 fF, 110.9 ps), and in ``upd_done`` the
+   NOR2 and the five buffers after it are LVT where they were SLVT, since
+   the path keeps about 120 ps of slack under the model constraints. The arcs are 92.8 to 180.6 ps earlier at SS
+   (36.9 to 90.2 ps at FF) than in release 1.0.
+2. Integration tables. The pin map, the clock trees and the Vt mix of the
+   HLU integration notes are generated from r16, and the notes' Release 2.0
+   section gives the insertion that the chip must balance to at SS, TT and
+   FF against release 1.0's (``clk`` budget reference 382.2 to 269.7 ps at
+   SS, 291.2 to 215.9 ps at TT, 239.9 to 188.6 ps at FF).
+3. ``signoff run --release`` ran at the release commit itself, as part of
+   its ``make signoff`` on r16's build (The release run above).
+
+Open items
+~~~~~~~~~~
+
+- The clock spread at SS is 1.1 ps inside its target on the final layout,
+  after 12.1 ps of growth from its global-route estimate.
+- The static IR drop is 2.5 mV over release 1.0's, at the four tap buffers
+  of tap 3, placed in neighbouring rows in the M7 band; spreading them is
+  left to a later release.
+- Mutant 100 (the room rule for taking an update key) survives, argued
+  equivalent in the HLU verification, not proved; mutant 12 is covered by
+  ``make bench-counter-top`` outside the sign-off bench.
+- ``+test=occupancy_clear`` runs ``reg_clk`` at 4 GHz, outside the
+  specified clocks (see Release 1.1).
+- The pipeline's protocol model offers only key 0 on lane 1.
+- The functional-ECO lane has not yet run on the 2.0 layout, and mapping a
+  change onto the spare cells is not written.
+- The block has not been timed flat with the chip.
+
+The known limits of release 1.0 below hold for release 2.0 too.
 
 Release 1.1
 -----------

@@ -170,13 +170,25 @@ check-manifest-fails:
 	@grep -q 'manifest: FAIL hlu.v differs from the manifest' $(BUILD)/tests/manifest.log
 	@echo "the manifest check rejected the changed file, as it must"
 
-# Copies the small views of a finished hand-off into views/. Sign-off's rebuilt check
-# then compares each committed view with the one that the next build writes.
+# Copies the small views of a finished hand-off into views/, with the manifest that
+# names the run and commit that built them and gives every view's SHA-256, the large
+# ones too. Sign-off's rebuilt check then compares each committed view with the one
+# that the next build writes.
 views:
-	@for view in $(VIEWS_COMMITTED); do \
+	@for view in $(VIEWS_COMMITTED) MANIFEST; do \
 	  test -f $(HANDOFF_DIR)/$$view || { echo "views: no $(HANDOFF_DIR)/$$view" >&2; exit 1; }; \
 	done
-	cp $(addprefix $(HANDOFF_DIR)/,$(VIEWS_COMMITTED)) views/
+	cp $(addprefix $(HANDOFF_DIR)/,$(VIEWS_COMMITTED) MANIFEST) views/
+
+# The committed views of an earlier release, taken from its release commit, for
+# make compare-models OLD_VIEWS=$(BUILD)/views-REF (release 1.0 by default).
+RELEASE_REF ?= 8b74f39
+.PHONY: release-views
+release-views:
+	rm -rf $(BUILD)/views-$(RELEASE_REF)
+	mkdir -p $(BUILD)/views-$(RELEASE_REF)
+	git archive $(RELEASE_REF) views | tar -x -C $(BUILD)/views-$(RELEASE_REF) --strip-components=1
+	@test -f $(BUILD)/views-$(RELEASE_REF)/hlu_SS.lib
 
 # Arcs of the built timing models against a release's, corner by corner, with the arcs
 # that moved by more than 2 ps listed (OLD_VIEWS is the release's folder of views).

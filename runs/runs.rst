@@ -37,6 +37,7 @@ s1   Placement, global route   8     +3.8     0          ..    0        ..    60
 t1i  Clock tree, global route  8     +2.1     0          +14.4 0        ..    61,073  8,953      11.27%
 t1j  Clock tree                8     +6.3     0          +14.9 ..       ..    62,713  9,166      11.00%
 r15  ECO, GDS, sign-off        8     +5.2     0          +12.1 0        0     63,201  9,363      10.51%
+r16  2.0 clean run, sign-off   8     +17.5    0          +12.3 0        0     63,180  9,359      10.56%
 ==== ========================= ===== ======== ========== ===== ======== ===== ======= ========== =======
 
 The cells of t1i are those after the clock tree, before global route's repair.
@@ -108,3 +109,8 @@ Records
 - r15_trial.rst: the first full run of release 2.0 from a clean checkout,
   with the clock tree's figures on the final layout and the spread that
   missed its target by 4.3 ps.
+- r16_clean_run.rst: the release run of release 2.0 from a clean checkout,
+  with every clock target met on the final layout, sign-off failing only on
+  the views that were still release 1.0's, and the release commit's own
+  ``make signoff`` with ``--release`` on its build. ``r16_port_arcs.txt``
+  holds its port paths against release 1.0's, by port group and corner.

@@ -42,10 +42,10 @@ set_load 5 [all_outputs]
 # at_mean_arrival finds once the clock tree is built.
 # clocks of the built tree
 set_propagated_clock [all_clocks]
-# register nearest the mean clk arrival (382.2 ps at SS, 291.2 ps at TT, 239.9 ps at FF)
-set core_side {-clock clk -reference_pin {g_subtable[2].u_subtable.g_bank[0].u_sram.write_data[2]_reg/CLK}}
-# register nearest the mean reg_clk arrival (115.9 ps at SS, 85.7 ps at TT, 69.2 ps at FF)
-set register_side {-clock reg_clk -reference_pin {u_regport.port_rdata[14]_reg/CLK}}
+# register nearest the mean clk arrival (269.7 ps at SS, 215.9 ps at TT, 188.6 ps at FF)
+set core_side {-clock clk -reference_pin {u_regport.g_seed[96].row_value[2]_reg/CLK}}
+# register nearest the mean reg_clk arrival (65.7 ps at SS, 47.9 ps at TT, 37.6 ps at FF)
+set register_side {-clock reg_clk -reference_pin {u_regport.port_rdata[28]_reg/CLK}}
 
 # lookup lanes
 set lookup_inputs [get_ports {lk0_valid lk0_key* lk1_valid lk1_key*}]

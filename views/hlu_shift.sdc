@@ -41,10 +41,10 @@ set_load 5 [all_outputs]
 # at_mean_arrival finds once the clock tree is built.
 # clocks of the built tree
 set_propagated_clock [all_clocks]
-# register nearest the mean clk arrival (357.8 ps at SS, 273.6 ps at TT, 226.2 ps at FF)
-set core_side {-clock clk -reference_pin {res0_result[9]_reg/CLK}}
-# register nearest the mean reg_clk arrival (119.0 ps at SS, 89.3 ps at TT, 72.7 ps at FF)
-set register_side {-clock reg_clk -reference_pin u_regport.held_request_reg/CLK}
+# register nearest the mean clk arrival (265.9 ps at SS, 211.5 ps at TT, 183.7 ps at FF)
+set core_side {-clock clk -reference_pin {u_regport.counter_high[3][7]_reg/CLK}}
+# register nearest the mean reg_clk arrival (69.7 ps at SS, 50.3 ps at TT, 39.1 ps at FF)
+set register_side {-clock reg_clk -reference_pin spare_g07_sdfh_reg_2/CLK}
 
 # lookup lanes
 set lookup_inputs [get_ports {lk0_valid lk0_key* lk1_valid lk1_key*}]
