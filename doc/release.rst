@@ -11,7 +11,7 @@ window's unused last place).
 Release 2.0
 -----------
 
-Release 2.0 is the HLU block at the commit tagged v2.0. It is a full-layer
+Release 2.0 is the HLU block at commit b3b3973, tagged v2.0. It is a full-layer
 respin of release 1.0 on the same outline, pins, supply straps, macro places
 and M7 band, with ``OCCUPANCY`` in the RTL, every place of the probe window
 in use, a ``clk`` tree built to a plan, spare cells, and 10 ps of hold at FF
@@ -81,13 +81,24 @@ and the layout passed, ``faults`` 8 of 8 among them. Its views (``make
 views``, with the manifest naming r16 and 4c5d733) and its record
 (``runs/signoff.csv``) were committed in the release commit, which differs
 from 4c5d733 in those, in documents, run records and generated tables, and
-in report and comparison scripts that neither the flow nor sign-off's
-inputs read (``flow/port_arcs.*``, ``flow/clock_table.py``, the ``views``,
-``release-views`` and ``port-arcs`` targets and their test cases). At the
-release commit, ``make signoff RUN=r16 THREADS=7 SIGNOFF_FLAGS=--release``
-ran on r16's build, where every stage stamp matched and nothing was
-rebuilt, and ran ``signoff run signoff/hlu.toml --release`` and the own
-checks again; its outcome is in the run record, under Release run.
+in report and comparison scripts that neither the flow nor sign-off reads
+(``flow/port_arcs.*``, ``flow/clock_table.py``, the ``views``,
+``release-views`` and ``port-arcs`` targets, and ``port-arcs-fails`` with
+its cases in the own checks' failing cases). Of the 40 inputs that r16's
+sign-off report lists, only the committed views differ. At the release
+commit, ``make signoff RUN=r16 THREADS=7 SIGNOFF_FLAGS=--release`` ran on a
+copy of r16's build folder, where every stage stamp matched and nothing was
+rebuilt:
+
+- ``signoff run signoff/hlu.toml --release`` ended ``SIGNOFF PASS hlu: 31
+  passed; not applicable: frozen, antenna, levels``, with ``rebuilt`` 7 of
+  7, ``record`` 22 of 22 and ``faults`` 8 of 8.
+- All 13 steps of that ``make signoff`` passed, the project's own checks
+  among them, with all 16 failing cases rejected (``runs/r16_clean_run.rst``,
+  Release run).
+
+The commit after the release commit changes only documents: it adds this
+outcome and r16's own checks to the notes and the run record.
 
 Figures
 ~~~~~~~

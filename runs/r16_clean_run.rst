@@ -182,14 +182,83 @@ not changed in release 2.0.
 Own checks
 ----------
 
-r16's own checks were still running when the release commit was made.
-Their lines, and those of the release run below, are added by the commit
-that follows the release commit, which changes only documents.
+All 13 steps of r16's ``make signoff`` ran; 12 passed and sign-off failed
+on ``rebuilt`` as above. The run took 3 hours 41 minutes, from 21:08 to
+00:49. The summary that ``make signoff`` printed:
+
+::
+
+   flow          pass  5573 s  check_gds_layers: pass, 40 layers in use, none of M8 M9 V7 V8 V9 Pad
+   handoff       pass   878 s  manifest: 10 files match build/handoff/MANIFEST
+   signoff       fail  4106 s  SIGNOFF FAIL hlu (not signed off): 29 passed; failed: rebuilt;
+                               not applicable: frozen, antenna, levels, record
+   scan-shift    pass   153 s  PASS scan-shift: 8 chains in 122 s
+   fourstate     pass     1 s  PASS fourstate
+   gds-layers    pass    83 s  check_gds_layers: pass, 40 layers in use, none of M8 M9 V7 V8 V9 Pad
+   measure       pass    17 s  check_slvt: SLVT 6674 of 63180 cells, 10.563%, limit 32%
+   clock-report  pass   167 s  clock_report: fast passes
+   abstract      pass     1 s  check_abstract: PASS
+   floorplan     pass    33 s  check_floorplan: 11407 passed, 0 failed (build/hlu/final.odb)
+   exceptions    pass   438 s  # shift: 8 exceptions, 2 endpoints under one or more of 2762 endpoints
+   counter-top   pass  1501 s  - Verilator: cpu 804.914 s on 1 threads; allocated 11 MB
+   check-fails   pass   214 s  own-check-fails: all 15 checks rejected their bad inputs
+
+- Scan shift: chains 0 to 6 hold 1,146 or 1,147 flops each, spare flops
+  included, and chain 7 60; every chain shifted with 0 mismatched and 0
+  unknown bits.
+- Floorplan: the spare rule holds on the final layout, 1,460 cells in 41
+  groups, the worst register 26.3 um from a group
+  (``g_subtable[2].u_subtable.lane_slot_error[6]_reg``), 28 flops and 418
+  gates within 40 um of the counters.
+- Abstract: 892 supply pin shapes on the 892 feed points, 0 mismatches.
+- Exceptions: in func 16 exceptions cover 4,171 of 21,189 endpoints, in
+  shift 8 cover 2 of 2,762.
+- The failing cases were the 15 of commit 4c5d733; the release commit adds
+  ``port-arcs-fails``, run by the release run below.
 
 Release run
 -----------
 
-At the release commit, ``make signoff RUN=r16 THREADS=7
-SIGNOFF_FLAGS=--release`` runs on a copy of r16's build folder, in which
-every stage stamp matches, so that nothing is rebuilt and sign-off runs with
-the release bars and the committed views and record.
+At the release commit, b3b3973, a clean clone ran
+
+::
+
+   make signoff RUN=r16 THREADS=7 SIGNOFF_FLAGS=--release
+
+at 00:08 on a copy of r16's build folder, without its ``signoff`` and
+``tests`` folders (``/var/cache/hlu2-r16r``). Every stage stamp matched,
+the hand-off views' and timing models' too, so nothing was rebuilt; the
+hand-off manifest was written again with the release commit. The release
+commit differs from 4c5d733 in the committed views and record, documents,
+run records and generated tables, and report scripts that neither the flow
+nor sign-off reads; of the 40 inputs that r16's sign-off report lists, only
+the committed views differ. It ended at 02:00 with every step passing:
+
+::
+
+   flow          pass    82 s  check_gds_layers: pass, 40 layers in use, none of M8 M9 V7 V8 V9 Pad
+   handoff       pass   207 s  manifest: 10 files match build/handoff/MANIFEST
+   signoff       pass  3809 s  SIGNOFF PASS hlu: 31 passed; not applicable: frozen, antenna, levels
+   scan-shift    pass   160 s  PASS scan-shift: 8 chains in 128 s
+   fourstate     pass     1 s  PASS fourstate
+   gds-layers    pass    76 s  check_gds_layers: pass, 40 layers in use, none of M8 M9 V7 V8 V9 Pad
+   measure       pass    16 s  check_slvt: SLVT 6674 of 63180 cells, 10.563%, limit 32%
+   clock-report  pass   162 s  clock_report: fast passes
+   abstract      pass     1 s  check_abstract: PASS
+   floorplan     pass    34 s  check_floorplan: 11407 passed, 0 failed (build/hlu/final.odb)
+   exceptions    pass   427 s  # shift: 8 exceptions, 2 endpoints under one or more of 2762 endpoints
+   counter-top   pass  1395 s  - Verilator: cpu 743.331 s on 1 threads; allocated 11 MB
+   check-fails   pass   210 s  own-check-fails: all 16 checks rejected their bad inputs
+
+Sign-off passed every check with the release bars: ``rebuilt`` 7 of 7 (the
+committed views equal r16's), ``record`` 22 of 22 (the figures equal the
+committed record), ``faults`` 8 of 8, ``slack`` 39 of 39, ``clocks`` 16 of
+16, ``ir``, ``drc`` and ``lvs``. The clean checkout's working tree was
+unchanged after the run.
+
+CI, ``HOME=$(mktemp -d) .ci/run`` in a fresh clone of the release commit,
+passed 5 of 5 steps in 690 s.
+
+This section and the own checks above were added by the commit after the
+release commit, which changes only this record, the release notes and the
+README.

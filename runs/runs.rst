@@ -38,6 +38,7 @@ t1i  Clock tree, global route  8     +2.1     0          +14.4 0        ..    61
 t1j  Clock tree                8     +6.3     0          +14.9 ..       ..    62,713  9,166      11.00%
 r15  ECO, GDS, sign-off        8     +5.2     0          +12.1 0        0     63,201  9,363      10.51%
 r16  2.0 clean run, sign-off   8     +17.5    0          +12.3 0        0     63,180  9,359      10.56%
+r16  2.0, release PASS         8     +17.5    0          +12.3 0        0     63,180  9,359      10.56%
 ==== ========================= ===== ======== ========== ===== ======== ===== ======= ========== =======
 
 The cells of t1i are those after the clock tree, before global route's repair.
