@@ -81,7 +81,9 @@ Clock group power at TT                   8.89 mW        6.49 mW        6.45 mW 
 ========================================= ============== ============== ============== ===========
 
 Every target is met. The r14 figures are those of the report on r14's final
-layout, the release 1.0 database. Hold buffers are the cells named
+layout, the release 1.0 database. Release 1.0's spread of 104.8 ps in its
+integration tables (r13) counted the macros; over the flops alone it is
+93.0 ps. Hold buffers are the cells named
 ``hold*`` in each final layout. The clock power is OpenSTA's
 ``report_power`` clock group at TT on each final layout with its
 parasitics, with the tool's default activity on data nets, so only the clock
