@@ -393,7 +393,9 @@ Register programming after reset
 After both resets the engine has ``ENABLE`` at 0, all seeds at 0, and its
 table clear running. Software brings it into service as follows:
 
-#. Read ``ID`` at ``0x000`` and check for ``0x484C5501``.
+#. Read ``ID`` at ``0x000`` and check for ``0x484C5502`` (release 2.1 and
+   later, with ``OCCUPANCY_PEAK`` at ``0x03C``) or ``0x484C5501`` (releases
+   1.0 to 2.0, without it). Any other value is no engine of this family.
 #. Write the 184 seed rows, ``SEED[s][k]`` at ``0x400 + 0x100*s + 4*k`` for
    s = 0 to 3 and k = 0 to 45, each with its 10-bit row in bits [9:0].
 #. Write 1 to ``CTRL`` to set ``ENABLE``.

@@ -251,7 +251,7 @@ changes when it is read.
 =========== =============== ====== ===============================================
 Address     Name            Access Description
 =========== =============== ====== ===============================================
-``0x000``   ``ID``          RO     Constant ``0x484C5501``
+``0x000``   ``ID``          RO     Constant: ``0x484C5502`` from release 2.1 on, ``0x484C5501`` before (below)
 ``0x004``   ``CTRL``        RW     Bit 0 ``ENABLE``; reset value 0
 ``0x008``   ``STATUS``      RO     Engine state (below)
 ``0x00C``   ``CLEAR``       WO     Writing 1 to bit 0 requests a table clear
@@ -263,6 +263,7 @@ Address     Name            Access Description
 ``0x030``   ``PARITY``      RO     Slots in error read by probes, once per key and subtable
 ``0x034``   ``DEFERRALS``   RO     Cycles in which a pending key uses a bank blocked by an update write, or conflicts with the oldest pending key
 ``0x038``   ``OCCUPANCY``   RO     Inserts less deletes since the last clear, bits [15:0] (new in release 1.1)
+``0x03C``   ``OCC_PEAK``    RW     ``OCCUPANCY_PEAK``: largest ``OCCUPANCY`` since the last restart, bits [15:0] (new in release 2.1)
 ``0x400``   ``SEED[0][0]``  RW     Seed row: bits [9:0]; reset value 0
 ...         ...             RW     ``SEED[s][k]`` at ``0x400 + 0x100*s + 4*k``, k = 0 to 45
 ``0x7B4``   ``SEED[3][45]`` RW     Last seed row
@@ -319,6 +320,38 @@ after the start until the first update that finishes after the clear. ``STATUS.C
 after the start, so a read that sees ``CLEAR_BUSY`` at 0 after a clear
 request always returns the count of the updates since that clear.
 
+``ID`` identifies the release's register map. Releases 1.0 to 2.0 read
+``0x484C5501``. From release 2.1 on it reads ``0x484C5502`` (new in release
+2.1), and software can take that value to mean that ``OCCUPANCY_PEAK`` exists.
+
+``OCCUPANCY_PEAK`` (new in release 2.1) holds in bits [15:0] the largest value
+that ``OCCUPANCY`` has held since its latest restart; bits [31:16] read 0. It
+shows the table manager the short peaks of load between its reads of
+``OCCUPANCY``. The peak restarts at each of three events:
+
+- the core reset, after which it is 0;
+- a table clear, at the core edge at which ``OCCUPANCY`` becomes 0 for the
+  clear (the second edge after the clear's start), after which it is 0;
+- a write carried out to ``0x03C``, whatever its data and whether ``ENABLE``
+  is 0 or 1, which sets it to the value that ``OCCUPANCY`` holds at that
+  edge, that is, the value it had before the edge.
+
+Between restarts, at each core edge the peak takes the larger of its own value
+and the value that ``OCCUPANCY`` held before that edge, compared as unsigned
+16-bit numbers. The peak therefore follows ``OCCUPANCY`` one core edge later:
+a count that ``OCCUPANCY`` takes at edge n enters the peak at edge n + 1. A
+count that has wrapped below zero under parity errors (65,535 and below)
+reads as a large peak, and the peak stays there until a restart. Where two
+events meet at one edge, the core reset comes first, then the clear, then the
+write, then the comparison.
+
+A read of ``0x03C`` returns the peak as it stands at the core edge at which
+the read is carried out: the largest value that ``OCCUPANCY`` held up to the
+cycle before that edge. A read of ``OCCUPANCY`` carried out at the same cycle
+can therefore exceed it by one where an update finished at the edge before,
+and a read of the peak carried out one cycle later or any time after includes
+that count. A read is no restart: only a write is.
+
 Enable, seeds and table clear
 -----------------------------
 
@@ -374,6 +407,25 @@ A table clear requested while an update is in progress
   ``ENABLE`` fell finishes before the second is carried out. It arises with a
   faster register port clock.
 
+A write to ``OCCUPANCY_PEAK`` and a finishing update (new in release 2.1)
+  A write to ``0x03C`` carried out at the edge at which an update changes
+  ``OCCUPANCY`` sets the peak to the count before the update. The updated
+  count enters the peak at the next edge, if it is larger.
+
+A write to ``OCCUPANCY_PEAK`` and a table clear (new in release 2.1)
+  A write carried out at the clear's start, or at the first edge after it,
+  sets the peak to ``OCCUPANCY`` as it stands, and the clear then restarts the
+  peak at 0 at the second edge after its start. A write carried out at that
+  second edge leaves the peak at 0, since the clear comes first. A write at
+  any later edge sets the peak to the count after the clear.
+
+An update finishing at a table clear's start (new in release 2.1)
+  An update counted at the first edge after the clear's start holds
+  ``OCCUPANCY`` at the old count plus one until the second edge. The peak
+  restarts at 0 at that second edge, from the same registered clear signal
+  that returns ``OCCUPANCY`` to 0, so that count is not in the peak after the
+  clear. Before the second edge, a read may still include it.
+
 Register accesses against the engine
   A register write takes effect at one core cycle. A seed write while
   ``ENABLE`` is 1 and a ``CLEAR`` write while ``ENABLE`` is 1 are ignored.
@@ -408,12 +460,18 @@ Core reset
   engine then clears the table, so its contents are lost in any case. The
   ports reopen only after ``ENABLE`` has been set again.
   ``OCCUPANCY`` is 0 after the reset, and a dropped update is not counted.
+  ``OCCUPANCY_PEAK`` (release 2.1) is 0 after the reset; a read carried out
+  at the first core cycle after the reset returns 0, and the peak then follows
+  ``OCCUPANCY`` from 0.
 
 Register port reset alone
   The core is not affected. A register access in progress is carried out once
   or not at all, and the master must repeat it after the reset if it has not
   seen ``reg_ack``.
-  ``OCCUPANCY`` and the counters keep their values.
+  ``OCCUPANCY`` and the counters keep their values, and so does
+  ``OCCUPANCY_PEAK`` (release 2.1), which goes on following ``OCCUPANCY``
+  through the reset. A write to ``0x03C`` cut by the reset is carried out
+  once or not at all, like any other access.
 
 Core reset alone during a register access
   The access is carried out after the core leaves reset if the core had not
