@@ -111,8 +111,8 @@ writes (``make eco1-handoff``); the small ones are committed in
 Hand-off views
 --------------
 
-``make handoff`` builds every view from a clean checkout and writes them to
-build/handoff/.
+``make handoff RUN=NAME`` builds every view from a clean checkout, writes
+them to build/handoff/ and checks them.
 
 ================= ======================= ===================================
 View              File                    Contents
@@ -214,6 +214,11 @@ the track definitions, the RC settings and the extraction rules lose V7,
 M8, V8, M9 and V9, and nothing is added. The Pad layer is removed as well,
 because no via can reach it once V9 is gone. The kit's rule decks are used
 unchanged.
+
+The target then compares the derived files with the checksums committed in
+``views/platform.sha256`` and fails on any difference, so that the chip
+derives the same set-up from the installed kit. After a deliberate change to
+the derivation the list is written again with ``make platform-sums-write``.
 
 M7 band
 -------

@@ -1331,3 +1331,85 @@ under the same instance name. The scan enable reaches its 8,217 SE pins
 hold buffers above. The hold buffers are not confined to the macro addresses
 and enables: 1,039 of them drive scan inputs (SI), alone or with other loads,
 and 671 drive only the D pins of flops.
+
+RTL freeze
+----------
+
+The RTL of release 1.0 was frozen at commit 2f4b6df. Release 2.0 changes it
+in three places: ``OCCUPANCY`` in ``hlu_regport`` and in ``hlu_update``, and
+the room rule in ``hlu_intake``, which was the last change (commit d2a3dc4).
+The RTL of release 2.0 is frozen as it stands at commit 4c5d733, the commit of
+r16, which was the first full pass of the flow and sign-off of release 2.0. A
+later change to the RTL names the report, review or failing test that needs
+it. ``WINDOW_DEPTH`` stays 8, and the outline stays as it was fixed at the
+first freeze (Outline), with a die of 406.62 um by 271.08 um and a core of
+404.46 um by 268.92 um.
+
+Make targets
+------------
+
+The flow, the hand-off views, the checks and the benches are run through
+make. CI runs ``make ci``.
+
+==================================== ===========================================================
+Target                               Result
+==================================== ===========================================================
+``make ci``                          The CI steps: sign-off's ``lock``, ``design``, ``bench``,
+                                     ``mutants`` and ``coverage`` checks, the flow through
+                                     global placement with its constraint, macro and supply
+                                     checks and the spare cells, ``signoff run --early`` on
+                                     the placed database, the floorplan check and its failing
+                                     case, and sign-off's ``rtl`` check on a small case through
+                                     the block's own synthesis script (``make flop-polarity``)
+``make platform``                    Seven-layer platform in ``build/platform``
+``make synth``                       ``build/hlu/1_synth.v`` and its cell report
+``make floorplan pdn``               Floorplan and power grid databases
+``make place``                       ``build/hlu/3_place.odb`` with its reports
+``make cts groute route``            Clock tree, global-route and routed databases
+``make eco``                         The last setup, hold, slew and port-buffer repairs
+                                     on extracted parasitics, and a detailed route of the
+                                     changes and of what detailed route left
+``make final gds``                   Final database, ``build/hlu/final.gds`` and its layer check
+``make handoff RUN=NAME``            GDS, LEF abstract, Liberty per corner, netlist,
+                                     SPEF, SDC, their checks and the manifest
+``make integration-tables RUN=NAME`` Pin map, clock trees and Vt mix of the integration
+                                     notes, from a finished build
+``make signoff``                     Everything from a clean checkout, then the sign-off
+                                     run and the project's own checks
+``make clock-report``                The clock targets at SS, TT and FF on a database
+                                     (the tree stage's by default)
+``make spares``                      Every spare cell with its group, master and place
+``make compare-models``              Arcs of the built timing models that moved by more
+                                     than 2 ps against a release's views (``OLD_VIEWS``)
+``make release-views``               An earlier release's committed views, from its
+                                     release commit, in ``build/views-REF``
+``make port-arcs``                   Each port path split into its clock and data parts,
+                                     against another layout's (``PORT_ARCS_OLD``)
+``make views``                       The built small views and manifest into ``views/``
+``make feco-repair ECO=eco/<n>``     A functional ECO's patches on a copy of the sources,
+                                     its synthesis and its cells in the frozen final
+                                     database up to the repair before routing, in
+                                     ``build/feco/<n>``
+``make feco ECO=eco/<n>``            The same ECO routed, to
+                                     ``build/feco/<n>/layout/hlu/final.gds``
+``make scan-shift``                  Scan shift simulation through every chain
+``make check-floorplan``             Floorplan and scan targets held against a database
+``make own-check-fails``             Each of the project's own checks run on a bad input,
+                                     which it must reject
+``make picture``                     ``build/hlu/3_place.png``, spare cells in green
+``make bench``                       Every testbench run, directly in Verilator
+``make bench-depth``                 Conflict and workload runs at depths 8 and 16
+``make bench-counter-top``           The 15-minute run that reads a counter's top bits
+``make flop-polarity``               The flop mapping's small case, through ``rtl``
+``make fourstate``                   Four-state Icarus run after reset
+``make model``                       Murphi models of the window, reorder and update
+==================================== ===========================================================
+
+A full rebuild is ``make signoff RUN=NAME THREADS=7`` from a clean checkout,
+with ``build/`` empty or a link to an empty folder. Every stage runs at the
+pinned thread count, because the detailed router's result depends on it, and
+the signed-off runs use 7. ``RUN`` names the run in the hand-off manifest.
+For release 2.0, r16 took 93 minutes to the GDS at 7 threads, of which the
+flow to global route took 16 minutes, detailed route 50, the ECO stage 19 and
+the final database and GDS 6. The hand-off views then took 15 minutes and
+sign-off 68, ahead of the project's own checks (run record r16, Stages).
