@@ -405,6 +405,60 @@ proc clock_source {net} {
   return ""
 }
 
+# spares taken into use by a metal-only change
+set spare_map [expr {[info exists ::env(SPARE_MAP)] ? $::env(SPARE_MAP) : ""}]
+set spare_used [dict create]
+if {$spare_map ne ""} {
+  if {![file exists $spare_map]} {
+    error "check_floorplan: no table of used spares $spare_map"
+  }
+  set stream [open $spare_map]
+  set lines [split [string trimright [read $stream] \n] \n]
+  close $stream
+  if {[string trimright [lindex $lines 0] \r] ne "spare\tmaster\tfunction"} {
+    error "check_floorplan: $spare_map does not begin with the header line spare, master, function"
+  }
+  foreach line [lrange $lines 1 end] {
+    set fields [split [string trimright $line \r] \t]
+    if {[llength $fields] != 3 || [lindex $fields 0] eq ""} {
+      error "check_floorplan: $spare_map has a line without spare, master and function: $line"
+    }
+    dict set spare_used [lindex $fields 0] [lindex $fields 1]
+  }
+}
+
+# A spare flop's QN always reaches the next scan input, through chain buffers that are
+# not spares. Any other load means the flop drives logic.
+proc logic_loads {net driver depth} {
+  set loads {}
+  foreach bterm [$net getBTerms] {
+    if {![string match scan_out* [$bterm getName]]} {
+      lappend loads [$bterm getName]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $driver || ![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set pin [[$iterm getMTerm] getName]
+    if {$pin eq "SI" && [string match SDFH* $master]} {
+      continue
+    }
+    if {$depth > 0 && ![string match spare_* [plain_name $inst]] && [regexp {^(BUF|INV|HB)} $master]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend loads {*}[logic_loads [$output getNet] $output [expr {$depth - 1}]]
+        }
+      }
+      continue
+    }
+    lappend loads [plain_name $inst]/$pin
+  }
+  return $loads
+}
+
 set spare_groups [dict create]
 set registers {}
 set counters {}
@@ -418,6 +472,10 @@ foreach inst [$block getInsts] {
     }
     check [expr {[string match [dict get $spare_master_patterns $kind] $master] && ![string match *xp* $master]}] \
       "spare $name is a $master"
+    if {[dict exists $spare_used $name]} {
+      check [expr {[dict get $spare_used $name] eq $master}] \
+        "used spare $name is $master, listed as [dict get $spare_used $name] in $spare_map"
+    }
     dict lappend spare_groups $group [list $inst $kind]
     continue
   }
@@ -438,7 +496,11 @@ check [expr {[llength $counters] > 0}] "no counter or control registers"
 set group_places [dict create]
 set group_flops [dict create]
 set group_gates [dict create]
+set group_free_flops [dict create]
+set group_free_gates [dict create]
 set spare_count 0
+set spare_used_count 0
+set spare_found [dict create]
 set register_clock_spares 0
 dict for {group members} $spare_groups {
   set mix [dict create]
@@ -446,6 +508,8 @@ dict for {group members} $spare_groups {
   set sum_y 0.0
   set flops 0
   set gates 0
+  set free_flops 0
+  set free_gates 0
   foreach member $members {
     lassign $member inst kind
     dict incr mix $kind
@@ -461,11 +525,26 @@ dict for {group members} $spare_groups {
     }
 
     # Gates and ties are kept, every gate input on a tie of its own group, every output open.
-    # Flops are left free, D on a tie of the group, on a clock and on scan_en.
+    # Flops are left free, D on a tie of the group, on a clock and on scan_en. A spare that
+    # a metal-only change has taken into use is wired instead, and kept.
+    set used [dict exists $spare_used $name]
     set flop [string match sdfh* $kind]
+    set tie_cell [string match tie* $kind]
+    if {$used} {
+      incr spare_used_count
+      dict set spare_found $name 1
+    } elseif {$flop} {
+      incr free_flops
+    } elseif {!$tie_cell} {
+      incr free_gates
+    }
     if {$flop} {
       incr flops
-      check [expr {![$inst isDoNotTouch]}] "spare flop $name is dont_touch"
+      if {$used} {
+        check [$inst isDoNotTouch] "used spare flop $name is not dont_touch"
+      } else {
+        check [expr {![$inst isDoNotTouch]}] "spare flop $name is dont_touch"
+      }
       set clock [clock_source [[$inst findITerm CLK] getNet]]
       set expected [expr {$kind eq "sdfh_reg" ? "reg_clk" : "clk"}]
       check [expr {$clock eq $expected}] "spare flop $name is clocked from '$clock', expected $expected"
@@ -480,20 +559,66 @@ dict for {group members} $spare_groups {
         incr gates
       }
     }
+    if {!$used} {
+      foreach iterm [$inst getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        if {[$iterm isOutputSignal] && !$flop && ![string match tie* $kind]} {
+          check [expr {[$iterm getNet] eq "NULL"}] "spare $name output $pin is connected"
+        }
+        if {[$iterm isOutputSignal] && $flop && $spare_map ne "" && [$iterm getNet] ne "NULL"} {
+          set loads [logic_loads [$iterm getNet] $iterm $buffer_depth]
+          check [expr {$loads eq {}}] "spare flop $name output $pin drives [lindex $loads 0]"
+        }
+        if {![$iterm isInputSignal] || $pin in {CLK SE SI}} {
+          continue
+        }
+        set net [$iterm getNet]
+        set tie ""
+        if {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+          set tie [plain_name [[$net getFirstOutput] getInst]]
+        }
+        check [regexp "^spare_${group}_tie(hi|lo)_\[0-9\]+\$" $tie] "spare $name input $pin is not tied in its group"
+      }
+      continue
+    }
+
+    # used spares, wired into the change
+    # A tie can also hold the inputs of logic that the change has left without function,
+    # wherever it lies, so its loads are not checked.
+    if {$tie_cell} {
+      continue
+    }
+    set inputs 0
+    set tied_inputs 0
     foreach iterm [$inst getITerms] {
       set pin [[$iterm getMTerm] getName]
-      if {[$iterm isOutputSignal] && !$flop && ![string match tie* $kind]} {
-        check [expr {[$iterm getNet] eq "NULL"}] "spare $name output $pin is connected"
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal]} {
+        if {$flop} {
+          check [expr {$net ne "NULL" && [logic_loads $net $iterm $buffer_depth] ne {}}] \
+            "used spare flop $name output $pin drives no logic"
+        } else {
+          check [expr {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1}] \
+            "used spare $name output $pin drives nothing"
+        }
+        continue
       }
       if {![$iterm isInputSignal] || $pin in {CLK SE SI}} {
         continue
       }
-      set net [$iterm getNet]
-      set tie ""
-      if {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
-        set tie [plain_name [[$net getFirstOutput] getInst]]
+      incr inputs
+      set driver "NULL"
+      if {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
       }
-      check [regexp "^spare_${group}_tie(hi|lo)_\[0-9\]+\$" $tie] "spare $name input $pin is not tied in its group"
+      check [expr {$driver ne "NULL" || ($net ne "NULL" && [$net getBTerms] ne {})}] \
+        "used spare $name input $pin is undriven"
+      if {$driver ne "NULL" && [regexp "^spare_${group}_tie(hi|lo)_\[0-9\]+\$" [plain_name [$driver getInst]]]} {
+        incr tied_inputs
+      }
+    }
+    if {$inputs > 0} {
+      check [expr {$tied_inputs < $inputs}] "used spare $name has every input tied in its group"
     }
   }
   dict for {kind least} $spare_least {
@@ -503,8 +628,13 @@ dict for {group members} $spare_groups {
   dict set group_places $group [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
   dict set group_flops $group $flops
   dict set group_gates $group $gates
+  dict set group_free_flops $group $free_flops
+  dict set group_free_gates $group $free_gates
 }
 check [expr {$register_clock_spares > 0}] "no spare flop on reg_clk"
+foreach name [dict keys $spare_used] {
+  check [dict exists $spare_found $name] "used spare $name of $spare_map is no spare cell of the layout"
+}
 
 # coverage of the registers
 set worst 0.0
@@ -531,6 +661,8 @@ check [expr {$worst <= $spare_reach * $dbu}] \
 # a change of ECO 1's size beside the counters
 set counter_flops 0
 set counter_gates 0
+set counter_free_flops 0
+set counter_free_gates 0
 if {$counters ne {}} {
   set sum_x 0.0
   set sum_y 0.0
@@ -545,6 +677,8 @@ if {$counters ne {}} {
     if {hypot([lindex $place 0] - $counter_x, [lindex $place 1] - $counter_y) <= $counter_reach * $dbu} {
       incr counter_flops [dict get $group_flops $group]
       incr counter_gates [dict get $group_gates $group]
+      incr counter_free_flops [dict get $group_free_flops $group]
+      incr counter_free_gates [dict get $group_free_gates $group]
     }
   }
 }
@@ -554,6 +688,15 @@ check [expr {$counter_flops >= $change_flops && $counter_gates >= $change_gates}
 puts [format "check_floorplan: spares %d cells in %d groups, worst register %.1f um from a group (%s),\
 %d flops and %d gates within %.0f um of the counters" $spare_count [dict size $spare_groups] [microns $worst] \
   $worst_name $counter_flops $counter_gates $counter_reach]
+
+# capacity left by a metal-only change, reported and not failed on
+if {$spare_map ne ""} {
+  set fits [expr {$counter_free_flops >= $change_flops && $counter_free_gates >= $change_gates}]
+  puts [format "check_floorplan: spares used %d of %d (%s), free within %.0f um of the counters %d flops and\
+%d gates against ECO 1's %d and %d, so a change of that size %s" $spare_used_count $spare_count $spare_map \
+    $counter_reach $counter_free_flops $counter_free_gates $change_flops $change_gates \
+    [expr {$fits ? "still fits there" : "no longer fits there"}]]
+}
 
 puts "check_floorplan: $passes passed, [llength $failures] failed ($design_db)"
 if {[llength $failures] > 0} {

@@ -6,7 +6,7 @@ PNR_PLATFORM = $(BUILD)/platform/lef/asap7_tech_7m.lef $(BUILD)/platform/make_tr
 PNR_SDC = $(sort $(wildcard constraints/*.sdc))
 
 .PHONY: floorplan pdn place place-global check-floorplan check-floorplan-fails check-floorplan-spares-fails \
-  spares picture ir-estimate ci-place
+  check-floorplan-eco-fails spares picture ir-estimate ci-place
 
 floorplan: synth
 	@mkdir -p $(PNR_LOGS)
@@ -69,11 +69,40 @@ check-floorplan-spares-fails: place
 	@grep -q '^FAIL: no spare flop on reg_clk' $(PNR_LOGS)/spares_bad.log
 	@echo "check_floorplan rejected the layout without a spare group, as it must"
 
-SPARE_DB ?= $(PNR_DIR)/3_place.odb
+# On the metal-only ECO layout, the check must pass and must fail on a copy in which one
+# free spare has an input moved off its tie onto a logic net.
+SPARE_ECO_DB ?= $(BUILD)/feco/2/layout/hlu/final.odb
+SPARE_ECO_MAP ?= $(BUILD)/feco/2/map/spares_used.tsv
 
-spares: place
-	DB=$(SPARE_DB) OUT=$(PNR_DIR)/reports/spares.txt $(OPENROAD) flow/spare_table.tcl
-	@cat $(PNR_DIR)/reports/spares.txt
+check-floorplan-eco-fails:
+	@mkdir -p $(BUILD)/tests
+	@for file in $(SPARE_ECO_DB) $(SPARE_ECO_MAP); do \
+	  test -s $$file || { echo "check_floorplan: FAIL the ECO layout input $$file is missing"; exit 1; }; \
+	done
+	@if ! DB=$(SPARE_ECO_DB) SPARE_MAP=$(SPARE_ECO_MAP) $(OPENROAD) flow/check_floorplan.tcl \
+	  >$(BUILD)/tests/spare_eco_good.log 2>&1; then \
+	  grep '^FAIL' $(BUILD)/tests/spare_eco_good.log; echo "check_floorplan failed the ECO layout itself"; exit 1; fi
+	@grep '^check_floorplan: spares used' $(BUILD)/tests/spare_eco_good.log
+	GOOD_DB=$(SPARE_ECO_DB) SPARE_MAP=$(SPARE_ECO_MAP) BAD_DB=$(BUILD)/tests/spare_free_untied.odb \
+	  $(OPENROAD) -log $(BUILD)/tests/spare_free_untied_build.log tests/cases/spare_free_untied.tcl >/dev/null
+	@if DB=$(BUILD)/tests/spare_free_untied.odb SPARE_MAP=$(SPARE_ECO_MAP) $(OPENROAD) flow/check_floorplan.tcl \
+	  >$(BUILD)/tests/spare_free_untied.log 2>&1; then \
+	  echo "check_floorplan passed a free spare with an input off its tie"; exit 1; fi
+	@grep '^FAIL' $(BUILD)/tests/spare_free_untied.log
+	@moved=$$(sed -n 's/^spare_free_untied: \(spare_[^ ]*\) input \([^ ]*\) moved .*/\1 input \2/p' \
+	  $(BUILD)/tests/spare_free_untied_build.log); \
+	  test -n "$$moved" && grep -q "^FAIL: spare $$moved is not tied in its group" $(BUILD)/tests/spare_free_untied.log
+	@echo "check_floorplan rejected the ECO layout with a free spare off its tie, as it must"
+
+SPARE_DB ?= $(PNR_DIR)/3_place.odb
+SPARE_MAP ?=
+
+# An ECO layout (SPARE_MAP given) is not built here, and its listing goes beside it.
+SPARE_OUT = $(if $(SPARE_MAP),$(dir $(SPARE_DB))reports/spares.txt,$(PNR_DIR)/reports/spares.txt)
+
+spares: $(if $(SPARE_MAP),,place)
+	$(if $(SPARE_MAP),SPARE_MAP=$(SPARE_MAP) )DB=$(SPARE_DB) OUT=$(SPARE_OUT) $(OPENROAD) flow/spare_table.tcl
+	@cat $(SPARE_OUT)
 
 picture: place
 	DB=$(PNR_DIR)/3_place.odb DEF=$(PNR_DIR)/3_place.def $(OPENROAD) flow/picture.tcl
