@@ -263,7 +263,7 @@ Address     Name            Access Description
 ``0x030``   ``PARITY``      RO     Slots in error read by probes, once per key and subtable
 ``0x034``   ``DEFERRALS``   RO     Cycles in which a pending key uses a bank blocked by an update write, or conflicts with the oldest pending key
 ``0x038``   ``OCCUPANCY``   RO     Inserts less deletes since the last clear, bits [15:0] (new in release 1.1)
-``0x03C``   ``OCC_PEAK``    RW     ``OCCUPANCY_PEAK``: largest ``OCCUPANCY`` since the last restart, bits [15:0] (new in release 2.1)
+``0x03C``   ``OCC_PEAK``    RW     ``OCCUPANCY_PEAK``: largest ``OCCUPANCY`` since the last restart, bits [15:0]; a write restarts it and its data is ignored (new in release 2.1)
 ``0x400``   ``SEED[0][0]``  RW     Seed row: bits [9:0]; reset value 0
 ...         ...             RW     ``SEED[s][k]`` at ``0x400 + 0x100*s + 4*k``, k = 0 to 45
 ``0x7B4``   ``SEED[3][45]`` RW     Last seed row
@@ -330,8 +330,9 @@ shows the table manager the short peaks of load between its reads of
 ``OCCUPANCY``. The peak restarts at each of three events:
 
 - the core reset, after which it is 0;
-- a table clear, at the core edge at which ``OCCUPANCY`` becomes 0 for the
-  clear (the second edge after the clear's start), after which it is 0;
+- a table clear, from the core edge at which ``OCCUPANCY`` becomes 0 for the
+  clear (the second edge after the clear's start); like ``OCCUPANCY``, the
+  peak then stays 0 until the clear has ended;
 - a write carried out to ``0x03C``, whatever its data and whether ``ENABLE``
   is 0 or 1, which sets it to the value that ``OCCUPANCY`` holds at that
   edge, that is, the value it had before the edge.
@@ -346,11 +347,11 @@ events meet at one edge, the core reset comes first, then the clear, then the
 write, then the comparison.
 
 A read of ``0x03C`` returns the peak as it stands at the core edge at which
-the read is carried out: the largest value that ``OCCUPANCY`` held up to the
-cycle before that edge. A read of ``OCCUPANCY`` carried out at the same cycle
-can therefore exceed it by one where an update finished at the edge before,
-and a read of the peak carried out one cycle later or any time after includes
-that count. A read is no restart: only a write is.
+the read is carried out. A read carried out at edge n includes every count
+that ``OCCUPANCY`` took at edge n - 2 or earlier. A read of ``OCCUPANCY``
+carried out at the same edge can therefore exceed it by one where an update
+finished at edge n - 1, and a read of the peak carried out one cycle later
+includes that count. A read is no restart, and the data of a write is ignored.
 
 Enable, seeds and table clear
 -----------------------------
@@ -415,9 +416,9 @@ A write to ``OCCUPANCY_PEAK`` and a finishing update (new in release 2.1)
 A write to ``OCCUPANCY_PEAK`` and a table clear (new in release 2.1)
   A write carried out at the clear's start, or at the first edge after it,
   sets the peak to ``OCCUPANCY`` as it stands, and the clear then restarts the
-  peak at 0 at the second edge after its start. A write carried out at that
-  second edge leaves the peak at 0, since the clear comes first. A write at
-  any later edge sets the peak to the count after the clear.
+  peak at 0 at the second edge after its start. A write carried out from that
+  second edge until the clear has ended leaves the peak at 0, since the clear
+  comes first. A write after the clear sets the peak to the count at that edge.
 
 An update finishing at a table clear's start (new in release 2.1)
   An update counted at the first edge after the clear's start holds
@@ -436,8 +437,8 @@ Resets
 ------
 
 ``rst_n`` resets the core: the lookup, result and update ports, the window,
-pipeline, reorder buffer and update unit, ``CTRL``, ``ERRINJ``, the counters
-and the seeds. ``reg_rst_n`` resets only the register port's handshake on the
+pipeline, reorder buffer and update unit, ``CTRL``, ``ERRINJ``, the counters,
+``OCCUPANCY``, ``OCCUPANCY_PEAK`` (release 2.1) and the seeds. ``reg_rst_n`` resets only the register port's handshake on the
 ``reg_clk`` side. Each reset is asserted asynchronously and released through
 a two-stage synchronizer in its own domain.
 
@@ -480,7 +481,9 @@ Core reset alone during a register access
   that a write can reach is cleared by the core reset, and a repeated seed or
   ``CLEAR`` write requests the clear that follows the reset anyway, so a
   repeat has the same effect as one access. A target register cleared by the
-  core reset holds either its reset value or the written value. ``reg_ack``
+  core reset holds either its reset value or the written value. A write to
+  ``0x03C`` repeated in this way sets the peak to ``OCCUPANCY`` as it stands at
+  the repeat (release 2.1). ``reg_ack``
   follows the handshake as usual, and a read returns a value read before or
   after the reset.
 
