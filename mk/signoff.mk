@@ -1,6 +1,14 @@
 SIGNOFF_DIR = $(BUILD)/signoff
-SIGNOFF_STEPS = flow handoff signoff scan-shift fourstate gds-layers measure clock-report abstract floorplan exceptions \
-  counter-top check-fails
+# Steps of one phase run side by side; a phase starts when the one before has ended.
+# The ECO's synthesis and cones need only the frozen RTL and netlist, its layout needs
+# release 2.0's final database, and the two sign-off runs share the cores.
+SIGNOFF_PHASES = "flow eco-prepare" "handoff eco-flow" \
+  "signoff eco-handoff scan-shift fourstate gds-layers measure clock-report abstract floorplan exceptions" \
+  "eco-signoff eco-scan-shift eco-fourstate eco-gds-layers eco-clock-report eco-floorplan eco-ir counter-top" \
+  "check-fails"
+SIGNOFF_STEPS = flow eco-prepare handoff eco-flow signoff eco-handoff scan-shift fourstate gds-layers measure \
+  clock-report abstract floorplan exceptions eco-signoff eco-scan-shift eco-fourstate eco-gds-layers eco-clock-report \
+  eco-floorplan eco-ir counter-top check-fails
 FINAL_DB = $(PNR_DIR)/final.odb
 FINAL_SPEF = $(PNR_DIR)/final.spef
 SLVT_LIMIT_PCT = 32
@@ -12,8 +20,11 @@ SLVT_LIMIT_PCT = 32
 signoff:
 	@mkdir -p $(SIGNOFF_DIR)/logs
 	@rm -f $(SIGNOFF_DIR)/steps
-	@for step in $(SIGNOFF_STEPS); do \
-	  $(MAKE) --no-print-directory signoff-step STEP=$$step; \
+	@for phase in $(SIGNOFF_PHASES); do \
+	  for step in $$phase; do \
+	    $(MAKE) --no-print-directory signoff-step STEP=$$step & \
+	  done; \
+	  wait; \
 	done
 	@echo "signoff summary"
 	@while read -r step outcome seconds; do \
@@ -79,6 +90,51 @@ signoff-counter-top:
 
 signoff-check-fails:
 	$(MAKE) --no-print-directory own-check-fails
+
+# metal-only ECO 2 on the final layout (release 2.1)
+ECO2 = eco/2
+ECO2_DIR = $(BUILD)/feco/2
+ECO2_DB = $(ECO2_DIR)/layout/hlu/final.odb
+ECO2_SPEF = $(ECO2_DIR)/layout/hlu/final.spef
+ECO2_MAP = $(ECO2_DIR)/map/spares_used.tsv
+
+signoff-eco-prepare:
+	$(MAKE) --no-print-directory meco-abc ECO=$(ECO2) MECO_FROZEN_LAYOUT_NETLIST=$(PNR_DIR)/final.v \
+	  || $(MAKE) --no-print-directory feco-synth ECO=$(ECO2)
+
+signoff-eco-flow:
+	$(MAKE) --no-print-directory meco ECO=$(ECO2)
+	$(MAKE) --no-print-directory meco-frozen-goal ECO=$(ECO2)
+	$(MAKE) --no-print-directory meco-spares ECO=$(ECO2)
+
+signoff-eco-handoff:
+	$(MAKE) --no-print-directory handoff HANDOFF_DB=$(ECO2_DB) HANDOFF_DIR=$(ECO2_DIR)/handoff \
+	  HANDOFF_GDS=$(ECO2_DIR)/layout/hlu/final.gds HANDOFF_SPEF=$(ECO2_SPEF)
+
+signoff-eco-signoff:
+	signoff run signoff/hlu_eco2.toml --out $(SIGNOFF_DIR)/hlu_eco2 $(SIGNOFF_FLAGS)
+
+signoff-eco-scan-shift:
+	$(MAKE) --no-print-directory scan-shift SCAN_DB=$(ECO2_DB) SCAN_DIR=$(ECO2_DIR)/scan-shift
+
+signoff-eco-fourstate:
+	$(MAKE) --no-print-directory feco-src ECO=$(ECO2)
+	$(MAKE) --no-print-directory fourstate FOURSTATE_DIR=$(ECO2_DIR)/fourstate \
+	  RTL_FILES="$$($(PYTHON) -c 'import json; print(" ".join(json.load(open("$(ECO2_DIR)/src/design.json"))["files"]))')"
+
+signoff-eco-gds-layers:
+	$(CHECK_GDS_LAYERS) $(ECO2_DIR)/layout/hlu/final.gds
+
+signoff-eco-clock-report:
+	SPEF=$(ECO2_SPEF) $(MAKE) --no-print-directory clock-report CLOCK_DB=$(ECO2_DB) CLOCK_LOGS=$(ECO2_DIR)/layout/hlu/logs
+
+signoff-eco-floorplan:
+	$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(ECO2_DB) SPARE_MAP=$(ECO2_MAP)
+
+# static drop at tap 3's point and at the used spares, before and after the change
+signoff-eco-ir:
+	$(PYTHON) flow/meco/ir_points.py --before $(SIGNOFF_DIR)/hlu/ir --after $(SIGNOFF_DIR)/hlu_eco2/ir \
+	  --spares $(ECO2_MAP) --out $(SIGNOFF_DIR)/eco_ir_points.txt
 
 # SLVT share of the logic cells
 # The share is taken from the counts, not from the rounded percentage, so that one
