@@ -455,3 +455,78 @@ Findings from the review of release 1.1
        documents may follow it.
      - The release commit's ``make signoff`` with ``--release`` on r16's
        build (``runs/r16_clean_run.rst``, Release run)
+
+Metal-only ECO 2
+----------------
+
+The plan of ECO 2 (HLU design plan, Metal-only ECOs, and HLU interface,
+Registers) was reviewed before work on it began. Each case below has a fix
+and a test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 34 8 33 22
+
+   * - No.
+     - Case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The peak flops behind a clock gate that no spare provides. The cone
+       cutter stops at the gate, and a taken spare flop sits on an ungated
+       leaf, so inserts to 5 and one delete make the register read 4.
+     - Serious
+     - A clock gate that the patched synthesis gives new flops becomes a
+       select on D in the cut, with the flop's own output as the hold path.
+       The patched synthesis of ECO 2 gives the peak flops no gate.
+     - ``peak`` and ``peak_cycle`` in gate simulation on the ECO netlist and
+       ``equiv`` against the patched netlist (sign-off of ``hlu_eco2``)
+   * - 2
+     - A clear that does not restart the peak. An update counted at the
+       first edge after the clear's start holds ``OCCUPANCY`` at its old
+       count plus one until the second edge, and a peak restarted at the
+       start keeps it.
+     - Serious
+     - The peak restarts from the registered clear signal that returns
+       ``OCCUPANCY`` to 0, at the same edge.
+     - ``peak_clear``, which sweeps a read, a write and an update across
+       every edge of the clear; copies restarted at the start or one edge
+       early fail it
+   * - 3
+     - The spare rule of the floorplan check fails on the ECO layout: about
+       12 flops and 200 gates stay free beside the counters and some 200
+       spares are wired.
+     - Serious
+     - With the mapping's table of used spares, the rule applies its tie and
+       open-output rules to free spares only, checks the used ones wired,
+       keeps the 30 um coverage rule and reports the capacity left beside the
+       counters against ECO 1's size.
+     - ``make check-floorplan SPARE_MAP=...`` on the ECO layout, and
+       ``check-floorplan-eco-fails`` on a copy with a free spare's input off
+       its tie
+   * - 4
+     - The whole counter read mux remapped from spares.
+     - Minor
+     - The patched RTL keeps the 2.0 mux as ``counter_low_select``, and the
+       cut takes the nets of the frozen layout with the same function as
+       boundaries, so one term is ORed in at the D pins of
+       ``counter_low_read``.
+     - The cut's boundary list (16 mux nets among 75 boundaries)
+   * - 5
+     - Hold cells missing from the demand.
+     - Minor
+     - Buffers for fanout and hold are counted in the mapping's table of
+       demand against supply.
+     - ``spare_demand.txt`` of the mapping
+   * - 6
+     - Clock figures moving with new coupling.
+     - Minor
+     - The clock report runs on the ECO layout against its limits, and the
+       change from 2.0's figures is recorded.
+     - ``make signoff``, step ``eco-clock-report``
+   * - 7
+     - The integration notes' ID check.
+     - Minor
+     - The bring-up steps accept both IDs and say which has the register.
+     - HLU integration notes, Register programming after reset

@@ -1279,6 +1279,81 @@ equal byte for byte to those of r14's ECO, with 360 cells added (19 flops,
 ``flow/feco/final.tcl`` on r14's routed ECO database writes r14's ECO final
 database again, byte for byte.
 
+Metal-only ECOs
+~~~~~~~~~~~~~~~
+
+A change made in the metal layers alone takes the spare cells that the frozen
+layout placed, and leaves every cell, filler and tap where it is. It starts
+from the same patched copy and synthesis as a functional ECO (``feco-src``,
+``feco-synth``), and ``make meco ECO=eco/<n>`` takes it on from there to
+GDS. Each target runs the ones above it.
+
+==================== ==========================================================
+Target               Action
+==================== ==========================================================
+``meco-upper``       Lists the signal nets of the frozen layout that have wires
+                     or vias above the ECO's layers
+``meco-cut``         Finds the changed and new registers as ``feco-cones``
+                     does, and writes each one's input cone as generic logic.
+                     A net on the way whose function equals a net of the frozen
+                     layout (random simulation over both netlists' registers
+                     and ports) is a boundary, so that the logic behind it stays
+                     in use. Nets of the list above are never boundaries. A new
+                     clock gate becomes a select on D.
+``meco-abc``         Maps the cones with ABC on a Liberty of the spare masters
+                     alone, cut from the kit's slow corner
+``meco-map``         Buffers fanout, gives each new register a free spare flop
+                     on its clock and each mapped cell a free spare near the
+                     centre of its connections, the largest cones first, and
+                     rewires the database. Logic left without a load has its
+                     inputs tied and its output left open. Writes the table of
+                     spares used, the demand against the free spares in reach,
+                     and the list of nets whose pins changed.
+``meco-route``       Removes the wires of the changed nets and routes them in a
+                     scratch session from DEF, in which every other net is held
+                     as special wiring, then splices their wiring into the DEF
+                     and reads it back
+``meco-final``       Extraction and timing reports
+``meco-gds``         GDS and its layer check
+``meco-spares``      The used and free spares and the capacity left beside the
+                     counters
+``meco-picture``     The ECO layout with its used spares marked
+``meco-frozen-goal`` Checks that the ``nets_rerouted`` goal of the ECO's
+                     sign-off level equals the mapping's count of changed nets
+==================== ==========================================================
+
+The mapping follows a few rules that the layout imposes:
+
+- A spare with inputs tied stands in for a smaller gate: a NAND2, NOR2,
+  XOR2 or XNOR2 as an inverter, an AOI22 or OAI22 as a NAND2 or NOR2, and an
+  XOR2 or XNOR2 as a buffer. Such a spare costs 8 um of distance in the
+  choice, so that a spare of the cell's own master is taken first.
+- A net drives at most five loads. A frozen gate whose net becomes a
+  boundary takes at most two new loads, since it was sized for its old ones.
+  Buffers (a spare BUFx4, or an XOR2 or XNOR2 with an input tied) carry the
+  rest.
+- A spare flop keeps its clock leaf, scan enable and scan link, and is taken
+  only if its output net is not wired above the ECO's layers.
+- A dead cell's input on a net wired above the ECO's layers stays on that
+  net, because tying it would route the net again on frozen masks.
+
+The route holds every net that the ECO does not change exactly as it is,
+since the router never moves special wiring. A round that ends with
+violations is followed by one in which the clean changed nets are held too
+and those named by a violation are routed afresh with new guides.
+
+============================== ===================================================
+Variable                       Use
+============================== ===================================================
+``MECO_LAYERS``                Layers of the changed nets, ``M2-M5``
+``MECO_DRT_ITERATIONS``        Detailed-route iterations a round, 32
+``MECO_ROUTE_ROUNDS``          Rounds of the route, 3
+``MECO_FROZEN_LAYOUT_NETLIST`` Netlist of the frozen layout, ``build/hlu/final.v``
+============================== ===================================================
+
+ECO 2 (``OCCUPANCY_PEAK``, release 2.1) is the first use, on release 2.0's
+layout. Its run record gives the attempts that left ``M2-M4`` short.
+
 Size
 ----
 

@@ -174,11 +174,13 @@ check-manifest-fails:
 # names the run and commit that built them and gives every view's SHA-256, the large
 # ones too. Sign-off's rebuilt check then compares each committed view with the one
 # that the next build writes.
+VIEWS_OUT ?= views
 views:
 	@for view in $(VIEWS_COMMITTED) MANIFEST; do \
 	  test -f $(HANDOFF_DIR)/$$view || { echo "views: no $(HANDOFF_DIR)/$$view" >&2; exit 1; }; \
 	done
-	cp $(addprefix $(HANDOFF_DIR)/,$(VIEWS_COMMITTED) MANIFEST) views/
+	@mkdir -p $(VIEWS_OUT)
+	cp $(addprefix $(HANDOFF_DIR)/,$(VIEWS_COMMITTED) MANIFEST) $(VIEWS_OUT)/
 
 # The committed views of an earlier release, taken from its release commit, for
 # make compare-models OLD_VIEWS=$(BUILD)/views-REF (release 1.0 by default).

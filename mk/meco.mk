@@ -5,7 +5,7 @@
 MECO_MAP = $(ECO_DIR)/map
 MECO_FROZEN_LAYOUT_NETLIST ?= $(PNR_DIR)/final.v
 # M2 to M4 alone left the change with router violations in the spare strip after three
-# attempts of different kinds (run record e2), so the change also takes V4 and M5.
+# attempts of different kinds (run record m1), so the change also takes V4 and M5.
 MECO_LAYERS ?= M2-M5
 MECO_DRT_ITERATIONS ?= 32
 MECO_ROUTE_ROUNDS ?= 3
@@ -44,7 +44,7 @@ meco-abc: meco-cut
 	  --key cells="$(MECO_SPARE_CELLS)" --out $(MECO_MAP)/mapped.v -- \
 	  sh -c '$(PYTHON) flow/meco/spare_liberty.py --liberty $(ECO_SYNTH_BUILD)/platform/lib/asap7sc7p5t_*_LVT_SS_nldm_*.lib \
 	      --cells $(MECO_SPARE_CELLS) --out $(MECO_MAP)/spares.lib && \
-	    cd $(MECO_MAP) && yosys -q -l abc.log -c $(CURDIR)/flow/meco/abc.ys'
+	    cd $(MECO_MAP) && yosys -q -l abc.log -s $(CURDIR)/flow/meco/abc.ys'
 	@sed -n '/Number of cells/,/^$$/p' $(MECO_MAP)/abc.log | tail -n +1
 
 # each mapped cell on a free spare, the database rewired

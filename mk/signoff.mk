@@ -99,8 +99,7 @@ ECO2_SPEF = $(ECO2_DIR)/layout/hlu/final.spef
 ECO2_MAP = $(ECO2_DIR)/map/spares_used.tsv
 
 signoff-eco-prepare:
-	$(MAKE) --no-print-directory meco-abc ECO=$(ECO2) MECO_FROZEN_LAYOUT_NETLIST=$(PNR_DIR)/final.v \
-	  || $(MAKE) --no-print-directory feco-synth ECO=$(ECO2)
+	$(MAKE) --no-print-directory feco-synth ECO=$(ECO2)
 
 signoff-eco-flow:
 	$(MAKE) --no-print-directory meco ECO=$(ECO2)
