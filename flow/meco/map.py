@@ -526,7 +526,8 @@ for output, inst in flop_spare.items():
     rows.append((inst.getName(), inst.getMaster().getName(), targets[output]["register"]))
 
 # Logic left without a load keeps its place: its inputs move to the nearest spare
-# group's low tie and its output is left open.
+# group's low tie and its output is left open. An input on a net wired above the ECO's
+# layers stays where it is, since taking it off would route that net again there.
 swept = []
 pending = sorted(changed_nets)
 while pending:
@@ -547,6 +548,10 @@ while pending:
         for input_term in inst.getITerms():
             if input_term.isInputSignal() and input_term.getNet() is not None:
                 previous = input_term.getNet().getName()
+                if previous in avoid:
+                    print(f"meco_map: {inst.getName()}/{input_term.getMTerm().getName()} stays on {previous}, "
+                          f"which is wired above the ECO's layers")
+                    continue
                 connect(input_term, tie_nets[group][0])
                 pending.append(previous)
         iterm.disconnect()
