@@ -1,19 +1,27 @@
-diff --git a/design.json b/design.json
-index b8c7186..5309bd5 100644
 --- a/design.json
 +++ b/design.json
-@@ -43,7 +43,13 @@
-       "+test=reset_transfer +seed=9",
+@@ -33,17 +33,17 @@
+     "timescale": "1ns/1ps",
+     "plusargs": [
+       "+test=workload +seed=1",
+-      "+test=latency +seed=2",
+-      "+test=update +seed=3",
++      "+test=latency,update +seed=2",
+       "+test=conflict +seed=4",
+       "+test=regport +seed=5",
+-      "+test=parity +seed=6",
+-      "+test=seeds +seed=7",
+-      "+test=reset_traffic +seed=8",
+-      "+test=reset_transfer +seed=9",
++      "+test=parity,seeds +seed=6",
++      "+test=reset_traffic,reset_transfer +seed=8",
        "+test=occupancy +seed=11",
        "+test=occupancy_clear +seed=12 +reg_period_ns=0.25",
 -      "+test=window_fill +seed=13"
 +      "+test=window_fill +seed=13",
-+      "+test=peak +seed=14",
-+      "+test=peak_cycle +seed=15",
-+      "+test=peak_write +seed=16",
++      "+test=peak,peak_cycle,peak_write +seed=14",
 +      "+test=peak_clear +seed=17 +reg_period_ns=0.202",
-+      "+test=peak_wrap +seed=18",
-+      "+test=peak_reset +seed=19"
++      "+test=peak_wrap,peak_reset +seed=18"
      ]
    },
    "spec": "doc/plan.rst",

@@ -1,8 +1,53 @@
-diff --git a/tb/hlu_tb.sv b/tb/hlu_tb.sv
-index 2ac6984..2a880cc 100644
 --- a/tb/hlu_tb.sv
 +++ b/tb/hlu_tb.sv
-@@ -960,6 +960,7 @@ module hlu_tb;
+@@ -96,7 +96,9 @@
+   );
+ 
+   // random numbers from the +seed plusarg, independent of process order
+-  logic [63:0] random_state = 64'h9E37_79B9_7F4A_7C15;
++  localparam logic [63:0] RANDOM_START = 64'h9E37_79B9_7F4A_7C15;
++
++  logic [63:0] random_state = RANDOM_START;
+ 
+   function automatic logic [31:0] random32();
+     random_state ^= random_state << 13;
+@@ -113,6 +115,12 @@
+     return {random32(), random32()};
+   endfunction
+ 
++  function automatic void seed_random(int unsigned seed);
++    random_state = RANDOM_START ^ {32'(seed), 32'(seed) * 32'h9E37_79B9};
++    repeat (8)
++      void'(random32());
++  endfunction
++
+   // failures
+   int errors = 0;
+   longint cycle = 0;
+@@ -147,11 +155,19 @@
+     end
+   end
+ 
+-  // read here, because the delay is taken at time 0
++  // the limit counts from the start of each test in the run
++  realtime test_start = 0.0;
++
+   initial begin
++    realtime started;
++
+     void'($value$plusargs("time_limit_us=%f", time_limit_us));
+-    #(time_limit_us * 1000.0);
+-    $fatal(1, "BENCH FAIL watchdog: run %s still going after %0.0f us", test_name, time_limit_us);
++    forever begin
++      started = test_start;
++      #(started + time_limit_us * 1000.0 - $realtime);
++      if (test_start == started)
++        $fatal(1, "BENCH FAIL watchdog: test %s still going after %0.0f us", test_name, time_limit_us);
++    end
+   end
+ 
+   hlu_reference model;
+@@ -960,6 +976,7 @@
      expect_register(REG_UPDATES, model.updates, {what, ", UPDATES"});
      expect_register(REG_FULL, model.full, {what, ", FULL"});
      expect_register(REG_OCCUPANCY, model.read_register(REG_OCCUPANCY), {what, ", OCCUPANCY"});
@@ -10,7 +55,68 @@ index 2ac6984..2a880cc 100644
      read_register(REG_PARITY, value);
      if (value < model.parity_low || value > model.parity_high)
        fail($sformatf("%s, PARITY: reads %0d, expected %0d to %0d", what, value, model.parity_low, model.parity_high));
-@@ -1098,7 +1099,8 @@ module hlu_tb;
+@@ -1075,6 +1092,60 @@
+     expect_register(REG_STATUS, 32'h2, "STATUS after reset");
+   endtask
+ 
++  // Bench state as at time 0, for the next test of a run. The test then starts
++  // when both clocks stand as they did at time 0, so that it meets the same
++  // edges as in a run of its own.
++  task automatic restart_run();
++    longint clk_ps = longint'(period_ns * 1000.0);
++    longint reg_ps = longint'(reg_period_ns * 1000.0);
++    longint divisor = clk_ps;
++    longint remainder = reg_ps;
++    longint repeat_ps;
++    longint now_ps;
++
++    while (remainder != 0) begin
++      longint next = divisor % remainder;
++      divisor = remainder;
++      remainder = next;
++    end
++    repeat_ps = clk_ps / divisor * reg_ps;
++    now_ps = longint'($realtime * 1000.0);
++    #(real'((now_ps / repeat_ps + 1) * repeat_ps) / 1000.0 - $realtime);
++
++    test_start = $realtime;
++    cycle = 0;
++    source = SOURCE_IDLE;
++    lanes = LANES_BOTH;
++    present_percent = 50;
++    lookup_queue.delete();
++    update_queue.delete();
++    occupancy_watch = 0;
++    check_latency = 0;
++    check_open = 0;
++    check_bound = 0;
++
++    // figures that tests judge
++    last_status = 3'd7;
++    updates_finished = 0;
++    update_done_time = 0.0;
++    max_latency = 0;
++    last_result_cycle = 0;
++    keys_accepted = 0;
++    results_checked = 0;
++    register_accesses = 0;
++    accepted_at_done = 0;
++    lookups_offered_in_reset = 0;
++    room_full_edges = 0;
++    room_pair_edges = 0;
++    room_injections = 0;
++    room_window_full = 0;
++    room_window_full_partial = 0;
++    room_window_most = 0;
++    transfer_acked = 0;
++    acked_time = 0.0;
++    longest_transfer_ns = 0.0;
++  endtask
++
+   task automatic stop_source();
+     @(negedge clk);
+     source = SOURCE_IDLE;
+@@ -1098,7 +1169,8 @@
    // tests
  
    task automatic test_workload();
@@ -20,7 +126,7 @@ index 2ac6984..2a880cc 100644
      longint start_cycle;
      longint start_keys;
      realtime start_time;
-@@ -1147,7 +1149,7 @@ module hlu_tb;
+@@ -1147,7 +1219,7 @@
          wait_cycles(1000);
          expect_register(REG_STATUS, 32'h4, "STATUS under traffic");
          while (cycle < start_cycle + 6000)
@@ -29,7 +135,7 @@ index 2ac6984..2a880cc 100644
        end
      join
      stop_source();
-@@ -1500,12 +1502,12 @@ module hlu_tb;
+@@ -1500,12 +1572,12 @@
  
    task automatic test_regport();
      logic [31:0] value;
@@ -44,7 +150,7 @@ index 2ac6984..2a880cc 100644
                                     12'h4B8, 12'h4FC, 12'h5B8, 12'h7B8, 12'h800, 12'hFFC};
      logic [11:0] read_only [9] = '{REG_ID, REG_STATUS, REG_LOOKUPS, REG_HITS, REG_UPDATES,
                                     REG_FULL, REG_PARITY, REG_DEFERRALS, REG_OCCUPANCY};
-@@ -1533,6 +1535,8 @@ module hlu_tb;
+@@ -1533,6 +1605,8 @@
        write_register(read_only[i], 32'h5A5A_5A5A);
      expect_register(REG_ID, ID_VALUE, "ID after a write");
      expect_register(REG_STATUS, 32'h2, "STATUS after a write");
@@ -53,7 +159,7 @@ index 2ac6984..2a880cc 100644
      check_counters(0, "counters after writes");
  
      // seeds: every row written with junk above bit 9, then read back after writes
-@@ -2138,19 +2142,17 @@ module hlu_tb;
+@@ -2138,19 +2212,17 @@
    endfunction
  
    // An update is offered lead core cycles after a chosen reg_clk falling edge,
@@ -80,7 +186,7 @@ index 2ac6984..2a880cc 100644
  
      forever begin
        @(negedge reg_clk);
-@@ -2166,7 +2168,6 @@ module hlu_tb;
+@@ -2166,7 +2238,6 @@
        end
      end
      phase = request_phase;
@@ -88,7 +194,7 @@ index 2ac6984..2a880cc 100644
      fork
        begin
          wait_cycles(lead);
-@@ -2175,10 +2176,22 @@ module hlu_tb;
+@@ -2175,10 +2246,22 @@
        begin
          repeat (periods)
            @(negedge reg_clk);
@@ -112,7 +218,7 @@ index 2ac6984..2a880cc 100644
      new_count = model.read_register(address);
      if (value !== old_count && value !== new_count)
        fail($sformatf("register 0x%03h read beside an update gave 0x%08h, expected 0x%08h or 0x%08h",
-@@ -2451,6 +2464,505 @@ module hlu_tb;
+@@ -2451,6 +2534,505 @@
      check_counters(-1, "after the clears behind updates");
    endtask
  
@@ -618,7 +724,7 @@ index 2ac6984..2a880cc 100644
    // PARITY rises by 32 in every cycle until it passes 2^29, which takes about
    // 17 million cycles and far more than the sign-off runs may spend, so this run
    // is started by hand with +time_limit_us=25000
-@@ -2471,6 +2983,26 @@ module hlu_tb;
+@@ -2471,40 +3053,85 @@
      check_counters(0, "after PARITY passed 2^29");
    endtask
  
@@ -629,30 +735,107 @@ index 2ac6984..2a880cc 100644
 +  event peak_done;
 +
 +  initial begin
-+    @(peak_start);
-+    case (test_name)
-+      "peak": test_peak();
-+      "peak_cycle": test_peak_cycle();
-+      "peak_write": test_peak_write();
-+      "peak_clear": test_peak_clear();
-+      "peak_wrap": test_peak_wrap();
-+      "peak_reset": test_peak_reset();
-+      default: ;
-+    endcase
-+    -> peak_done;
++    forever begin
++      @(peak_start);
++      case (test_name)
++        "peak": test_peak();
++        "peak_cycle": test_peak_cycle();
++        "peak_write": test_peak_write();
++        "peak_clear": test_peak_clear();
++        "peak_wrap": test_peak_wrap();
++        "peak_reset": test_peak_reset();
++        default: ;
++      endcase
++      -> peak_done;
++    end
 +  end
 +
++  // +test takes a list of tests separated by commas. Each one starts from
++  // power-on with +seed plus its place in the list, which repeats its run
++  // alone, and the run stops after the first test that fails.
    initial begin
-     void'($value$plusargs("test=%s", test_name));
+-    void'($value$plusargs("test=%s", test_name));
++    string list;
++    string tests [$];
++    int first = 0;
++
++    list = test_name;
++    void'($value$plusargs("test=%s", list));
      void'($value$plusargs("seed=%d", run_seed));
-@@ -2496,6 +3028,10 @@ module hlu_tb;
-       "occupancy": test_occupancy();
-       "occupancy_clear": test_occupancy_clear();
-       "window_fill": test_window_fill();
-+      "peak", "peak_cycle", "peak_write", "peak_clear", "peak_wrap", "peak_reset": begin
-+        -> peak_start;
-+        @(peak_done);
+     void'($value$plusargs("window_depth=%d", window_depth));
+-    random_state ^= {32'(run_seed), 32'(run_seed) * 32'h9E37_79B9};
+-    repeat (8)
+-      void'(random32());
+-    model = new();
+-
+-    power_on();
++    for (int i = 0; i <= list.len(); i++)
++      if (i == list.len() || list[i] == ",") begin
++        tests.push_back(list.substr(first, i - 1));
++        first = i + 1;
 +      end
-       default: fail($sformatf("unknown test %s", test_name));
-     endcase
++
++    for (int i = 0; i < tests.size() && errors == 0; i++) begin
++      if (i > 0)
++        restart_run();
++      test_name = tests[i];
++      seed_random(run_seed + i);
++      model = new();
++      $display("test %s, seed %0d", test_name, run_seed + i);
++
++      power_on();
++
++      case (test_name)
++        "workload": test_workload();
++        "latency": test_latency();
++        "update": test_update();
++        "conflict": test_conflict();
++        "regport": test_regport();
++        "parity": test_parity();
++        "seeds": test_seeds();
++        "reset_traffic": test_reset_traffic();
++        "reset_transfer": test_reset_transfer();
++        "counter_top": test_counter_top();
++        "occupancy": test_occupancy();
++        "occupancy_clear": test_occupancy_clear();
++        "window_fill": test_window_fill();
++        "peak", "peak_cycle", "peak_write", "peak_clear", "peak_wrap", "peak_reset": begin
++          -> peak_start;
++          @(peak_done);
++        end
++        default: fail($sformatf("unknown test %s", test_name));
++      endcase
  
+-    case (test_name)
+-      "workload": test_workload();
+-      "latency": test_latency();
+-      "update": test_update();
+-      "conflict": test_conflict();
+-      "regport": test_regport();
+-      "parity": test_parity();
+-      "seeds": test_seeds();
+-      "reset_traffic": test_reset_traffic();
+-      "reset_transfer": test_reset_transfer();
+-      "counter_top": test_counter_top();
+-      "occupancy": test_occupancy();
+-      "occupancy_clear": test_occupancy_clear();
+-      "window_fill": test_window_fill();
+-      default: fail($sformatf("unknown test %s", test_name));
+-    endcase
++      wait_drained();
++      $display("checked %0d results, %0d updates and %0d register accesses; largest latency %0d cycles; longest register access %0.1f ns",
++               results_checked, updates_finished, register_accesses, max_latency, longest_transfer_ns);
++      $display("grant model: %0d deferral cycles, %0d edges issuing two keys, %0d edges with the window short of room, %0d update keys taken, at most %0d keys in the window, %0d edges with it full (%0d of them with some key not blocked by the write)",
++               model_deferrals, room_pair_edges, room_full_edges, room_injections, room_window_most, room_window_full,
++               room_window_full_partial);
++    end
+ 
+-    wait_drained();
+-    $display("checked %0d results, %0d updates and %0d register accesses; largest latency %0d cycles; longest register access %0.1f ns",
+-             results_checked, updates_finished, register_accesses, max_latency, longest_transfer_ns);
+-    $display("grant model: %0d deferral cycles, %0d edges issuing two keys, %0d edges with the window short of room, %0d update keys taken, at most %0d keys in the window, %0d edges with it full (%0d of them with some key not blocked by the write)",
+-             model_deferrals, room_pair_edges, room_full_edges, room_injections, room_window_most, room_window_full,
+-             room_window_full_partial);
+     if (errors == 0) begin
+       $display("BENCH PASS");
+       $finish;
