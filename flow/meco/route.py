@@ -52,13 +52,58 @@ def hold(net):
     return count
 
 
+# Patches (RECT in the DEF) are not among the wire's shapes that the API gives, so they
+# are read from the DEF itself and held with their nets.
+def read_patches(path, names=None):
+    """{net: [(layer, x1, y1, x2, y2)]} of the patches that a DEF gives its nets."""
+    found_patches = {}
+    with open(path) as stream:
+        inside = False
+        name = None
+        for line in stream:
+            if line.startswith("NETS "):
+                inside = True
+                continue
+            if line.startswith("END NETS"):
+                break
+            if not inside:
+                continue
+            stripped = line.strip()
+            if stripped.startswith("- "):
+                name = stripped.split()[1].replace("\\", "")
+            found = re.search(r"(?:ROUTED|NEW)\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)[^)]*\)\s+RECT\s+"
+                              r"\(\s*(-?\d+)\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)\s*\)", stripped)
+            if found and name is not None and (names is None or name in names):
+                layer_name, x, y, x1, y1, x2, y2 = found.groups()
+                x, y = int(x), int(y)
+                found_patches.setdefault(name, []).append(
+                    (layer_name, x + int(x1), y + int(y1), x + int(x2), y + int(y2)))
+    return found_patches
+
+
+patches = read_patches(os.environ["MECO_DEF"])
+
+
+def hold_patches(net):
+    rects = patches.get(net.getName().replace("\\", ""), [])
+    if not rects:
+        return 0
+    swire = net.getSWires()[0]
+    for layer_name, x1, y1, x2, y2 in rects:
+        odb.dbSBox_create(swire, block.getDataBase().getTech().findLayer(layer_name), x1, y1, x2, y2, "NONE")
+    return len(rects)
+
+
 held = 0
 shapes = 0
+held_patches = 0
 for net in block.getNets():
     if net.getName() in changed or net.isSpecial() or net.getWire() is None:
         continue
     shapes += hold(net)
+    held_patches += hold_patches(net)
     held += 1
+print(f"meco_route: {held_patches} patches held with their nets")
 print(f"meco_route: {held} nets held as special wiring ({shapes} shapes); {len(changed)} nets to route on {bottom} to {top}")
 
 missing = sorted(name for name in changed if block.findNet(name) is None)
@@ -74,6 +119,7 @@ design.evalTclString(f"set_routing_layers -signal {bottom}-{top}")
 rounds = int(os.environ.get("MECO_ROUTE_ROUNDS", "3"))
 outputs = os.environ["MECO_OUT_DEF"]
 to_route = set(changed)
+best = None
 for round_number in range(1, rounds + 1):
     design.evalTclString(f"global_route -verbose -congestion_report_file {reports}/meco_congestion_{round_number}.rpt")
     drc = f"{reports}/meco_route_drc_{round_number}.rpt"
@@ -85,6 +131,12 @@ for round_number in range(1, rounds + 1):
     print(f"meco_route: round {round_number}, {len(to_route)} nets routed, {violations} violations, "
           f"{len(unrouted)} nets without wires")
     odb.write_def(block, f"{outputs}.{round_number}")
+    if round_number > 1 and violations >= best:
+        os.remove(f"{outputs}.{round_number}")
+        print(f"meco_route: round {round_number} is no better than round {round_number - 1}, and is dropped")
+        violations = best
+        break
+    best = violations
     if unrouted:
         print(f"meco_route: FAIL unrouted: {' '.join(sorted(unrouted)[:10])}")
         sys.exit(1)
@@ -94,8 +146,10 @@ for round_number in range(1, rounds + 1):
     if not named:
         print("meco_route: the violations name no changed net, so no round follows")
         break
+    patches = read_patches(f"{outputs}.{round_number}", {name.replace("\\", "") for name in to_route - named})
     for name in sorted(to_route - named):
         hold(block.findNet(name))
+        hold_patches(block.findNet(name))
     for name in sorted(named):
         net = block.findNet(name)
         if net.getWire() is not None:
