@@ -60,6 +60,9 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--cone", required=True)
     parser.add_argument("--avoid", help="frozen nets that may not serve as boundaries, one a line")
+    parser.add_argument("--gate-boundaries", choices=["all", "d-pins"], default="all",
+                        help="frozen gate nets that may serve as boundaries: any, or only those at the D pins "
+                             "of changed registers")
     args = parser.parse_args()
     avoid = set()
     if args.avoid:
@@ -117,8 +120,11 @@ def main():
                 sys.exit(f"meco_cut: FAIL clock gate {instance} changes its enable ({clone} in the layout)")
 
     # frozen nets by function
+    d_pin_nets = {frozen.cells[old_registers[new.name(instance)]][1]["D"] for instance in changed}
     frozen_nets = {}
     for net in sorted(old.driver):
+        if args.gate_boundaries == "d-pins" and net not in d_pin_nets:
+            continue
         source = old.driver[net]
         if source[0] != "PORT" and not SEQUENTIAL.match(frozen.cells[source[0]][0]) \
                 and function(frozen.cells[source[0]][0]) in ("TIEHI", "TIELO"):

@@ -47,6 +47,12 @@ for net in mapped.getNets():
     if other.getSigType() != net.getSigType() or other.isSpecial() != net.isSpecial():
         problems.append(f"net {net.getName()} differs in type")
 problems.extend(f"net {name} added" for name in nets)
+
+# routing layer settings, which DEF does not carry
+block.setMinRoutingLayer(mapped.getMinRoutingLayer())
+block.setMaxRoutingLayer(mapped.getMaxRoutingLayer())
+block.setMinLayerForClock(mapped.getMinLayerForClock())
+block.setMaxLayerForClock(mapped.getMaxLayerForClock())
 for problem in problems[:20]:
     print(f"meco_join: {problem}")
 if problems:

@@ -130,11 +130,13 @@ for master in {cell["master"] for cell in cells.values()}:
     if master not in forms:
         fail(f"ABC used {master}, which is no spare master")
 
-# Fanout. The spare gates are the weakest of their kind, and a frozen gate whose net
-# becomes a boundary was sized for its old loads: a net with more loads than the limit,
-# and a frozen gate's net with more than two new loads, drives them through buffers.
+# Fanout. The spare gates are the weakest of their kind, and a frozen gate or register
+# whose net becomes a boundary was sized for its old loads: a net with more loads than
+# the limit, and a frozen cell's net with more than one new load, drives them through
+# buffers.
+new_registers = {entry["register"] for entry in cut["targets"] if entry["new"]}
 fanout_limit = int(os.environ.get("MECO_FANOUT", "5"))
-frozen_gate_loads = int(os.environ.get("MECO_FROZEN_GATE_LOADS", "2"))
+frozen_gate_loads = int(os.environ.get("MECO_FROZEN_GATE_LOADS", "1"))
 cut_kind = {entry["input"]: entry for entry in cut["boundaries"]}
 buffers = 0
 changed_fanout = True
@@ -146,7 +148,8 @@ while changed_fanout:
             if pin != "Y":
                 sinks.setdefault(aliases.get(net, net), []).append((name, pin))
     for net, pins in sorted(sinks.items()):
-        frozen_gate = "net" in cut_kind.get(net, {})
+        frozen_gate = "net" in cut_kind.get(net, {}) or (
+            "instance" in cut_kind.get(net, {}) and cut_kind[net]["instance"] not in new_registers)
         limit = frozen_gate_loads if frozen_gate else fanout_limit
         if len(pins) <= limit:
             continue
@@ -430,7 +433,9 @@ def cone_order(output):
 cone_of = {output: cone_order(output) for output in targets}
 desired = dict(place)
 assignment = {}
-for output in sorted(targets, key=lambda o: -len(cone_of[o])):
+# The cones of changed registers come first: they sit on frozen paths at the registers'
+# D pins, whose slack was closed without them, so they take the spares nearest there.
+for output in sorted(targets, key=lambda o: (targets[o]["new"], -len(cone_of[o]))):
     for name in cone_of[output]:
         if name in assignment:
             continue
