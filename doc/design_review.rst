@@ -530,3 +530,42 @@ and a test or run that covers it.
      - Minor
      - The bring-up steps accept both IDs and say which has the register.
      - HLU integration notes, Register programming after reset
+
+Findings from the review of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 34 8 33 22
+
+   * - No.
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The README was 15.5 kB, and the specification asks for a short one.
+     - Minor
+     - The README keeps the design, picture, targets, releases, open items,
+       tools, test command and full rebuild. The make targets, the rebuild's
+       details and the RTL freeze moved to the HLU design plan, the
+       hand-off notes to the HLU integration notes.
+     - The README (7.3 kB with release 2.1's entries)
+   * - 2
+     - The static IR drop has 1.5 mV of margin, at the four SLVT tap buffers
+       of tap 3, and the counter spares that ECO 2 takes into use stand
+       beside them.
+     - Serious
+     - The drop at tap 3's point and at the used spares is recorded before
+       and after the change. Spreading the tap buffers is a full-layer
+       change and stays open.
+     - ``make signoff``, step ``eco-ir`` (``flow/meco/ir_points.py``), on
+       sign-off's drop maps of both levels
+   * - 3
+     - The clock spread has 1.1 ps of margin, and a metal-only change cannot
+       mend the tree.
+     - Serious
+     - The clock report runs on the ECO layout, and a miss is listed with
+       its figure.
+     - The clock report on m1: spread 52.2 ps at SS on its own SPEF (run
+       record m1)

@@ -8,6 +8,40 @@ functional ECO 1. The notes of the earlier releases follow as they were at
 their release, with one open item added to release 1.0 by its review (the
 window's unused last place).
 
+Release 2.1 (not yet released)
+------------------------------
+
+Release 2.1 is release 2.0 with metal-only ECO 2, made on the spare cells of
+2.0's final layout. It is not signed off and has no tag. Its first layout is
+run m1, on r16's database.
+
+What changes against release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Function: ``OCCUPANCY_PEAK`` at ``0x03C`` holds the largest ``OCCUPANCY``
+  since the latest core reset, table clear or write to ``0x03C``, and ``ID``
+  reads ``0x484C5502`` (HLU interface, Registers). The RTL, model and
+  testbench changes are patches in ``eco/2``. The bench has six new tests,
+  run in twelve runs with the old ones (HLU verification,
+  OCCUPANCY_PEAK).
+- Layout: 254 spare cells take the new logic (16 flops, 238 gates), and the
+  343 nets whose pins changed are routed again. No cell is added, removed,
+  moved or resized, and the clock tree, pins and outline are 2.0's.
+- Masks: V5, V6, M6 and M7 are unchanged. V1 to V4 and M1 to M5 change. The
+  plan allowed V1 to V3 and M2 to M4. V4 and M5 were opened for the route,
+  which left violations on M2 to M4 alone in the spare strip, and M1 changes
+  with the enclosures of the new V1 vias.
+
+Open items
+~~~~~~~~~~
+
+- Setup at SS misses by 271 ps on m1, on paths from the address decode,
+  whose frozen gates the mapping loaded with long wires. The lane now keeps
+  frozen gates other than the changed registers' D nets out of the cones.
+- The router left 15 violations on m1.
+- The hand-off views of 2.1, the release run and the clean-checkout
+  ``make signoff`` of both levels have not run.
+
 Release 2.0
 -----------
 

@@ -87,6 +87,80 @@ down by the new counter's lines. The paired reads assume that the core cycle
 on which a read lands depends only on the clock phase, which holds in the
 zero-delay simulation.
 
+OCCUPANCY_PEAK (release 2.1)
+----------------------------
+
+``OCCUPANCY_PEAK`` and the new ``ID`` (HLU interface, Registers) come with
+release 2.1 as metal-only ECO 2. Their model and testbench changes are patches
+in ``eco/2``, applied to a copy with the RTL patch by ``make feco-src
+ECO=eco/2``. The model follows the count with an unsigned compare after each
+counted update, restarts at 0 with a clear and the core reset, and takes the
+count on a write to ``0x03C`` whatever its data. Every run that checks the
+counters also checks the peak, and the register run checks that ``0x03C``
+reads back the count, not the data written.
+
+Sign-off allows twelve runs, so a run may give ``+test`` a list. Each test of
+a list starts from a power-on of its own, with the seed it had alone, and its
+output is the same as when it runs alone. The patched ``design.json`` has
+these runs:
+
+============================================ =================================================
+Run                                          Main subject
+============================================ =================================================
+``+test=workload``                           As in release 2.0, and the peak read in flight
+``+test=latency,update``                     The two runs of release 2.0
+``+test=conflict``                           As in release 2.0
+``+test=regport``                            As in release 2.0, with ``0x03C`` written and
+                                             read, and ``0x040`` as the unmapped word
+``+test=parity,seeds``                       The two runs of release 2.0
+``+test=reset_traffic,reset_transfer``       The two runs of release 2.0
+``+test=occupancy``                          As in release 2.0, reading the peak too
+``+test=occupancy_clear``                    As in release 2.0
+``+test=window_fill``                        As in release 2.0
+``+test=peak,peak_cycle,peak_write``         Read after reset, rise and hold, restarts by
+                                             writes with ``ENABLE`` 0 and 1 and by clears, the
+                                             decode around ``0x03C``; the one-edge lag at the
+                                             cycle (33 leads against ``OCCUPANCY`` reads); a
+                                             write beside an insert or a delete at 32 leads
+``+test=peak_clear``                         With ``+reg_period_ns=0.202`` (11 register
+                                             periods in two core periods), a read of
+                                             ``OCCUPANCY``, a read of the peak and a write
+                                             swept across every edge of a clear held behind an
+                                             insert, which is counted at the first edge after
+                                             the clear's start
+``+test=peak_wrap,peak_reset``               The count wrapped below zero by injected parity
+                                             errors (the peak reads ``0xFFFF`` and keeps it);
+                                             the core reset alone in mid-update, at
+                                             ``upd_done`` and in traffic, the register port
+                                             reset alone while updates finish, and a write cut
+                                             by a reset
+============================================ =================================================
+
+All twelve runs pass on the patched RTL, and 15 of the 18 tests fail on the
+2.0 RTL. Copies of the patched RTL with one fault each were run through the
+bench:
+
+========================================== =============================================
+Fault                                      Runs that fail
+========================================== =============================================
+Peak not restarted by the clear            conflict, parity, occupancy, occupancy_clear,
+                                           peak, peak_clear, peak_wrap
+Restarted one edge early                   peak_clear
+Write ignored while ``ENABLE`` is 1        peak, peak_wrap
+Signed compare                             occupancy, peak_wrap
+No one-edge lag                            peak_cycle, peak_clear
+========================================== =============================================
+
+A copy in which a write takes priority over the clear passes every run. The
+two differ for one cycle only (a read at the third edge after the clear's
+start of a write at the second), and register accesses are at least eight
+core cycles apart, so no access at the ports can see it.
+
+Sign-off's mutation and coverage checks on the patched design passed (a run
+of ``signoff run signoff/hlu_eco2.toml --only lock,design,bench,coverage,mutants``
+with the eighteen single runs). No mutant was drawn in the new logic, and the
+survivors were mutants 12 and 100 of release 2.0.
+
 Window occupancy
 ----------------
 

@@ -39,6 +39,7 @@ t1j  Clock tree                8     +6.3     0          +14.9 ..       ..    62
 r15  ECO, GDS, sign-off        8     +5.2     0          +12.1 0        0     63,201  9,363      10.51%
 r16  2.0 clean run, sign-off   8     +17.5    0          +12.3 0        0     63,180  9,359      10.56%
 r16  2.0, release PASS         8     +17.5    0          +12.3 0        0     63,180  9,359      10.56%
+m1   ECO 2 on r16, sign-off    8     -271.0   -4,034     +13.0 ..       15    63,180  9,359      10.56%
 ==== ========================= ===== ======== ========== ===== ======== ===== ======= ========== =======
 
 The cells of t1i are those after the clock tree, before global route's repair.
@@ -50,7 +51,9 @@ reset ports, and the cells and area are those of the clock tree before that
 repair. From r09 on, slack, hold and DRC are those of the final database with
 OpenRCX parasitics (hold at FF), DRC is the detailed router's count, and the
 sign-off figures are in each record (r10 at sign-off: setup +21.5 ps, hold
-+3.5 ps). r11's row gives the global-route slack, the clock-tree database's cells and
++3.5 ps). m1's slack and hold are those of
+``flow/meco/final.tcl`` on its read-back database, its DRC count the
+scratch route's. r11's row gives the global-route slack, the clock-tree database's cells and
 the router's count after its 48th iteration; the run died in detailed route
 with the working session. r12 at sign-off: setup +29.0 ps, hold +7.2 ps, one
 clock item open (port-register skew, ``runs/r12_clean_run.rst``); r12s, r12
@@ -115,3 +118,6 @@ Records
   the views that were still release 1.0's, and the release commit's own
   ``make signoff`` with ``--release`` on its build. ``r16_port_arcs.txt``
   holds its port paths against release 1.0's, by port group and corner.
+- m1_eco2_layout.rst: the first layout of metal-only ECO 2 on r16's database,
+  the route attempts on M2 to M4 that led to opening V4 and M5, its masks,
+  its setup miss from the loaded address decode, and its sign-off run.

@@ -1,0 +1,168 @@
+Run m1: metal-only ECO 2 on release 2.0
+=======================================
+
+Run m1 is the first layout of metal-only ECO 2 (``OCCUPANCY_PEAK``, patches
+in ``eco/2``) on r16's final database of release 2.0. It ran in a checkout
+whose ``build/hlu`` was r16's build folder: ``make meco ECO=eco/2
+THREADS=8`` at commit 7a605b9 up to the mapping, then the route of commit
+43c3652 with 16 iterations a round at 8 threads, the splice, the read-back,
+``flow/meco/final.tcl`` and the GDS, each as ``mk/meco.mk`` runs them, by
+hand. Sign-off of ``hlu_eco2`` ran on the result at commit 335b17f. The
+layout is not signed off: setup at SS misses by 271 ps and the router left
+15 violations (below).
+
+.. image:: m1_eco2.png
+
+Used spares are marked red, free ones green.
+
+Mapping
+-------
+
+The patched synthesis has 52,518 cells against r16's 52,364. Against r16's
+final netlist it changes 18 registers (``counter_low_read[15:0]``,
+``misc_read[1:0]``) and adds 16 (``occupancy_peak[15:0]``), with no new
+clock gate. Their cones hold 124 nets of the patched netlist. They were cut
+at 75 boundaries: 23 register outputs and 52 nets of the frozen layout of the
+same function, the 16 outputs of the 2.0 read mux at ``counter_low_read``'s D
+pins among them. ABC mapped the cones onto 216 gates of the spare masters,
+and the mapping added 22 buffers for fanout. Three frozen gates of the old
+``misc_read`` logic lost their function and had their inputs tied, except
+one input on ``net10935``, which is wired on M6 and stays on its net.
+
+========================== ====== ===== ==============
+Master                     Demand Taken Free in reach
+========================== ====== ===== ==============
+SDFHx1                         16    16             33
+NOR2x1                        117    64             64
+INVx1                          57    56             68
+NAND2x1                        24    25             67
+BUFx4 (fanout)                 22     8             11
+AOI22x1                         9    35             60
+OAI22x1                         9    36             60
+XNOR2x1                         0     8             62
+XOR2x1                          0     6             89
+Total                         254   254            514
+========================== ====== ===== ==============
+
+Reach is 40 um from the changed and new registers. 68 of the 238 gates took a
+larger master with inputs tied (an AOI22 as a NOR2, an XOR2 as a buffer). The
+gates stand a median 11.8 um and at most 48.6 um from the centre of their
+connections. ``make meco-spares`` lists 254 of 1,460 spares as used. Beside
+the counters 12 flops and 206 gates stay free, against ECO 1's 19 flops and
+332 gates, so a change of ECO 1's size no longer fits there. 343 nets had
+pins connected or disconnected: 238 new ones and 105 of the frozen layout.
+
+Route
+-----
+
+The changed nets lose their wires and are routed in a scratch session from
+DEF in which every other net is special wiring, so that the router can move
+nothing else. On M2 to M4 alone each attempt left violations in the spare
+strip (y = 100 to 110 um, where six counter groups of 68 spares stand side by
+side among the counter logic):
+
+============================================ ========== ======================
+Attempt (M2 to M4)                           Iterations Violations
+============================================ ========== ======================
+Nearest spares                               31         104, still 100 or more
+Spares spread, at most half of a group, a    24         162
+spare abutting a used one costing 4 um
+Guides widened by 1.5 um on M2 to M4         7          771, against 694 for
+                                                        the first at the same
+                                                        iteration
+Spares whose pins lack a free M2 track       3          1,727, stopped
+avoided
+With fanout buffers                          9          985, stopped
+============================================ ========== ======================
+
+With V4 and M5 open as well, the first attempt's mapping came down to 16
+violations after 24 iterations. Most of what remained were shorts on M2
+between a changed net and a held net over a spare's pin. These attempts
+held the nets' DRT patches (RECT) out of the scratch session by mistake,
+since the wire shape API does not give them. Commit 43c3652 reads the
+101,862 patches from the DEF and holds them too.
+
+m1 routed its 343 nets on M2 to M5 with the patches held. The first round
+ended with 15 violations (12 shorts, 2 corner spacing, 1 metal spacing), 9 of
+them in the spare strip and 6 at two groups near x = 140 um. The second
+round, with the clean nets held and the 16 nets of the violations routed
+afresh, stood at 70 after four iterations and was stopped, so m1 has the
+first round's wiring.
+
+Masks
+-----
+
+Sign-off's ``frozen`` check passed 10 of 10: base layers, ports, pins, pin
+order, outline and clock tree unchanged, and no change on V5, V6, M6 and M7.
+The masks that changed are M1 to M5 and V1 to V4:
+
+- V1 to V3 and M2 to M4, as planned.
+- V4 and M5, for the route, after the attempts above.
+- M1, because every V1 via carries an M1 enclosure 22 nm tall, which a pin 18
+  nm tall does not cover. Sign-off counts each new V1 via as a change on M1.
+
+Timing and clock
+----------------
+
+Extracted with OpenRCX by ``flow/meco/final.tcl``, both corners in one
+session:
+
+============================= ============ ===========
+Figure                        r16 (2.0)    m1
+============================= ============ ===========
+Setup, SS                     +43.6 ps     -271.0 ps
+Hold, FF                      +11.4 ps     +13.0 ps
+============================= ============ ===========
+
+All 20 worst setup paths start at ``u_regport.command_address[2]_reg`` and
+end at ``counter_low_read``, ``misc_read[1]``, the peak flops and, with no
+new logic of their own, ``seed_read[2]``. The mapping took nets of the
+address decode as boundaries, and their frozen gates now drive long wires to
+the spare strip: ``_86441_`` (INVx1) drives 29.8 fF with a slew of 369 ps.
+The term ORed in at ``counter_low_read[9]`` took spares in groups g09 and
+g27, 30 to 45 um away, because the larger cones had taken the nearer ones
+first. Commit after 335b17f orders the changed registers' cones first and
+lets a frozen cell take one new load only, and ``--gate-boundaries d-pins``
+keeps the address decode out of the cones. Both are being tried on the same
+database (below).
+
+The clock report on m1 (``make clock-report`` on its database and SPEF):
+
+============================ ====================== ==================
+Figure (SS unless noted)     r16                    m1
+============================ ====================== ==================
+Flop insertion mean          292.0 ps               282.3 ps
+Spread                       58.9 ps                52.2 ps
+Macros ahead of the mean     41.1 to 51.7 ps        39.2 to 50.6 ps
+Sink slew at TT              56.9 ps                56.6 ps
+============================ ====================== ==================
+
+The tree's cells, places and sinks are unchanged (``frozen``). The mean fell
+by 9.7 ps. The cause is not found: both come from the same extraction script,
+and the tree's wires are held. The r16 figures were taken from r16's own
+SPEF, m1's from its read-back database's.
+
+Own checks
+----------
+
+- ``make meco-spares``: listing as above.
+- ``make check-floorplan`` with the table of used spares: 12,265 passed, 0
+  failed, after the read-back database was given the routing layer settings
+  that DEF does not carry (``flow/meco/join.py`` now copies them).
+- Scan shift through the 8 chains of the ECO database at 2.0's lengths: PASS
+  in 205 s.
+- GDS layers: nothing on V7, M8, V8, M9 or V9.
+
+Sign-off
+--------
+
+SIGNOFF_LINES
+
+Not run or open
+---------------
+
+- Setup at SS and the 15 router violations, above.
+- The hand-off views of release 2.1, the IR points and the failing case of
+  the floorplan check on the ECO layout were not run on m1.
+- The route was run by hand, not by ``make meco``, and no clean-checkout
+  ``make signoff`` of both levels has run.
