@@ -1346,7 +1346,7 @@ and those named by a violation are routed afresh with new guides.
 Variable                       Use
 ============================== ===================================================
 ``MECO_LAYERS``                Layers of the changed nets, ``M2-M5``
-``MECO_DRT_ITERATIONS``        Detailed-route iterations a round, 32
+``MECO_DRT_ITERATIONS``        Detailed-route iterations a round, 16
 ``MECO_ROUTE_ROUNDS``          Rounds of the route, 3
 ``MECO_FROZEN_LAYOUT_NETLIST`` Netlist of the frozen layout, ``build/hlu/final.v``
 ============================== ===================================================

@@ -7,7 +7,7 @@ MECO_FROZEN_LAYOUT_NETLIST ?= $(PNR_DIR)/final.v
 # M2 to M4 alone left the change with router violations in the spare strip after three
 # attempts of different kinds (run record m1), so the change also takes V4 and M5.
 MECO_LAYERS ?= M2-M5
-MECO_DRT_ITERATIONS ?= 32
+MECO_DRT_ITERATIONS ?= 16
 MECO_ROUTE_ROUNDS ?= 3
 MECO_LEFS = $(ECO_LAYOUT)/platform/lef/asap7_tech_7m.lef $(ECO_LAYOUT)/platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
   $(ECO_LAYOUT)/platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(ECO_LAYOUT)/platform/lef/fakeram7_256x256.lef

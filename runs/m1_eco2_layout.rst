@@ -149,6 +149,9 @@ Own checks
 - ``make check-floorplan`` with the table of used spares: 12,265 passed, 0
   failed, after the read-back database was given the routing layer settings
   that DEF does not carry (``flow/meco/join.py`` now copies them).
+- ``make check-floorplan-eco-fails``: the check passes on m1 and fails on a
+  copy with a free spare's input moved off its tie (``FAIL: spare
+  spare_g01_aoi22_1 input A1 is not tied in its group``).
 - Scan shift through the 8 chains of the ECO database at 2.0's lengths: PASS
   in 205 s.
 - GDS layers: nothing on V7, M8, V8, M9 or V9.
@@ -162,7 +165,6 @@ Not run or open
 ---------------
 
 - Setup at SS and the 15 router violations, above.
-- The hand-off views of release 2.1, the IR points and the failing case of
-  the floorplan check on the ECO layout were not run on m1.
+- The hand-off views of release 2.1 were not built from m1.
 - The route was run by hand, not by ``make meco``, and no clean-checkout
   ``make signoff`` of both levels has run.
