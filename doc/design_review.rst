@@ -559,8 +559,9 @@ Findings from the review of release 2.0
      - The drop at tap 3's point and at the used spares is recorded before
        and after the change. Spreading the tap buffers is a full-layer
        change and stays open.
-     - ``make signoff``, step ``eco-ir`` (``flow/meco/ir_points.py``), on
-       sign-off's drop maps of both levels
+     - ``flow/meco/ir_points.py`` on sign-off's drop maps of r16 and m1:
+       19.5 mV on VDD at tap 3 before and after (run record m1), and
+       ``make signoff``, step ``eco-ir``
    * - 3
      - The clock spread has 1.1 ps of margin, and a metal-only change cannot
        mend the tree.

@@ -35,10 +35,16 @@ What changes against release 2.0
 Open items
 ~~~~~~~~~~
 
-- Setup at SS misses by 271 ps on m1, on paths from the address decode,
-  whose frozen gates the mapping loaded with long wires. The lane now keeps
-  frozen gates other than the changed registers' D nets out of the cones.
-- The router left 15 violations on m1.
+- Setup at SS misses by 267.7 ps on m1 at sign-off, on paths from the
+  address decode, whose frozen gates the mapping loaded with long wires, and
+  on the comparator, mapped onto x1 spares. Keeping the decode out of the
+  cones alone made it worse (run record m1).
+- The router left 15 violations on m1, which sign-off finds as 12 shorts and
+  26 corner-spacing errors.
+- Sign-off's ``rtl`` check fails on m1 (3,349 registers), while ``equiv``
+  against the patched netlist passes. The cause is not found.
+- Static IR drop at tap 3's point is 19.5 mV on VDD before and after the
+  change, and 19.3 mV on VSS after (19.2 before).
 - The hand-off views of 2.1, the release run and the clean-checkout
   ``make signoff`` of both levels have not run.
 

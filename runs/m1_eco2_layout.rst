@@ -121,10 +121,21 @@ address decode as boundaries, and their frozen gates now drive long wires to
 the spare strip: ``_86441_`` (INVx1) drives 29.8 fF with a slew of 369 ps.
 The term ORed in at ``counter_low_read[9]`` took spares in groups g09 and
 g27, 30 to 45 um away, because the larger cones had taken the nearer ones
-first. Commit after 335b17f orders the changed registers' cones first and
-lets a frozen cell take one new load only, and ``--gate-boundaries d-pins``
-keeps the address decode out of the cones. Both are being tried on the same
-database (below).
+first. Commit a4b837f orders the changed registers' cones first and lets a
+frozen gate or register take one new load only, and ``flow/meco/cut.py
+--gate-boundaries d-pins`` keeps the address decode out of the cones.
+
+One trial (m1b) of all three on the same database, routed by hand like m1
+(16 iterations, one round), was worse. The cones grew to 317 gates and 36
+buffers with 457 changed nets, the spares stood a median 14.4 um and at most
+83.3 um from their centres, the route left 64 violations, and setup at SS
+was -1,541.8 ps. Its worst path runs from ``occupancy[7]`` through the
+comparator to a peak flop over 17 spare gates in ten groups (g01 to g06, g09,
+g18, g27 to g29, g36), with single nets of 20 to 43 fF on x1 drivers. The
+new logic therefore needs a mapping for delay (ABC with a delay target, and
+the comparator's depth) and spares reserved near each cone's registers
+before it can meet 900 MHz on x1 spares. A trial with the ordering and the
+load limit alone was stopped in its route for lack of time.
 
 The clock report on m1 (``make clock-report`` on its database and SPEF):
 
@@ -156,15 +167,88 @@ Own checks
   in 205 s.
 - GDS layers: nothing on V7, M8, V8, M9 or V9.
 
+Static IR drop
+--------------
+
+Sign-off's drop maps of r16 and m1, read by ``flow/meco/ir_points.py`` at
+tap 3's point (its four tap buffers) and at the used spares:
+
+===== ============ ========== ==========
+Net   Point        r16 (mV)   m1 (mV)
+===== ============ ========== ==========
+VDD   worst        19.5       19.5
+VDD   tap 3        19.5       19.5
+VDD   used spares  18.2       18.3
+VSS   worst        19.2       19.3
+VSS   tap 3        19.2       19.3
+VSS   used spares  17.7       17.8
+===== ============ ========== ==========
+
+The new logic's activity adds 0.1 mV at most. The limit is 21 mV. The script
+stops with ``ir_points: FAIL`` when a drop map is missing (seen on a folder
+that does not exist).
+
 Sign-off
 --------
 
-SIGNOFF_LINES
+``signoff run signoff/hlu_eco2.toml`` on m1, in the order printed:
+
+::
+
+   PASS  lock         2 of 2 items passed
+   PASS  size         2 of 2 items passed
+   PASS  structure    7 of 7 items passed
+   PASS  design       14 of 14 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  frozen       10 of 10 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  bench        16 of 16 items passed
+   FAIL  lvs          6 of 7 items passed
+           fail shorts: 12 shorts: _01770_ to eco2_n105, _01664_ to eco2_n57, ...
+   FAIL  rtl          5 of 6 items passed
+           fail registers: 3349 of 8253 registers' next states differ from the RTL
+   N/A   antenna      the kit has no antenna rules
+   FAIL  drc          3 of 5 items passed
+           fail rule/M2.S.6: 2 ... fail rule/M3.S.6: 24 (corner-to-corner spacing)
+   PASS  mutants      2 of 2 items passed
+   PASS  placement    4 of 4 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  crossings    5 of 5 items passed
+   PASS  power        4 of 4 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  parasitics   3 of 3 items passed
+   FAIL  electrical   11 of 13 items passed
+           fail slew/func/SS: 39 pins over; worst spare_g19_inv_2/A 0.3986 ns (at most 0.32)
+   FAIL  slack        38 of 39 items passed
+           fail setup/func/SS: -0.26767 ns, u_regport.command_address[2]_reg/QN to
+           u_regport.counter_low_read[3]_reg/D; 44 of 21111 endpoints miss
+   PASS  corners      11 of 11 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  macros       7 of 7 items passed
+   PASS  constrained  19 of 19 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  sdc          21 of 21 items passed
+
+``equiv`` passed against the patched netlist, with the spare flops that hold
+the peak matched to ``occupancy_peak``, and ``gatesim`` ran the twelve bench
+runs on the ECO netlist. The shorts and the spacing errors are the router's
+violations. The slew misses are on long nets driven by x1 spares. The
+``rtl`` check reports 3,349 registers of the ECO netlist whose next state
+differs from the patched RTL, most of them far from the change
+(``u_reorder.valid5``, the SRAM write data), and 307 RTL registers without a
+partner. Since ``equiv`` matched the same netlist to the patched synthesis,
+the cause lies in how the check pairs registers on this netlist, and is not
+found yet. Checks after ``sdc`` (routing, rebuilt, levels, goals, faults,
+record) had not finished when this record was written.
 
 Not run or open
 ---------------
 
 - Setup at SS and the 15 router violations, above.
-- The hand-off views of release 2.1 were not built from m1.
+- The hand-off views of release 2.1 were not built from m1, and
+  ``views/eco2`` is empty, so ``rebuilt`` cannot pass yet.
+- CI at commit 1fbd564 passed 7 of 7 steps in 1,868 s, on a machine loaded by
+  this sign-off run and a route, against the 20 minutes that CI aims at.
 - The route was run by hand, not by ``make meco``, and no clean-checkout
   ``make signoff`` of both levels has run.
