@@ -112,4 +112,5 @@ meco-picture:
 
 # the nets_rerouted goal of hlu_eco2 against the mapping's list of changed nets
 meco-frozen-goal:
-	$(PYTHON) flow/meco/frozen_goal.py --nets $(MECO_MAP)/nets_changed.txt --config signoff/hlu_eco2.toml --check
+	$(PYTHON) flow/meco/frozen_goal.py --nets $(MECO_MAP)/nets_changed.txt --removed $(MECO_MAP)/nets_removed.txt \
+	  --config signoff/hlu_eco2.toml --check

@@ -94,11 +94,12 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# nets_rerouted: written by flow/meco/frozen_goal.py from the mapping step's list of
-# nets whose pins changed (build/feco/2/map/nets_changed.txt); do not edit
+# nets_rerouted: written by flow/meco/frozen_goal.py from the mapping step's lists of
+# nets whose pins changed and of nets that it removed (build/feco/2/map/nets_changed.txt
+# and nets_removed.txt); do not edit
 [[goal]]
 figure = "nets_rerouted"
-max = 343
+max = 346
 
 # Hand-off views of release 2.1, built from the ECO layout by make signoff (step
 # eco-handoff) and committed under views/eco2 by make views.

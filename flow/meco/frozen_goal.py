@@ -14,7 +14,8 @@ GOAL = re.compile(r'(\[\[goal\]\]\nfigure = "nets_rerouted"\nmax = )(\d+)')
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--nets", required=True)
+    parser.add_argument("--nets", required=True, help="the nets whose pins changed and that remain")
+    parser.add_argument("--removed", help="the nets that the change removed, which count as rerouted")
     parser.add_argument("--config", required=True)
     action = parser.add_mutually_exclusive_group(required=True)
     action.add_argument("--write", action="store_true")
@@ -24,6 +25,10 @@ def main():
     if not Path(args.nets).is_file():
         sys.exit(f"frozen_goal: FAIL no list {args.nets}")
     count = sum(1 for line in open(args.nets) if line.strip())
+    if args.removed:
+        if not Path(args.removed).is_file():
+            sys.exit(f"frozen_goal: FAIL no list {args.removed}")
+        count += sum(1 for line in open(args.removed) if line.strip())
     if count == 0:
         sys.exit(f"frozen_goal: FAIL {args.nets} lists no net")
     text = Path(args.config).read_text()
