@@ -516,9 +516,11 @@ and a test or run that covers it.
    * - 5
      - Hold cells missing from the demand.
      - Minor
-     - Buffers for fanout and hold are counted in the mapping's table of
-       demand against supply.
-     - ``spare_demand.txt`` of the mapping
+     - Buffers for fanout are counted in the mapping's table of demand
+       against supply. The lane has no hold repair step yet. On m1 none was
+       needed: sign-off's hold checks passed in both modes at FF.
+     - ``spare_demand.txt`` of the mapping, and sign-off's ``slack`` on m1
+       (run record m1)
    * - 6
      - Clock figures moving with new coupling.
      - Minor
