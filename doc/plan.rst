@@ -1292,24 +1292,35 @@ GDS. Each target runs the ones above it.
 Target               Action
 ==================== ==========================================================
 ``meco-upper``       Lists the signal nets of the frozen layout that have wires
-                     or vias above the ECO's layers
+                     or vias above the ECO's layers, and the place of each
+                     instance
+``meco-arrivals``    The latest arrival at SS of each net that a frozen gate
+                     drives, from the frozen layout's own parasitics
 ``meco-cut``         Finds the changed and new registers as ``feco-cones``
                      does, and writes each one's input cone as generic logic.
                      A net on the way whose function equals a net of the frozen
                      layout (random simulation over both netlists' registers
                      and ports) is a boundary, so that the logic behind it stays
-                     in use. Nets of the list above are never boundaries. A new
-                     clock gate becomes a select on D.
+                     in use: of the frozen nets of that function, the one whose
+                     driver lies nearest a changed register. A frozen gate's
+                     net is no boundary if it arrives after 600 ps at SS or
+                     lies more than 30 um from every changed register, unless
+                     it is a changed register's D net; the cone then goes on
+                     to the gate's inputs. Nets of the first list are never
+                     boundaries. A new clock gate becomes a select on D.
 ``meco-abc``         Maps the cones with ABC on a Liberty of the spare masters
                      alone, cut from the kit's slow corner
-``meco-map``         Buffers fanout, gives each new register a free spare flop
+``meco-map``         Splits fanout, gives each new register a free spare flop
                      on its clock and each mapped cell a free spare near the
-                     centre of its connections, the largest cones first, and
-                     rewires the database. Logic left without a load has its
-                     inputs tied and its output left open. Writes the table of
-                     spares used, the demand against the free spares in reach,
-                     and the list of nets whose pins changed.
-``meco-route``       Removes the wires of the changed nets and routes them in a
+                     centre of its connections, in passes ordered by slack
+                     (below), and rewires the database. Logic left without a
+                     load has its inputs tied and its output left open. Writes
+                     the table of spares used, the demand against the free
+                     spares in reach, the list of nets whose pins changed, and
+                     of those the nets to route and the nets that only lost
+                     pins.
+``meco-route``       Removes the wires of the nets to route and trims those of
+                     the nets that only lost pins, routes the former in a
                      scratch session from DEF, in which every other net is held
                      as special wiring, then splices their wiring into the DEF
                      and reads it back
@@ -1327,32 +1338,65 @@ The mapping follows a few rules that the layout imposes:
 - A spare with inputs tied stands in for a smaller gate: a NAND2, NOR2,
   XOR2 or XNOR2 as an inverter, an AOI22 or OAI22 as a NAND2 or NOR2, and an
   XOR2 or XNOR2 as a buffer. Such a spare costs 8 um of distance in the
-  choice, so that a spare of the cell's own master is taken first.
-- A net drives at most five loads. A frozen gate whose net becomes a
-  boundary takes at most two new loads, since it was sized for its old ones.
-  Buffers (a spare BUFx4, or an XOR2 or XNOR2 with an input tied) carry the
-  rest.
+  choice, so that a spare of the cell's own master is taken first, and each
+  input that it must tie to the other level costs 4 um more.
+- A net drives at most four loads; a mapped gate with more is copied, and a
+  boundary's net drives the rest through buffers (a spare BUFx4, or an XOR2
+  or XNOR2 with an input tied). A frozen gate or register whose net becomes
+  a boundary takes at most two new loads, since it was sized for its old
+  ones.
+- A boundary may be taken from a copy of its net further down the frozen
+  buffer tree (the same function), the one whose driver lies nearest the
+  changed registers that read it, at 5 um for each buffer on the way and
+  15 um for a register's own output, the weakest driver of its net.
+- An input tied to the other level, and each input of swept logic, takes its
+  constant from a free spare nearby whose tied inputs already give it (an
+  inverter on a low tie gives high, an XOR2 on two low ties gives low), on a
+  short new net, so that no tie net gains a pin.
 - A spare flop keeps its clock leaf, scan enable and scan link, and is taken
   only if its output net is not wired above the ECO's layers.
 - A dead cell's input on a net wired above the ECO's layers stays on that
   net, because tying it would route the net again on frozen masks.
 
-The route holds every net that the ECO does not change exactly as it is,
-since the router never moves special wiring. A round that ends with
-violations is followed by one in which the clean changed nets are held too
+The assignment is made in passes (``flow/meco/map_passes.py``). The first may
+take every spare of a group, and ``flow/meco/criticality.tcl`` gives the slack
+at SS of each mapped cell from placement parasitics of the whole layout.
+Each later pass keeps half of each group free for the router
+(``MECO_GROUP_SHARE``), and takes the cells by the least slack that they have
+had in any pass so far, least first, so that the critical cells take the
+spares nearest their connections and the others take what is left. The
+passes end when an assignment repeats the one before it.
+
+A net that only loses pins (a tie net whose spare inputs now serve the
+change, a net whose load was swept) is not routed again: it keeps its wiring
+less the cuts, M1 patches and M2 wires on the pins that it lost, and
+``flow/meco/unroute.py`` checks, shape by shape, that what is left joins all
+of its remaining pins. A net that fails that check is routed again with the
+others; ``make meco-trim-fails`` shows the check finding a net cut off from
+its driver. The route holds every net that the ECO does not route exactly as
+it is, since the router never moves special wiring. A round that ends with
+violations is followed by one in which the clean routed nets are held too
 and those named by a violation are routed afresh with new guides.
 
 ============================== ===================================================
 Variable                       Use
 ============================== ===================================================
 ``MECO_LAYERS``                Layers of the changed nets, ``M2-M5``
+``MECO_REACH_UM``              Reach of a frozen gate's net as a boundary, 30
+``MECO_LATEST_PS``             Latest arrival of such a net at SS, 600
+``MECO_GROUP_SHARE``           Share of each spare group that a later pass may
+                               take, 0.5
+``MECO_FANOUT``                Loads a net drives at most, 4
+``MECO_FROZEN_GATE_LOADS``     New loads on a frozen gate or register, 2
+``MECO_PASSES``                Passes of the assignment at most, 8
 ``MECO_DRT_ITERATIONS``        Detailed-route iterations a round, 16
 ``MECO_ROUTE_ROUNDS``          Rounds of the route, 3
 ``MECO_FROZEN_LAYOUT_NETLIST`` Netlist of the frozen layout, ``build/hlu/final.v``
 ============================== ===================================================
 
 ECO 2 (``OCCUPANCY_PEAK``, release 2.1) is the first use, on release 2.0's
-layout. Its run record gives the attempts that left ``M2-M4`` short.
+layout. Run record m1 gives the attempts that left ``M2-M4`` short, and run
+record m2 the trials behind the rules above.
 
 Size
 ----

@@ -168,7 +168,7 @@ check-slvt-fails: floorplan
 # failing cases of the project's own checks
 # Every case runs even when an earlier one does not fail as it must.
 OWN_CHECK_FAILS = platform-check-fails port-arcs-fails fourstate-fails check-floorplan-fails check-floorplan-spares-fails \
-  check-floorplan-eco-fails check-slvt-fails scan-shift-fails \
+  check-floorplan-eco-fails meco-trim-fails check-slvt-fails scan-shift-fails \
   clock-report-fails check-gds-layers-fails check-abstract-fails check-abstract-supply-fails \
   check-timing-model-fails check-manifest-fails check-handoff-sdc-fails compare-models-fails feco-src-fails
 .PHONY: own-check-fails

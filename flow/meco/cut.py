@@ -63,6 +63,14 @@ def main():
     parser.add_argument("--gate-boundaries", choices=["all", "d-pins"], default="all",
                         help="frozen gate nets that may serve as boundaries: any, or only those at the D pins "
                              "of changed registers")
+    parser.add_argument("--positions", help="centre of each frozen instance: name, x and y in um, tab-separated")
+    parser.add_argument("--reach", type=float, default=0.0,
+                        help="a frozen gate's net serves as a boundary only if its driver lies within this "
+                             "many um of a changed register (0: any distance)")
+    parser.add_argument("--arrivals", help="latest arrival at SS of each frozen gate's net: name and ps, tab-separated")
+    parser.add_argument("--latest", type=float, default=0.0,
+                        help="a frozen gate's net that arrives later than this (ps, clock latency included) is no "
+                             "boundary, unless it is the D net of a changed register (0: any arrival)")
     args = parser.parse_args()
     avoid = set()
     if args.avoid:
@@ -121,6 +129,14 @@ def main():
 
     # frozen nets by function
     d_pin_nets = {frozen.cells[old_registers[new.name(instance)]][1]["D"] for instance in changed}
+    arrival = {}
+    if args.arrivals:
+        for line in open(args.arrivals):
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 2:
+                sys.exit(f"meco_cut: FAIL cannot read the line {line.strip()!r} of {args.arrivals}")
+            arrival[fields[0]] = float(fields[1])
+    late = 0
     frozen_nets = {}
     for net in sorted(old.driver):
         if args.gate_boundaries == "d-pins" and net not in d_pin_nets:
@@ -133,10 +149,55 @@ def main():
             continue
         if net in avoid or re.sub(r"([\[\]])", r"\\\1", net) in avoid:
             continue
+        # A gate's net without an arrival (not timed) or later than the limit leaves the
+        # change too little of the cycle, so the cone goes on to the gate's inputs.
+        if args.latest > 0 and source[0] != "PORT" and not SEQUENTIAL.match(frozen.cells[source[0]][0]) \
+                and net not in d_pin_nets and not arrival.get(net, float("inf")) <= args.latest:
+            late += 1
+            continue
         value = old_simulation.value(net)
         if value in (0, old_simulation.mask):
             continue
-        frozen_nets.setdefault(value, net)
+        frozen_nets.setdefault(value, []).append(net)
+
+    # Of the frozen nets of one function, the one whose driver lies nearest a changed
+    # register serves (buffered copies of a net are among them). With a reach, a gate's
+    # net farther than that is no boundary, and the cone goes on to the gate's inputs,
+    # since a spare near the registers would otherwise draw a long wire from a weak
+    # frozen gate. Registers and ports stay boundaries at any distance.
+    far = 0
+    if args.positions:
+        where = {}
+        for line in open(args.positions):
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 3:
+                sys.exit(f"meco_cut: FAIL cannot read the line {line.strip()!r} of {args.positions}")
+            where[fields[0]] = (float(fields[1]), float(fields[2]))
+        anchors = []
+        for instance in changed:
+            old_instance = old_registers[new.name(instance)]
+            if old_instance not in where:
+                sys.exit(f"meco_cut: FAIL {args.positions} has no place for {old_instance}")
+            anchors.append(where[old_instance])
+
+        def distance(net):
+            source = old.driver[net]
+            if source[0] == "PORT" or SEQUENTIAL.match(frozen.cells[source[0]][0]) or not anchors:
+                return 0.0
+            if source[0] not in where:
+                sys.exit(f"meco_cut: FAIL {args.positions} has no place for {source[0]}")
+            x, y = where[source[0]]
+            return min(((x - ax) ** 2 + (y - ay) ** 2) ** 0.5 for ax, ay in anchors)
+
+        for value in list(frozen_nets):
+            ranked = sorted((distance(net), net) for net in frozen_nets[value])
+            if args.reach > 0 and ranked[0][0] > args.reach:
+                del frozen_nets[value]
+                far += 1
+            else:
+                frozen_nets[value] = ranked[0][1]
+    else:
+        frozen_nets = {value: nets[0] for value, nets in frozen_nets.items()}
 
     gated = {}
     for instance in added:
@@ -272,6 +333,12 @@ def main():
           f"{len(gated)} behind {len(set(gated.values()))} new clock gates")
     print(f"meco_cut: {len(done)} cone nets cut at {len(boundaries)} boundaries "
           f"({', '.join(f'{count} {kind}' for kind, count in sorted(kinds.items()))})")
+    if args.latest > 0:
+        print(f"meco_cut: {late} frozen gate nets arrive after {args.latest:.0f} ps at SS or are not timed, "
+              f"and are no boundaries")
+    if args.positions:
+        print(f"meco_cut: {far} functions of the frozen layout have no net within {args.reach:.0f} um "
+              f"of a changed register and are no boundaries")
     for entry in targets:
         print(f"meco_cut: {'new' if entry['new'] else 'changed'} {entry['register']}")
 

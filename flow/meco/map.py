@@ -138,7 +138,9 @@ new_registers = {entry["register"] for entry in cut["targets"] if entry["new"]}
 fanout_limit = int(os.environ.get("MECO_FANOUT", "5"))
 frozen_gate_loads = int(os.environ.get("MECO_FROZEN_GATE_LOADS", "1"))
 cut_kind = {entry["input"]: entry for entry in cut["boundaries"]}
+clone_gates = os.environ.get("MECO_CLONE", "1") == "1"
 buffers = 0
+clones = 0
 changed_fanout = True
 while changed_fanout:
     changed_fanout = False
@@ -154,6 +156,21 @@ while changed_fanout:
         if len(pins) <= limit:
             continue
         groups = [pins[index:index + fanout_limit] for index in range(0, len(pins), fanout_limit)]
+        # A mapped gate drives a share of its loads and copies of it the rest, which adds
+        # no stage; a boundary's net drives them through buffers.
+        source = next((name for name, cell in sorted(cells.items())
+                       if aliases.get(cell["pins"]["Y"], cell["pins"]["Y"]) == net), None)
+        if clone_gates and source is not None:
+            for index, group in enumerate(groups[1:]):
+                clones += 1
+                copy = f"{source}_copy{clones}"
+                output = f"{copy}_net"
+                cells[copy] = {"master": cells[source]["master"],
+                               "pins": dict(cells[source]["pins"], Y=output)}
+                for name, pin in group:
+                    cells[name]["pins"][pin] = output
+            changed_fanout = True
+            break
         for group in groups:
             buffers += 1
             buffer = f"fanout{buffers}"
@@ -163,7 +180,7 @@ while changed_fanout:
                 cells[name]["pins"][pin] = output
         changed_fanout = True
         break
-print(f"meco_map: {buffers} buffers for fanout (at most {fanout_limit} loads a net, "
+print(f"meco_map: {buffers} buffers and {clones} gate copies for fanout (at most {fanout_limit} loads a net, "
       f"{frozen_gate_loads} new loads on a frozen gate)")
 
 # boundary nets and places
@@ -213,6 +230,82 @@ for output, entry in targets.items():
         if inst is None:
             fail(f"no register {entry['register']} in the frozen layout")
         target_inst[output] = inst
+
+# A frozen net that serves as a boundary may have copies down its buffer tree (the
+# placer's and the repair's buffers), each of the same function. The copy whose driver
+# lies nearest the changed registers that read the boundary serves in its place, less
+# a few microns for each buffer on the way, so that the change draws no long wire from
+# a weak frozen gate far away. A copy wired above the ECO's layers is not taken.
+copy_depth_um = float(os.environ.get("MECO_COPY_DEPTH_UM", "5.0"))
+# A register's own output (QN of an x1 scan flop) is the weakest driver of its net, and
+# its frozen paths were closed without the change's loads: a buffered copy of it serves
+# unless that lies this much farther away.
+register_um = float(os.environ.get("MECO_REGISTER_UM", "15.0"))
+
+
+def buffered_copies(net, depth=0):
+    copies = [(net, depth)]
+    if depth >= 8:
+        return copies
+    for iterm in net.getITerms():
+        inst = iterm.getInst()
+        if not iterm.isInputSignal() or inst.getName() in spares or not inst.getMaster().getName().startswith("BUF"):
+            continue
+        for out in inst.getITerms():
+            if out.isOutputSignal() and out.getNet() is not None and out.getNet().getSigType() == "SIGNAL":
+                copies += buffered_copies(out.getNet(), depth + 1)
+    return copies
+
+
+def cone_boundaries(output):
+    found, queue, seen = set(), [output], set()
+    while queue:
+        net = aliases.get(queue[-1], queue[-1])
+        queue.pop()
+        if re.match(r"^b\d+$", net):
+            found.add(net)
+            continue
+        if net not in driver or driver[net] in seen:
+            continue
+        seen.add(driver[net])
+        queue.extend(pin_net for pin, pin_net in cells[driver[net]]["pins"].items() if pin != "Y")
+    return found
+
+
+readers = {}
+for output, inst in target_inst.items():
+    for boundary in cone_boundaries(output):
+        readers.setdefault(boundary, []).append(center(inst))
+fixed_points = [center(inst) for inst in target_inst.values()]
+copies_taken = 0
+for entry in cut["boundaries"]:
+    boundary = entry["input"]
+    if "top_port" in entry or boundary not in boundary_net or boundary not in boundary_place:
+        continue
+    points = readers.get(boundary, fixed_points)
+    goal = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+    best = None
+    for net, depth in buffered_copies(boundary_net[boundary]):
+        if depth > 0 and net.getName() in avoid:
+            continue
+        source = next((iterm.getInst() for iterm in net.getITerms() if iterm.isOutputSignal()), None)
+        if source is None:
+            continue
+        x, y = center(source)
+        cost = math.hypot(x - goal[0], y - goal[1]) + copy_depth_um * depth
+        if source.getMaster().isSequential():
+            cost += register_um
+        if best is None or cost < best[0]:
+            best = (cost, net, (x, y), depth)
+    if best is not None and best[3] > 0:
+        before = math.hypot(boundary_place[boundary][0] - goal[0], boundary_place[boundary][1] - goal[1])
+        print(f"meco_map: boundary {boundary} ({boundary_net[boundary].getName()}) taken from its copy "
+              f"{best[1].getName()}, {best[3]} buffers down, {best[2][0] - goal[0]:+.1f} {best[2][1] - goal[1]:+.1f} um "
+              f"from its readers ({before:.1f} um before)")
+        boundary_net[boundary] = best[1]
+        boundary_place[boundary] = best[2]
+        copies_taken += 1
+print(f"meco_map: {copies_taken} boundaries taken from a buffered copy")
 
 # places: fixed points are boundary drivers and changed registers; new flops and gates
 # move to the mean of their neighbours
@@ -359,9 +452,14 @@ if access_penalty > 0:
     print(f"meco_map: free spares by pins without a free M2 track: {dict(sorted(counts.items()))}")
 
 
-def take(kinds, xy, penalties):
+# A form that ties a spare's input to the other level puts a new pin on a tie net, which
+# must then be routed again whole, so each such input costs more.
+retie_penalty = float(os.environ.get("MECO_RETIE_UM", "4.0"))
+
+
+def take(master, xy, penalties):
     best = None
-    for kind in kinds:
+    for kind, _, ties in forms[master]:
         for inst in free.get(kind, []):
             if inst.getName() in used:
                 continue
@@ -373,6 +471,8 @@ def take(kinds, xy, penalties):
             if best is not None and cost >= best[0]:
                 continue
             cost += crowd_penalty * crowd(inst) + access_penalty * blocked_pins.get(inst.getName(), 0)
+            cost += retie_penalty * sum(1 for pin, level in ties.items()
+                                        if tie_level(inst.findITerm(pin).getNet()) != level)
             if best is None or cost < best[0]:
                 best = (cost, inst, kind)
     return best
@@ -435,27 +535,45 @@ desired = dict(place)
 assignment = {}
 # The cones of changed registers come first: they sit on frozen paths at the registers'
 # D pins, whose slack was closed without them, so they take the spares nearest there.
+order = []
 for output in sorted(targets, key=lambda o: (targets[o]["new"], -len(cone_of[o]))):
-    for name in cone_of[output]:
-        if name in assignment:
-            continue
-        cell = cells[name]
-        kinds = [form[0] for form in forms[cell["master"]]]
-        penalties = {form[0]: (0.0 if index == 0 else substitute_penalty) for index, form in enumerate(forms[cell["master"]])}
-        choice = take(kinds, place[name], penalties)
-        if choice is None:
-            fail(f"no free spare for {name} ({cell['master']})")
-        cost, inst, kind = choice
-        form = next(f for f in forms[cell["master"]] if f[0] == kind)
-        assignment[name] = (inst, form)
-        used[inst.getName()] = name
-        used_boxes.append(inst.getBBox())
-        group_used[spares[inst.getName()][0]] = group_used.get(spares[inst.getName()][0], 0) + 1
-        place[name] = center(inst)
+    order.extend(name for name in cone_of[output] if name not in order)
+# With the slack of each mapped cell from a first assignment (flow/meco/criticality.tcl),
+# the cells with the least slack take their spares first, so that the spares nearest
+# their connections go to the critical paths and the others take what is left.
+if os.environ.get("MECO_SLACK"):
+    slack = {}
+    for line in open(os.environ["MECO_SLACK"]):
+        fields = line.rstrip("\n").split("\t")
+        if len(fields) != 2:
+            fail(f"cannot read the line {line.strip()!r} of {os.environ['MECO_SLACK']}")
+        slack[fields[0]] = float(fields[1])
+    missing = [name for name in order if name not in slack]
+    if missing:
+        fail(f"no slack for {len(missing)} mapped cells, such as {missing[0]}: the first assignment is stale")
+    position = {name: index for index, name in enumerate(order)}
+    order.sort(key=lambda name: (slack[name], position[name]))
+    print(f"meco_map: cells taken by slack, least first ({slack[order[0]]:.1f} to {slack[order[-1]]:.1f} ps)")
+for name in order:
+    cell = cells[name]
+    kinds = [form[0] for form in forms[cell["master"]]]
+    penalties = {form[0]: (0.0 if index == 0 else substitute_penalty) for index, form in enumerate(forms[cell["master"]])}
+    choice = take(cell["master"], place[name], penalties)
+    if choice is None:
+        fail(f"no free spare for {name} ({cell['master']})")
+    cost, inst, kind = choice
+    form = next(f for f in forms[cell["master"]] if f[0] == kind)
+    assignment[name] = (inst, form)
+    used[inst.getName()] = name
+    used_boxes.append(inst.getBBox())
+    group_used[spares[inst.getName()][0]] = group_used.get(spares[inst.getName()][0], 0) + 1
+    place[name] = center(inst)
 
 # rewiring
 changed_nets = set()
 new_nets = {}
+lost = {}
+gained = set()
 
 
 def net_for(name):
@@ -481,19 +599,71 @@ def connect(iterm, net):
         thing.setDoNotTouch(False)
     if old is not None:
         changed_nets.add(old.getName())
+        lost.setdefault(old.getName(), []).append((inst.getName(), iterm.getMTerm().getName()))
         iterm.disconnect()
     iterm.connect(net)
     changed_nets.add(net.getName())
+    gained.add(net.getName())
     for thing, state in touched:
         thing.setDoNotTouch(state)
 
 
-def group_tie(inst, level):
-    group = spares[inst.getName()][0]
-    nets = tie_nets.get((group, level))
-    if not nets:
-        fail(f"group {group} has no tie{'hi' if level == 'high' else 'lo'}")
-    return nets[0]
+# A constant for a spare's input of the other level, or for the inputs of swept logic,
+# comes from a free spare nearby whose tied inputs already give that output (an inverter
+# on a low tie gives high, an XOR2 on two low ties gives low): a short new net then
+# carries it, and no tie net gains a pin, so none is routed again whole.
+constant_loads = int(os.environ.get("MECO_CONSTANT_LOADS", "6"))
+constant_sources = []
+
+
+def constant_output(inst):
+    kind = spares[inst.getName()][1]
+    level = {}
+    for iterm in inst.getITerms():
+        if iterm.isInputSignal():
+            found = tie_level(iterm.getNet())
+            if found is None:
+                return None
+            level[iterm.getMTerm().getName()] = found == "high"
+    functions = {
+        "inv": lambda v: not v["A"], "buf": lambda v: v["A"],
+        "nand2": lambda v: not (v["A"] and v["B"]), "nor2": lambda v: not (v["A"] or v["B"]),
+        "xor2": lambda v: v["A"] != v["B"], "xnor2": lambda v: v["A"] == v["B"],
+        "aoi22": lambda v: not ((v["A1"] and v["A2"]) or (v["B1"] and v["B2"])),
+        "oai22": lambda v: not ((v["A1"] or v["A2"]) and (v["B1"] or v["B2"])),
+    }
+    if kind not in functions:
+        return None
+    return "high" if functions[kind](level) else "low"
+
+
+def local_constant(xy, level):
+    for source in constant_sources:
+        if source["level"] == level and source["loads"] < constant_loads \
+                and math.hypot(source["xy"][0] - xy[0], source["xy"][1] - xy[1]) <= 10.0:
+            source["loads"] += 1
+            return source["net"]
+    best = None
+    for kind, insts in free.items():
+        if kind.startswith("sdfh"):
+            continue
+        for inst in insts:
+            if inst.getName() in used or constant_output(inst) != level:
+                continue
+            distance = math.hypot(center(inst)[0] - xy[0], center(inst)[1] - xy[1])
+            if best is None or distance < best[0]:
+                best = (distance, inst)
+    if best is None:
+        fail(f"no free spare gives a constant {level} near {xy[0]:.1f} {xy[1]:.1f}")
+    inst = best[1]
+    net = odb.dbNet_create(block, f"{prefix}const{len(constant_sources)}_{level}")
+    net.setSigType("SIGNAL")
+    output = next(iterm for iterm in inst.getITerms() if iterm.isOutputSignal())
+    connect(output, net)
+    used[inst.getName()] = f"constant {level}"
+    constant_sources.append({"level": level, "loads": 1, "xy": center(inst), "net": net, "inst": inst})
+    rows.append((inst.getName(), inst.getMaster().getName(), f"constant {level} for inputs of other levels"))
+    return net
 
 
 rows = []
@@ -505,7 +675,7 @@ for name, (inst, form) in sorted(assignment.items()):
     for spare_pin, level in ties.items():
         iterm = inst.findITerm(spare_pin)
         if tie_level(iterm.getNet()) != level:
-            connect(iterm, group_tie(inst, level))
+            connect(iterm, local_constant(center(inst), level))
     output = aliases.get(cell["pins"]["Y"], cell["pins"]["Y"])
     if output in targets:
         net = net_for(cell["pins"]["Y"])
@@ -530,8 +700,8 @@ for output, inst in flop_spare.items():
     inst.setDoNotTouch(True)
     rows.append((inst.getName(), inst.getMaster().getName(), targets[output]["register"]))
 
-# Logic left without a load keeps its place: its inputs move to the nearest spare
-# group's low tie and its output is left open. An input on a net wired above the ECO's
+# Logic left without a load keeps its place: its inputs move to a constant low from a
+# free spare nearby and its output is left open. An input on a net wired above the ECO's
 # layers stays where it is, since taking it off would route that net again there.
 swept = []
 pending = sorted(changed_nets)
@@ -546,10 +716,6 @@ while pending:
         inst = iterm.getInst()
         if inst.getName() in spares or inst.getMaster().isSequential():
             fail(f"net {net_name} of {inst.getName()} is left without a load")
-        x, y = center(inst)
-        group = min((key for key in tie_nets if key[1] == "low"),
-                    key=lambda key: min(math.hypot(center(i.getInst())[0] - x, center(i.getInst())[1] - y)
-                                        for i in tie_nets[key][0].getITerms() if i.isOutputSignal()))
         for input_term in inst.getITerms():
             if input_term.isInputSignal() and input_term.getNet() is not None:
                 previous = input_term.getNet().getName()
@@ -557,7 +723,7 @@ while pending:
                     print(f"meco_map: {inst.getName()}/{input_term.getMTerm().getName()} stays on {previous}, "
                           f"which is wired above the ECO's layers")
                     continue
-                connect(input_term, tie_nets[group][0])
+                connect(input_term, local_constant(center(inst), "low"))
                 pending.append(previous)
         iterm.disconnect()
         swept.append(inst.getName())
@@ -591,6 +757,21 @@ with open(os.path.join(reports, "nets_removed.txt"), "w") as stream:
     for net_name in sorted(changed_nets):
         if block.findNet(net_name) is None:
             stream.write(net_name + "\n")
+# A routed net that only loses pins (a tie net whose spare inputs now serve the change,
+# a net whose load was swept) keeps its wiring less the cuts onto the pins it lost
+# (flow/meco/unroute.py), and is not routed again; the others are.
+trimmed = sorted(name for name in changed_nets if name in lost and name not in gained
+                 and block.findNet(name) is not None and block.findNet(name).getWire() is not None)
+with open(os.path.join(reports, "nets_trimmed.tsv"), "w") as stream:
+    for net_name in trimmed:
+        for inst_name, pin in lost[net_name]:
+            stream.write(f"{net_name}\t{inst_name}\t{pin}\n")
+with open(os.path.join(reports, "nets_route.txt"), "w") as stream:
+    for net_name in sorted(changed_nets):
+        if block.findNet(net_name) is not None and net_name not in trimmed:
+            stream.write(net_name + "\n")
+print(f"meco_map: {len(trimmed)} nets only lose pins and keep their wiring; "
+      f"{sum(1 for n in changed_nets if block.findNet(n) is not None) - len(trimmed)} nets are routed again")
 
 # demand against supply
 reach = float(os.environ.get("MECO_REACH_UM", "40.0"))

@@ -146,6 +146,25 @@ for round_number in range(1, rounds + 1):
     if not named:
         print("meco_route: the violations name no changed net, so no round follows")
         break
+    # The routed nets with a pin within reach of a violation are routed afresh
+    # with those that it names, so that the router has room to go another way.
+    reach = int(float(os.environ.get("MECO_RIPUP_UM", "1.5")) * block.getDbUnitsPerMicron())
+    boxes = [(float(x1), float(y1), float(x2), float(y2)) for x1, y1, x2, y2 in
+             re.findall(r"bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)", report)]
+    dbu = block.getDbUnitsPerMicron()
+    windows = [(int(x1 * dbu) - reach, int(y1 * dbu) - reach, int(x2 * dbu) + reach, int(y2 * dbu) + reach)
+               for x1, y1, x2, y2 in boxes]
+    near = set()
+    for name in to_route - named:
+        for iterm in block.findNet(name).getITerms():
+            box = iterm.getBBox()
+            if any(box.xMin() <= w[2] and w[0] <= box.xMax() and box.yMin() <= w[3] and w[1] <= box.yMax()
+                   for w in windows):
+                near.add(name)
+                break
+    print(f"meco_route: {len(named)} nets named by a violation and {len(near)} routed nets within "
+          f"{reach / dbu:.1f} um of one are routed afresh")
+    named |= near
     patches = read_patches(f"{outputs}.{round_number}", {name.replace("\\", "") for name in to_route - named})
     for name in sorted(to_route - named):
         hold(block.findNet(name))
@@ -157,7 +176,6 @@ for round_number in range(1, rounds + 1):
         for guide in list(net.getGuides()):
             odb.dbGuide_destroy(guide)
     to_route = named
-    print(f"meco_route: {len(named)} changed nets in a violation are routed afresh")
 with open(f"{reports}/meco_route_violations.txt", "w") as stream:
     stream.write(f"{violations}\n")
 with open(f"{outputs}.rounds", "w") as stream:

@@ -1,4 +1,5 @@
-"""Signal nets of the frozen layout with wiring on a layer above the ECO's (openroad -python).
+"""Signal nets of the frozen layout with wiring on a layer above the ECO's (openroad -python),
+and the centre of each instance.
 
 A net whose pins an ECO changes is routed again on the ECO's layers alone, so a net
 with wires or vias above them cannot take part without changing a frozen mask.
@@ -37,6 +38,16 @@ for net in block.getNets():
                 break
     if upper:
         names.append(net.getName())
+# Each instance's centre, for the cone cutter's choice among frozen nets of one function.
+if os.environ.get("MECO_POSITIONS"):
+    dbu = block.getDbUnitsPerMicron()
+    with open(os.environ["MECO_POSITIONS"], "w") as stream:
+        for inst in block.getInsts():
+            if inst.getMaster().getName().startswith(("FILLER", "TAPCELL", "DECAP")):
+                continue
+            box = inst.getBBox()
+            stream.write(f"{inst.getName().replace(chr(92), '')}\t{(box.xMin() + box.xMax()) / 2 / dbu:.2f}\t"
+                         f"{(box.yMin() + box.yMax()) / 2 / dbu:.2f}\n")
 with open(os.environ["MECO_OUT"], "w") as stream:
     for name in sorted(names):
         stream.write(name + "\n")
