@@ -2,8 +2,15 @@ include = ["signoff/hlu_eco2.limits.toml", "signoff/hlu_power_sources.toml"]
 # the patched copy that make feco-src writes for ECO=eco/2
 design = "build/feco/2/src/design.json"
 
-[files]
+# files.synth is the patched synthesis, against which equiv proves the ECO netlist. The
+# rtl check also matches registers through it; since the layout keeps release 2.0's
+# synthesis, whose merged registers differ, rtl is run a second time with
+# -D synth=build/hlu/1_synth.v (make eco-rtl-standin, signoff/pending).
+[vars]
 synth = "build/feco/2/synth/hlu/1_synth.v"
+
+[files]
+synth = "$synth"
 odb = "build/feco/2/layout/hlu/final.odb"
 gds = "build/feco/2/layout/hlu/final.gds"
 
