@@ -121,3 +121,7 @@ Records
 - m1_eco2_layout.rst: the first layout of metal-only ECO 2 on r16's database,
   the route attempts on M2 to M4 that led to opening V4 and M5, its masks,
   its setup miss from the loaded address decode, and its sign-off run.
+- m2_eco2_mapping.rst: trials of ECO 2's cut, spare assignment and route on
+  r16's database: why m1 missed setup, the estimated slack of each way of
+  assigning spares, and the route's violations at each density, which led
+  to the lane's cut of 30 um and 600 ps and its assignment in passes.
