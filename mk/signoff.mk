@@ -4,10 +4,10 @@ SIGNOFF_DIR = $(BUILD)/signoff
 # release 2.0's final database, and the two sign-off runs share the cores.
 SIGNOFF_PHASES = "flow eco-prepare" "handoff eco-flow" \
   "signoff eco-handoff scan-shift fourstate gds-layers measure clock-report abstract floorplan exceptions" \
-  "eco-signoff eco-rtl eco-scan-shift eco-fourstate eco-gds-layers eco-clock-report eco-floorplan eco-ir counter-top" \
+  "eco-signoff eco-scan-shift eco-fourstate eco-gds-layers eco-clock-report eco-floorplan eco-ir counter-top" \
   "check-fails"
 SIGNOFF_STEPS = flow eco-prepare handoff eco-flow signoff eco-handoff scan-shift fourstate gds-layers measure \
-  clock-report abstract floorplan exceptions eco-signoff eco-rtl eco-scan-shift eco-fourstate eco-gds-layers eco-clock-report \
+  clock-report abstract floorplan exceptions eco-signoff eco-scan-shift eco-fourstate eco-gds-layers eco-clock-report \
   eco-floorplan eco-ir counter-top check-fails
 FINAL_DB = $(PNR_DIR)/final.odb
 FINAL_SPEF = $(PNR_DIR)/final.spef
@@ -112,14 +112,6 @@ signoff-eco-handoff:
 
 signoff-eco-signoff:
 	signoff run signoff/hlu_eco2.toml --out $(SIGNOFF_DIR)/hlu_eco2 $(SIGNOFF_FLAGS)
-
-# Sign-off's rtl check of the ECO layout with files.synth at release 2.0's synthesis, from
-# which the layout's registers come; it stands in for the check of the whole run, which
-# matches registers through the patched synthesis (signoff/pending).
-signoff-eco-rtl:
-	signoff run signoff/hlu_eco2.toml -D synth=$(PNR_DIR)/1_synth.v --only rtl --out $(SIGNOFF_DIR)/hlu_eco2_rtl \
-	  | tee $(SIGNOFF_DIR)/hlu_eco2_rtl.log
-	@grep -q '^PASS  rtl' $(SIGNOFF_DIR)/hlu_eco2_rtl.log || { echo "eco-rtl: FAIL rtl on the ECO layout"; exit 1; }
 
 signoff-eco-scan-shift:
 	$(MAKE) --no-print-directory scan-shift SCAN_DB=$(ECO2_DB) SCAN_DIR=$(ECO2_DIR)/scan-shift

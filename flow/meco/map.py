@@ -235,7 +235,8 @@ for output, entry in targets.items():
 # placer's and the repair's buffers), each of the same function. The copy whose driver
 # lies nearest the changed registers that read the boundary serves in its place, less
 # a few microns for each buffer on the way, so that the change draws no long wire from
-# a weak frozen gate far away. A copy wired above the ECO's layers is not taken.
+# a weak frozen gate far away. A net wired above the ECO's layers is not taken, the
+# boundary's own net included (a register's output may be wired on M6).
 copy_depth_um = float(os.environ.get("MECO_COPY_DEPTH_UM", "5.0"))
 # A register's own output (QN of an x1 scan flop) is the weakest driver of its net, and
 # its frozen paths were closed without the change's loads: a buffered copy of it serves
@@ -286,7 +287,7 @@ for entry in cut["boundaries"]:
     goal = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
     best = None
     for net, depth in buffered_copies(boundary_net[boundary]):
-        if depth > 0 and net.getName() in avoid:
+        if net.getName() in avoid:
             continue
         source = next((iterm.getInst() for iterm in net.getITerms() if iterm.isOutputSignal()), None)
         if source is None:
@@ -297,7 +298,10 @@ for entry in cut["boundaries"]:
             cost += register_um
         if best is None or cost < best[0]:
             best = (cost, net, (x, y), depth)
-    if best is not None and best[3] > 0:
+    if best is None:
+        fail(f"boundary {boundary} ({boundary_net[boundary].getName()}) and every buffered copy of it are wired "
+             f"above the ECO's layers")
+    if best[3] > 0:
         before = math.hypot(boundary_place[boundary][0] - goal[0], boundary_place[boundary][1] - goal[1])
         print(f"meco_map: boundary {boundary} ({boundary_net[boundary].getName()}) taken from its copy "
               f"{best[1].getName()}, {best[3]} buffers down, {best[2][0] - goal[0]:+.1f} {best[2][1] - goal[1]:+.1f} um "
