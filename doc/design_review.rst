@@ -533,6 +533,75 @@ and a test or run that covers it.
      - The bring-up steps accept both IDs and say which has the register.
      - HLU integration notes, Register programming after reset
 
+Findings from the trials of ECO 2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run records m1 and m2 found the following in the lane and in the layout that
+it works on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 34 8 33 22
+
+   * - No.
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The cone cutter took the first frozen net by name of each function,
+       a decode net 50 um from the counters driven by an x1 inverter, and
+       loaded it with a long wire: setup at SS missed by 271 ps on m1.
+     - Serious
+     - A frozen gate's net is a boundary only if it arrives by 600 ps at SS
+       and lies within 30 um of a changed register, the nearest net of the
+       function is taken, and the mapping may take a buffered copy of it.
+     - ``meco-arrivals``, ``meco-cut``, ``meco-map``; the estimates of run
+       record m2
+   * - 2
+     - One greedy pass of spare assignment swings the estimated slack at
+       the peak flops between -481 and +226 ps with the share of each group
+       that it may take, since the cells placed last go to far groups.
+     - Serious
+     - The assignment runs in passes ordered by each cell's least slack so
+       far, until an assignment repeats: +112.6 ps after six passes at half
+       of each group.
+     - ``flow/meco/map_passes.py``; run record m2
+   * - 3
+     - The spare groups beside the counters stand among the counter logic,
+       and the router cannot connect much more than half of their cells
+       among the frozen wires: at the density that meets setup, 179 to 259
+       violations remain after a round on M2 to M5, or on M2 to M6, mostly
+       M2 shorts and end-of-line rules in g02 to g05.
+     - Serious
+     - Not fixed. A metal-only change cannot move the spares. The next
+       full-layer release should give the counter spares routing room (a
+       lower local density or groups spread along the strip), and a plan
+       for a change of ECO 2's size should count routing room beside the
+       spares as well as their number.
+     - Run record m2, Route; the route of r17's ECO layout (run record r17)
+   * - 4
+     - Sign-off's ``rtl`` check failed 3,349 registers of m1 (307 registers
+       of the RTL without a partner), while ``equiv`` against the patched
+       netlist passed.
+     - Minor
+     - Not reproduced. The same check with ``files.synth`` at release 2.0's
+       synthesis proved every register of m1 equal to the patched RTL, and
+       on r17's ECO layout the whole run's check passes with the patched
+       synthesis. The cause in m1's netlist was not found.
+     - Sign-off's ``rtl`` on r17's ECO layout (run record r17)
+   * - 5
+     - A register's output taken as a boundary may be wired above the ECO's
+       layers: on r17 the mapping loaded ``command_address[3]``'s output,
+       wired on M6, and the route of that net on M2 to M5 removed a VIA56,
+       so sign-off's ``frozen`` check failed on V5 and M6.
+     - Serious
+     - The mapping takes no net wired above the ECO's layers as a boundary,
+       the boundary's own net included; a buffered copy below them serves,
+       or the mapping fails.
+     - ``frozen`` on r17's ECO layout found it; the mapping was run again
+       with the fix, its route was not (run record r17)
+
 Findings from the review of release 2.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -12,8 +12,9 @@ Release 2.1 (not yet released)
 ------------------------------
 
 Release 2.1 is release 2.0 with metal-only ECO 2, made on the spare cells of
-2.0's final layout. It is not signed off and has no tag. Its first layout is
-run m1, on r16's database.
+2.0's final layout. It is not signed off and has no tag. Its layouts are run
+m1 on r16's database and r17's ECO layout; run m2 holds the trials between
+them.
 
 What changes against release 2.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -24,29 +25,37 @@ What changes against release 2.0
   testbench changes are patches in ``eco/2``. The bench has six new tests,
   run in twelve runs with the old ones (HLU verification,
   OCCUPANCY_PEAK).
-- Layout: 254 spare cells take the new logic (16 flops, 238 gates), and the
-  343 nets whose pins changed are routed again. No cell is added, removed,
-  moved or resized, and the clock tree, pins and outline are 2.0's.
-- Masks: V5, V6, M6 and M7 are unchanged. V1 to V4 and M1 to M5 change. The
-  plan allowed V1 to V3 and M2 to M4. V4 and M5 were opened for the route,
-  which left violations on M2 to M4 alone in the spare strip, and M1 changes
-  with the enclosures of the new V1 vias.
+- Layout (the lane's mapping at commit 80e03be, run m2): 310 spare cells
+  are taken, 16 flops and 283 gates for the new logic and 11 that give
+  constants, and 418 nets change pins, 3 of them removed. Of the 40 that only lose pins, 36
+  keep their wiring less what lands on those pins. No cell is added,
+  removed, moved or resized, and the clock tree, pins and outline are
+  2.0's.
+- Masks: the plan allows V1 to V3 and M2 to M4. Layout m1 also changed V4,
+  M5 (opened for the route, which left violations on M2 to M4 alone in the
+  spare strip) and M1 (the enclosures of the new V1 vias).
 
 Open items
 ~~~~~~~~~~
 
-- Setup at SS misses by 267.7 ps on m1 at sign-off, on paths from the
-  address decode, whose frozen gates the mapping loaded with long wires, and
-  on the comparator, mapped onto x1 spares. Keeping the decode out of the
-  cones alone made it worse (run record m1).
-- The router left 15 violations on m1, which sign-off finds as 12 shorts and
-  26 corner-spacing errors.
-- Sign-off's ``rtl`` check fails on m1 (3,349 registers), while ``equiv``
-  against the patched netlist passes. The cause is not found.
+- The route does not close. At the spare density that meets setup in the
+  placement estimate, 474 violations remained on r17's ECO layout after a
+  round on M2 to M5, and a trial with M6 opened as well left 179 (run
+  records m2 and r17). The spare groups beside the counters stand in a
+  window 73.5% full of cells.
+- Setup at SS misses by 141.9 ps on r17's ECO layout once routed (the
+  flow's extraction after the route's first round), against an estimate of
+  +112.6 ps before the route.
+- r17's ECO route loaded ``command_address[3]``'s output, which is wired on
+  M6, and sign-off's ``frozen`` check failed V5 and M6 on it. The lane now
+  takes a copy of that net below M5; its new mapping has not been routed in
+  a sign-off run.
+- Sign-off's ``rtl`` check, which failed on m1, passes on r17's ECO layout,
+  as does ``equiv``.
 - Static IR drop at tap 3's point is 19.5 mV on VDD before and after the
-  change, and 19.3 mV on VSS after (19.2 before).
+  change on m1, and 19.3 mV on VSS after (19.2 before).
 - The hand-off views of 2.1, the release run and the clean-checkout
-  ``make signoff`` of both levels have not run.
+  ``make signoff`` of both levels have not run to the end.
 
 Release 2.0
 -----------

@@ -119,7 +119,9 @@ trial that kept them, less the cuts onto the pins they lost, converged no
 better at a higher share. Opening M6 as well did not clear the spot either.
 The spare groups beside the counters hold enough cells for the change
 (360 gates, 24 flops), but not the routing room to connect much more than
-half of them among the frozen wires.
+half of them among the frozen wires: in r16's final database that window
+holds 286 spare cells and 839 other cells, 147 of its 200 um2 (73.5%)
+against 48% over the core.
 
 What the lane took from the trials
 ----------------------------------
@@ -136,3 +138,19 @@ What the lane took from the trials
   the check finding a net cut off from its driver).
 - Later route rounds route afresh, with the nets that a violation names,
   every routed net with a pin within 1.5 um of a violation.
+
+The lane after r17
+------------------
+
+r17's ECO layout failed sign-off's ``frozen`` check on V5 and M6: the
+mapping had loaded ``command_address[3]``'s output, a register boundary
+whose net is wired on M6, and the route of that net on M2 to M5 removed a
+VIA56 (run record r17). From commit 80e03be no net wired above the ECO's
+layers serves as a boundary, the boundary's own net included. Run again in
+the trial checkout on r16's database (``make meco-map ECO=eco/2
+THREADS=4``), the mapping takes that boundary from a buffered copy 60 um
+away (``net13933``), and its passes give -70.2, -50.9, -120.5, +38.7,
++94.4, +109.5 and +109.5 ps after a first pass of +67.3 ps; the eighth pass
+is the last allowed. It takes 310 spares (16 flops, 283 gates, 11
+constants) and changes the pins of 418 nets, 3 of them removed; of the 40
+nets that only lose pins, 36 keep their wiring.
