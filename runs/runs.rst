@@ -40,6 +40,8 @@ r15  ECO, GDS, sign-off        8     +5.2     0          +12.1 0        0     63
 r16  2.0 clean run, sign-off   8     +17.5    0          +12.3 0        0     63,180  9,359      10.56%
 r16  2.0, release PASS         8     +17.5    0          +12.3 0        0     63,180  9,359      10.56%
 m1   ECO 2 on r16, sign-off    8     -271.0   -4,034     +13.0 ..       15    63,180  9,359      10.56%
+r17  2.0 rebuilt, sign-off     8     +17.5    0          +12.3 0        0     63,180  9,359      10.56%
+r17e ECO 2 on r17, 1st round   8     -141.9   -1,461     +13.0 ..       474   63,180  9,359      10.56%
 ==== ========================= ===== ======== ========== ===== ======== ===== ======= ========== =======
 
 The cells of t1i are those after the clock tree, before global route's repair.
@@ -53,7 +55,8 @@ OpenRCX parasitics (hold at FF), DRC is the detailed router's count, and the
 sign-off figures are in each record (r10 at sign-off: setup +21.5 ps, hold
 +3.5 ps). m1's slack and hold are those of
 ``flow/meco/final.tcl`` on its read-back database, its DRC count the
-scratch route's. r11's row gives the global-route slack, the clock-tree database's cells and
+scratch route's; r17e's likewise, on the route's first round spliced by
+hand. r11's row gives the global-route slack, the clock-tree database's cells and
 the router's count after its 48th iteration; the run died in detailed route
 with the working session. r12 at sign-off: setup +29.0 ps, hold +7.2 ps, one
 clock item open (port-register skew, ``runs/r12_clean_run.rst``); r12s, r12
@@ -121,6 +124,11 @@ Records
 - m1_eco2_layout.rst: the first layout of metal-only ECO 2 on r16's database,
   the route attempts on M2 to M4 that led to opening V4 and M5, its masks,
   its setup miss from the loaded address decode, and its sign-off run.
+- r17_clean_run.rst: release 2.0 rebuilt from a clean clone, byte for byte
+  r16's and ``SIGNOFF PASS`` again, and ECO 2's lane of run m2 on it: the
+  assignment's passes, the route's 474 violations, setup -141.9 ps once
+  routed, and sign-off's ``frozen`` failure on V5 and M6 that led to commit
+  80e03be.
 - m2_eco2_mapping.rst: trials of ECO 2's cut, spare assignment and route on
   r16's database: why m1 missed setup, the estimated slack of each way of
   assigning spares, and the route's violations at each density, which led
