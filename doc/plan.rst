@@ -1348,7 +1348,9 @@ The mapping follows a few rules that the layout imposes:
 - A boundary may be taken from a copy of its net further down the frozen
   buffer tree (the same function), the one whose driver lies nearest the
   changed registers that read it, at 5 um for each buffer on the way and
-  15 um for a register's own output, the weakest driver of its net.
+  15 um for a register's own output, the weakest driver of its net. No net
+  wired above the ECO's layers serves, a register's own output included;
+  if every copy is, the mapping fails.
 - An input tied to the other level, and each input of swept logic, takes its
   constant from a free spare nearby whose tied inputs already give it (an
   inverter on a low tie gives high, an XOR2 on two low ties gives low), on a
