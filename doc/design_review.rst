@@ -599,8 +599,9 @@ it works on.
      - The mapping takes no net wired above the ECO's layers as a boundary,
        the boundary's own net included; a buffered copy below them serves,
        or the mapping fails.
-     - ``frozen`` on r17's ECO layout found it; the mapping was run again
-       with the fix, its route was not (run record r17)
+     - ``frozen`` on r17's ECO layout found it; on the layout of the mended
+       mapping, routed for one round, ``frozen`` passes 10 of 10 (run record
+       m2, The lane after r17)
 
 Findings from the review of release 2.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -48,8 +48,9 @@ Open items
   +112.6 ps before the route.
 - r17's ECO route loaded ``command_address[3]``'s output, which is wired on
   M6, and sign-off's ``frozen`` check failed V5 and M6 on it. The lane now
-  takes a copy of that net below M5; its new mapping has not been routed in
-  a sign-off run.
+  takes a copy of that net below M5. Its new mapping, routed for one round
+  in run m2, keeps every base layer and V5 to M7 (``frozen`` 10 of 10), but
+  has 451 router violations and misses setup at SS by 96.4 ps.
 - Sign-off's ``rtl`` check, which failed on m1, passes on r17's ECO layout,
   as does ``equiv``.
 - Static IR drop at tap 3's point is 19.5 mV on VDD before and after the

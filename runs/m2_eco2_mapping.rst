@@ -154,3 +154,18 @@ away (``net13933``), and its passes give -70.2, -50.9, -120.5, +38.7,
 is the last allowed. It takes 310 spares (16 flops, 283 gates, 11
 constants) and changes the pins of 418 nets, 3 of them removed; of the 40
 nets that only lose pins, 36 keep their wiring.
+
+The new mapping was then routed there for one round (``make meco-final
+ECO=eco/2 THREADS=8 MECO_ROUTE_ROUNDS=1``): 379 nets, violations by
+iteration 5,643, 2,504, 2,035, 1,560, 1,345, 1,195, 1,123, 1,060, 956,
+935, 779, 637, 543, 509, 470, 456 and 451 at the end. ``flow/meco/final.tcl``
+on the result gives setup at SS of -96.4 ps (TNS -720.7 ps) and hold at FF
+of +13.0 ps; the worst path runs from ``command_address[2]`` to
+``counter_low_read[3]`` through a NAND2 spare driving 40.6 fF and two hops
+to groups g27 and g19. Sign-off on that layout (``--only frozen,goals``):
+``frozen`` passes 10 of 10 (base layers, ports, pins, pin order, outline,
+clock tree, and no change on V5, V6, M6 or M7), and the goals pass for
+``cells_added``, ``cells_removed``, ``cells_moved`` and ``cells_resized``
+(0 each) and ``nets_rerouted`` (418, at most 418); the goals on bench and
+die figures had no figures in that partial run.
+
