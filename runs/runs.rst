@@ -42,6 +42,7 @@ r16  2.0, release PASS         8     +17.5    0          +12.3 0        0     63
 m1   ECO 2 on r16, sign-off    8     -271.0   -4,034     +13.0 ..       15    63,180  9,359      10.56%
 r17  2.0 rebuilt, sign-off     8     +17.5    0          +12.3 0        0     63,180  9,359      10.56%
 r17e ECO 2 on r17, 1st round   8     -141.9   -1,461     +13.0 ..       474   63,180  9,359      10.56%
+m2r  ECO 2 mended, 1st round   8     -96.4    -721       +13.0 ..       451   63,180  9,359      10.56%
 ==== ========================= ===== ======== ========== ===== ======== ===== ======= ========== =======
 
 The cells of t1i are those after the clock tree, before global route's repair.
@@ -56,7 +57,8 @@ sign-off figures are in each record (r10 at sign-off: setup +21.5 ps, hold
 +3.5 ps). m1's slack and hold are those of
 ``flow/meco/final.tcl`` on its read-back database, its DRC count the
 scratch route's; r17e's likewise, on the route's first round spliced by
-hand. r11's row gives the global-route slack, the clock-tree database's cells and
+hand, and m2r's (run m2, the mapping of commit 80e03be on r16's database)
+from ``make meco-final`` with one route round. r11's row gives the global-route slack, the clock-tree database's cells and
 the router's count after its 48th iteration; the run died in detailed route
 with the working session. r12 at sign-off: setup +29.0 ps, hold +7.2 ps, one
 clock item open (port-register skew, ``runs/r12_clean_run.rst``); r12s, r12
