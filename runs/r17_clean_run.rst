@@ -105,8 +105,8 @@ The route's first round (16 iterations on M2 to M5) ended with 474
 violations. Its second round routed afresh the 159 nets that a violation
 named and the 205 with a pin within 1.5 um of one; after ten iterations it
 stood at 1,335 violations, and it was stopped there (step ``eco-flow``
-fails), since it could not beat the first round within the session and
-the first round had already shown the fault below.
+fails), since it was not beating the first round and the first round had
+already shown the fault below.
 
 The first round's wiring, spliced and read back by hand outside the step
 (``flow/meco/splice.py``, ``join.py`` and ``final.tcl`` as the lane runs
@@ -146,5 +146,5 @@ Not run
 ``eco-handoff``, ``eco-signoff`` as a whole, the ECO's own checks
 (``eco-scan-shift``, ``eco-fourstate``, ``eco-gds-layers``,
 ``eco-clock-report``, ``eco-floorplan``, ``eco-ir``), ``counter-top`` and
-``check-fails``: the ECO layout does not route, and the session's time ran
-out. Release 2.1's views were not built.
+``check-fails``: the ECO layout does not route, and the time left for the
+run did not allow them. Release 2.1's views were not built.
