@@ -57,6 +57,10 @@ Open items
   change on m1, and 19.3 mV on VSS after (19.2 before).
 - The hand-off views of 2.1, the release run and the clean-checkout
   ``make signoff`` of both levels have not run to the end.
+- CI passes all 7 steps at commit 5e6ab65 from a clean clone with an empty
+  HOME, but takes 1,585 s on an otherwise idle build machine, over its 20
+  minutes; the two bench runs, of release 2.0 and of the patched copy, take
+  about 1,500 s each side by side.
 
 Release 2.0
 -----------
