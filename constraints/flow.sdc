@@ -15,11 +15,13 @@ set_input_delay {*}$register_side -max $scan_budget -add_delay $scan_controls
 set_false_path -from [get_clocks clk] -through $scan_controls -to [get_clocks reg_clk]
 # a scan control launched on reg_clk is captured on reg_clk only
 set_false_path -from [get_clocks reg_clk] -through $scan_controls -to [get_clocks clk]
-# Setup from the scan controls is left to the shift mode at sign-off, where
-# both clocks run at 10 ns. In functional operation they are held at 0, and
-# timing their 8,400-pin fanout at the 1.111 ns period only sends setup repair
-# after paths that never switch at that rate. Hold stays, so shift paths are
-# still repaired for hold.
+# No setup from the scan controls here: in functional operation both are held
+# at 0, and timing their 8,400-pin fanout at the 1.111 ns period only sends
+# setup repair after paths that never switch at that rate. Sign-off's shift
+# mode times setup and hold from scan_en at both clocks' 10 ns; scan_mode is
+# static for the whole test, held at 1 there, and is timed in no mode. Hold
+# stays here, so that placement, the clock tree and the routed ECO repair the
+# paths from both for hold.
 set_false_path -setup -from $scan_controls
 
 source constraints/crossings.sdc

@@ -137,9 +137,10 @@ report_checks -path_delay max -group_count 20 -format full_clock_expanded \
 report_wns -digits 1
 report_tns -digits 1
 report_worst_slack -max -digits 1
-# scan_en and scan_mode are left free in the flow constraints, so their paths to every
-# SE pin and through the reset bypass are timed at the functional period as well. The
-# paths of functional mode alone are reported apart.
+# scan_en and scan_mode are left free in the flow constraints, which time their paths to
+# every SE pin and through the reset bypass for hold alone (setup from them is timed by
+# sign-off's shift mode, scan_en only). The paths of functional mode alone are reported
+# apart.
 set functional_starts [all_registers -clock_pins]
 foreach port [all_inputs -no_clocks] {
   if {[get_full_name $port] ni {scan_en scan_mode}} {

@@ -1,48 +1,62 @@
 SIGNOFF_DIR = $(BUILD)/signoff
 # Steps of one phase run side by side; a phase starts when the one before has ended.
-# The ECO's synthesis and cones need only the frozen RTL and netlist, its layout needs
-# release 2.0's final database, and the two sign-off runs share the cores.
-SIGNOFF_PHASES = "flow eco-prepare" "handoff eco-flow" \
-  "signoff eco-handoff scan-shift fourstate gds-layers measure clock-report abstract floorplan exceptions" \
-  "eco-signoff eco-scan-shift eco-fourstate eco-gds-layers eco-clock-report eco-floorplan eco-ir counter-top" \
+# make signoff signs off release 2.0's layout (level hlu) with the own checks.
+SIGNOFF_PHASES = "flow" "handoff" \
+  "signoff scan-shift fourstate gds-layers measure clock-report abstract floorplan exceptions counter-top" \
   "check-fails"
-SIGNOFF_STEPS = flow eco-prepare handoff eco-flow signoff eco-handoff scan-shift fourstate gds-layers measure \
-  clock-report abstract floorplan exceptions eco-signoff eco-scan-shift eco-fourstate eco-gds-layers eco-clock-report \
-  eco-floorplan eco-ir counter-top check-fails
+SIGNOFF_STEPS = flow handoff signoff scan-shift fourstate gds-layers measure clock-report abstract floorplan \
+  exceptions counter-top check-fails
+# make signoff-eco2 runs metal-only ECO 2 (release 2.1, not closed) on the layout that
+# make signoff built and signed off: its synthesis, mapping and route, then its sign-off
+# and own checks. Its static-drop step reads make signoff's IR results.
+SIGNOFF_ECO2_PHASES = "eco-prepare" "eco-flow" \
+  "eco-handoff eco-signoff eco-scan-shift eco-fourstate eco-gds-layers eco-clock-report eco-floorplan" \
+  "eco-ir eco-check-fails"
+SIGNOFF_ECO2_STEPS = eco-prepare eco-flow eco-handoff eco-signoff eco-scan-shift eco-fourstate eco-gds-layers \
+  eco-clock-report eco-floorplan eco-ir eco-check-fails
 FINAL_DB = $(PNR_DIR)/final.odb
 FINAL_SPEF = $(PNR_DIR)/final.spef
 SLVT_LIMIT_PCT = 32
 
-# Every step runs even when an earlier one fails. Each outcome goes to
-# build/signoff/steps and each log to build/signoff/logs. With SIGNOFF_DRY_RUN=1
-# every step only prints its commands.
-.PHONY: signoff signoff-step
-signoff:
+# Every step runs even when an earlier one fails. Each outcome goes to the phases'
+# steps file in build/signoff and each log to build/signoff/logs. With
+# SIGNOFF_DRY_RUN=1 every step only prints its commands.
+# run_phases: phases, steps, steps file
+define run_phases
 	@mkdir -p $(SIGNOFF_DIR)/logs
-	@rm -f $(SIGNOFF_DIR)/steps
-	@for phase in $(SIGNOFF_PHASES); do \
+	@rm -f $(SIGNOFF_DIR)/$(3)
+	@for phase in $(1); do \
 	  for step in $$phase; do \
-	    $(MAKE) --no-print-directory signoff-step STEP=$$step & \
+	    $(MAKE) --no-print-directory signoff-step STEP=$$step STEPS_FILE=$(3) & \
 	  done; \
 	  wait; \
 	done
 	@echo "signoff summary"
 	@while read -r step outcome seconds; do \
 	  printf '%-18s %-4s %7s s  %s\n' $$step $$outcome $$seconds "$$(grep -v '^make\[' $(SIGNOFF_DIR)/logs/$$step.log | tail -n 1)"; \
-	done <$(SIGNOFF_DIR)/steps
-	@test $$(wc -l <$(SIGNOFF_DIR)/steps) -eq $(words $(SIGNOFF_STEPS))
-	@! grep -q ' fail ' $(SIGNOFF_DIR)/steps
+	done <$(SIGNOFF_DIR)/$(3)
+	@test $$(wc -l <$(SIGNOFF_DIR)/$(3)) -eq $(words $(2))
+	@! grep -q ' fail ' $(SIGNOFF_DIR)/$(3)
+endef
+
+STEPS_FILE ?= steps
+.PHONY: signoff signoff-eco2 signoff-step
+signoff:
+	$(call run_phases,$(SIGNOFF_PHASES),$(SIGNOFF_STEPS),steps)
+
+signoff-eco2:
+	$(call run_phases,$(SIGNOFF_ECO2_PHASES),$(SIGNOFF_ECO2_STEPS),eco2_steps)
 
 signoff-step:
 	@echo "signoff: $(STEP) started"
 	@start=$$(date +%s); \
 	if $(MAKE) --no-print-directory $(if $(filter 1,$(SIGNOFF_DRY_RUN)),-n) signoff-$(STEP) \
 	  >$(SIGNOFF_DIR)/logs/$(STEP).log 2>&1; then outcome=pass; else outcome=fail; fi; \
-	echo "$(STEP) $$outcome $$(( $$(date +%s) - start ))" >>$(SIGNOFF_DIR)/steps; \
+	echo "$(STEP) $$outcome $$(( $$(date +%s) - start ))" >>$(SIGNOFF_DIR)/$(STEPS_FILE); \
 	echo "signoff: $(STEP) $$outcome"
 
 # rebuild to GDS
-.PHONY: $(addprefix signoff-,$(SIGNOFF_STEPS))
+.PHONY: $(addprefix signoff-,$(SIGNOFF_STEPS) $(SIGNOFF_ECO2_STEPS))
 signoff-flow:
 	$(MAKE) --no-print-directory gds
 
@@ -90,6 +104,9 @@ signoff-counter-top:
 
 signoff-check-fails:
 	$(MAKE) --no-print-directory own-check-fails
+
+signoff-eco-check-fails:
+	$(MAKE) --no-print-directory eco2-check-fails
 
 # metal-only ECO 2 on the final layout (release 2.1)
 ECO2 = eco/2
@@ -168,10 +185,15 @@ check-slvt-fails: floorplan
 # failing cases of the project's own checks
 # Every case runs even when an earlier one does not fail as it must.
 OWN_CHECK_FAILS = platform-check-fails port-arcs-fails fourstate-fails check-floorplan-fails check-floorplan-spares-fails \
-  check-floorplan-eco-fails meco-trim-fails check-slvt-fails scan-shift-fails \
+  check-slvt-fails scan-shift-fails \
   clock-report-fails check-gds-layers-fails check-abstract-fails check-abstract-supply-fails \
   check-timing-model-fails check-manifest-fails check-handoff-sdc-fails compare-models-fails feco-src-fails
-.PHONY: own-check-fails
+# the cases that need ECO 2's mapping and layout
+ECO2_CHECK_FAILS = check-floorplan-eco-fails meco-trim-fails
+.PHONY: own-check-fails eco2-check-fails
+eco2-check-fails:
+	@$(MAKE) --no-print-directory own-check-fails OWN_CHECK_FAILS="$(ECO2_CHECK_FAILS)"
+
 own-check-fails:
 	@missed=; \
 	for case in $(OWN_CHECK_FAILS); do \

@@ -19,10 +19,15 @@ set_timing_derate -late -net_delay 1.05
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_256x256]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_256x256]
 
-# Shift mode selects the scan inputs and bypasses the reset synchronizers.
-set_case_analysis 1 [get_ports {scan_en scan_mode}]
+# Test mode: scan_mode is held at 1 for the whole test and bypasses the reset
+# synchronizers. scan_en stays free, so that this mode times both shift (scan_en
+# at 1) and capture (scan_en at 0) at the scan clocks' 10 ns, and times the
+# scan-enable tree from its pin to every SE pin and clock gate test enable for
+# setup and hold.
+set_case_analysis 1 [get_ports scan_mode]
 
-# The tester holds both resets released while the chains shift.
+# The tester holds both resets released for the whole test, shift and
+# capture, so the reset bypass carries no transition.
 set_case_analysis 1 [get_ports {rst_n reg_rst_n}]
 
 set lookup_budget 4000
@@ -96,6 +101,19 @@ set_input_delay -clock clk -min 0 [get_ports rst_n]
 set_input_delay -clock clk -max $reset_budget [get_ports rst_n]
 set_input_delay -clock reg_clk -min 0 [get_ports reg_rst_n]
 set_input_delay -clock reg_clk -max $reset_budget [get_ports reg_rst_n]
+
+# scan_en reaches the flops and clock gates of both clocks. ports.sdc times it
+# against clk; the tester drives it within the same budget of reg_clk as well,
+# so it is also timed against reg_clk, and a path is never timed from one
+# clock to the other.
+set scan_enable [get_ports scan_en]
+set_input_delay {*}$register_side -min 0 -add_delay $scan_enable
+set_input_delay {*}$register_side -max $scan_budget -add_delay $scan_enable
+# scan_en launched against clk is captured on clk only
+set_false_path -from [get_clocks clk] -through $scan_enable -to [get_clocks reg_clk]
+# scan_en launched against reg_clk is captured on reg_clk only
+set_false_path -from [get_clocks reg_clk] -through $scan_enable -to [get_clocks clk]
+
 # constraints/crossings.sdc
 # register port crossings
 # Every crossing between clk and reg_clk is inside the register port. Each is
