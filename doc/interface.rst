@@ -34,6 +34,11 @@ Port            Dir   Width Description
 In functional operation ``scan_en`` and ``scan_mode`` are held at 0 and
 ``scan_in`` is ignored. Before scan insertion ``scan_out`` is driven to 0.
 
+The timing and the reset lengths of this specification hold for ``clk`` at
+900 MHz and ``reg_clk`` at 250 MHz, in any phase relation. Other
+frequencies are outside the specification, except both clocks at up to
+100 MHz in scan test.
+
 Lookup lanes
 ~~~~~~~~~~~~
 
@@ -105,11 +110,11 @@ two edges before the edge at which ``upd_done`` is sampled.
 Let P(t) be the number of keys taken up to edge t, update keys included, that
 are not issued by edge t + 1, and Q(t) the number taken up to edge t that are
 not retired by edge t. Let A(t) be 2 if the readies are 1 at edge t + 1,
-otherwise 1 if an update waits to be taken, otherwise 0. While
+otherwise 1 if an update waits after edge t, otherwise 0. While
 ``CTRL.ENABLE`` is 1 and no table clear is pending or running, the readies are
 1 at edge t + 2 exactly when P(t) + A(t) + 2 is at most ``WINDOW_DEPTH`` + 1,
-Q(t) + A(t) + 2 is at most 32, and no update waits that is not taken at
-edge t + 1.
+Q(t) + A(t) + 2 is at most 32, and every update that waits after edge t is
+taken at edge t + 1.
 
 An update with a defined operation waits from the edge at which it is accepted
 until its key is taken. The key is taken at edge t + 1 exactly when it waits
@@ -142,11 +147,13 @@ Port            Dir   Width Description
 =============== ===== ===== ==========================================================
 
 An update is accepted at a rising edge of ``clk`` where ``upd_valid`` and
-``upd_ready`` are both 1. Only one update is in progress at a time:
-``upd_ready`` falls after an acceptance and stays 0 at least until ``upd_done``
-has been 1. The table manager must accept ``upd_done`` at any edge. Like the
-lookup readies, ``upd_ready`` is 0 in reset, while ``CTRL.ENABLE`` is 0 and
-while a table clear is pending or running.
+``upd_ready`` are both 1. As on the lanes, the table manager may change or
+withdraw an update that has not been accepted. Only one update is in
+progress at a time: ``upd_ready`` falls after an acceptance and is 1 again
+at the edge after the one at which ``upd_done`` is sampled, unless it is held
+at 0 as below. The table manager must accept ``upd_done`` at any edge. Like
+the lookup readies, ``upd_ready`` is 0 in reset, while ``CTRL.ENABLE`` is 0
+and while a table clear is pending or running.
 
 ======== ============ ==============================================================
 ``op``   Name         Action
@@ -237,6 +244,9 @@ Delete
   If the key matches a slot, that slot is written to all zeros
   (``DELETED``), otherwise nothing changes (``NOT_FOUND``).
 
+Where stored errors make several slots match, insert and delete act on the
+slot that a lookup returns.
+
 A write stores the whole bucket. Only the written slot gets new parity. The
 other three slots are written back exactly as they were read, so an error in
 them stays visible.
@@ -254,7 +264,7 @@ Address     Name            Access Description
 ``0x000``   ``ID``          RO     Constant: ``0x484C5502`` from release 2.1 on, ``0x484C5501`` before (below)
 ``0x004``   ``CTRL``        RW     Bit 0 ``ENABLE``; reset value 0
 ``0x008``   ``STATUS``      RO     Engine state (below)
-``0x00C``   ``CLEAR``       WO     Writing 1 to bit 0 requests a table clear
+``0x00C``   ``CLEAR``       WO     Writing 1 to bit 0 requests a table clear; reads 0
 ``0x010``   ``ERRINJ``      RW     Parity error injection (below)
 ``0x020``   ``LOOKUPS``     RO     Lookup results returned
 ``0x024``   ``HITS``        RO     Lookup results returned with hit
@@ -275,7 +285,7 @@ Address     Name            Access Description
 Bit   Name             Meaning
 ===== ================ ===========================================================
 0     ``CLEAR_BUSY``   A table clear is pending or running
-1     ``IDLE``         No key or update is in the window, pipeline or reorder buffer
+1     ``IDLE``         No key is in the window, pipeline or reorder buffer, and no update is in progress
 2     ``OPEN``         The lookup and update ports are open (readies may be 1)
 ===== ================ ===========================================================
 
@@ -405,8 +415,9 @@ A table clear requested while an update is in progress
   ``INSERTED`` is counted and then cleared with its entry. At the specified
   clocks this case does not arise, because a clear needs two register writes
   (``ENABLE`` to 0, then ``CLEAR`` or a seed) and an update accepted before
-  ``ENABLE`` fell finishes before the second is carried out. It arises with a
-  faster register port clock.
+  ``ENABLE`` fell finishes before the second is carried out. It could arise
+  only with a faster register port clock, which is outside the
+  specification.
 
 A write to ``OCCUPANCY_PEAK`` and a finishing update (new in release 2.1)
   A write to ``0x03C`` carried out at the edge at which an update changes
@@ -430,8 +441,11 @@ An update finishing at a table clear's start (new in release 2.1)
 Register accesses against the engine
   A register write takes effect at one core cycle. A seed write while
   ``ENABLE`` is 1 and a ``CLEAR`` write while ``ENABLE`` is 1 are ignored.
-  Clearing ``ENABLE`` closes the lookup and update ports at the next edge;
-  keys and an update already accepted finish.
+  A ``CTRL`` write carried out at edge w changes the readies at edge w + 1.
+  After a write of 0 to ``ENABLE``, a key or an update can still be
+  accepted at edge w + 1 and none later; keys and an update already
+  accepted finish. A write of 1 opens the ports the same way, with the first
+  acceptance at edge w + 2.
 
 Resets
 ------

@@ -170,6 +170,11 @@ The pipeline model leaves out:
   until it ends. The message model covers enable and clear in service.
 * parity, ``ERRINJ``, reserved operations, counters, resets in service and the
   register port.
+* the interface's grant (Issue and ready timing). The model issues the
+  oldest key that is not blocked as the first key, and the oldest other
+  unblocked key that does not conflict with it as the second, an update key
+  included. Where an update write blocks the oldest key, the interface
+  issues at most one key, and its second key is never an update key.
 
 Message model
 -------------
@@ -265,8 +270,8 @@ model uses, with the test that should cover it.
    accepted but not yet written into the window against the window depth.
    Test: the directed conflict run checks that no result is lost at the
    largest depth.
-2. Retirements are counted in the cycle in which they happen. The plan
-   allows them to be counted a cycle late, which the model does not cover.
+2. Retirements are counted in the cycle in which they happen, as in the
+   design (HLU design plan, Reorder buffer).
 3. A held update is injected at the first edge after its acceptance at which
    the window and the reorder buffer each have room for one key, ahead of
    lookups. The injection does not wait for ``CTRL.ENABLE`` or for a pending
@@ -276,10 +281,13 @@ model uses, with the test that should cover it.
    write ``CLEAR`` in the cycle after an update is accepted; ``upd_done``
    must follow and the clear must then run.
 4. In the cycle in which the grant blocks a bank for an update write, every
-   window entry that uses that bank is not eligible, and the oldest eligible
-   entry is issued as the first key, so a younger key can pass a blocked
-   oldest one. The plan says only that no key using the bank is issued.
-   The oldest is held back for that one cycle only. Test: insert a key, and
+   window entry that uses that bank is blocked. The grant issues the oldest
+   pending key unless it is blocked, together with the oldest other pending
+   key that is not an update key, is not blocked and does not conflict with
+   the oldest (HLU interface, Issue and ready timing). With the oldest
+   blocked, at most one key is issued, so a younger key can pass a blocked
+   oldest one. The oldest is held back for that one cycle only. The
+   pipeline model keeps a grant of its own here (Pipeline model). Test: insert a key, and
    offer two lookups on the written bank so that they reach the grant in the
    announce cycle; both results must come back in order, one cycle later.
 5. A key can wait longer than ``WINDOW_DEPTH`` extra cycles if update writes
@@ -294,8 +302,9 @@ model uses, with the test that should cover it.
    ``res1_valid`` alone. Test: lookup, update, lookup issued so that all
    three finish together; the checker asserts that ``res1_valid`` implies
    ``res0_valid``.
-7. ``upd_ready`` rises in the cycle after the edge at which ``upd_done`` is
-   sampled, and it does not depend on window or reorder room.
+7. ``upd_ready`` is 1 at the edge after the one at which ``upd_done`` is
+   sampled, as the interface states (Update port), and it does not depend
+   on window or reorder room.
 8. The result check is made when the result is written into the reorder
    buffer, against the updates accepted until then. This is stricter than the
    interface rule, which counts until the result is sampled, and a correct

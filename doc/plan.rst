@@ -162,12 +162,14 @@ index, read it once and send it to both lanes.
 
 Pending keys are kept in age order, with the oldest in the first position, and
 issued keys are squeezed out as the queue moves down, so the grant needs no
-age search. Each cycle the grant issues the oldest pending key, and the oldest
-other key that does not conflict with it. A key is issued to all four
-subtables in the same cycle. In a cycle in which an update writes a bank, no
-key that uses that bank is issued. If the oldest key is blocked in this way,
-the oldest key that is not blocked is issued instead, so a younger key can
-pass a blocked older one. An update's probe is issued only as the oldest
+age search. Each cycle the grant issues the oldest pending key unless an
+update write blocks it, together with the oldest other pending key that is
+not an update key, is not blocked and does not conflict with the oldest
+(HLU interface, Issue and ready timing). A key is issued to all four
+subtables in the same cycle. In a cycle in which an update writes a bank,
+every key that uses that bank is blocked. With the oldest key blocked, at
+most one key is issued, and it does not conflict with the oldest, so a
+younger key can pass a blocked older one. An update's probe is issued only as the oldest
 key, on lane 0, so each subtable needs one probe path. A deferred key competes again in the next cycle.
 Because the oldest key is issued whenever it is not blocked by a write, a key
 waits only behind keys that are older than itself. It waits at most
@@ -462,10 +464,8 @@ The buffer never overflows. The readies are registers, and the ready that
 holds for the edge t+1 is computed from the free entries after edge t. It
 is 1 only when at least two entries are free. At most two keys are accepted
 at edge t+1, so the free count never goes below zero, whatever the pattern
-of deferrals. Retirements at edge t may be counted a cycle late, which keeps
-the path from the reorder buffer to the west pins short and costs
-throughput but never safety. The same rule holds for
-the window. Retirement never stops for good, because the oldest pending key
+of deferrals. Retirements at edge t are counted at once, in the free count
+after edge t. The same rule holds for the window. Retirement never stops for good, because the oldest pending key
 is issued at the first cycle in which no update write blocks it, and its
 result returns after the fixed pipeline depth.
 
@@ -480,7 +480,7 @@ the lanes stall instead, and every result leaves in order.
 For throughput, a key holds its entry from acceptance at edge 0 until
 retirement at edge 7. At two keys per cycle without conflicts, 14 numbers
 are outstanding after each edge, and the readies ask for two more, so 16
-entries keep the lanes open, or 18 if retirements are counted a cycle late.
+entries keep the lanes open.
 The remaining 14 entries hold results that wait behind a deferred key,
 seven cycles of them at two keys per cycle.
 
