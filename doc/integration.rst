@@ -379,10 +379,15 @@ Chain       Ports                      Clock        Flops (r16)
 =========== ========================== ============ ======================
 
 ``scan_mode`` is held at 1 for the whole test and passes both resets from the
-pins, so both resets must be held deasserted during shift. ``scan_en`` is 1
-while shifting and enables every clock gate. Both clocks shift at up to 100
-MHz, and capture is timed as in functional mode. The macros are not scanned.
-In functional operation ``scan_en`` and ``scan_mode`` are tied to 0.
+pins, so both resets must be held deasserted for the whole test, shift and
+capture; no mode times the reset bypass. ``scan_en`` is 1 while shifting,
+which also enables every clock gate, and 0 for capture. Both clocks shift and
+capture at up to 100 MHz, and the sign-off mode ``shift`` times both at that
+rate, ``scan_en`` included: it may change up to 4.0 ns after either clock's
+edge (Port timing budgets), and its tree reaches every SE pin and clock gate
+test enable within the cycle. The capture paths are also timed at the
+functional clocks. The macros are not scanned. In functional operation
+``scan_en`` and ``scan_mode`` are tied to 0.
 
 Register map
 ------------

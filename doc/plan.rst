@@ -496,9 +496,15 @@ Clock       ``func``              ``shift``   Domain
 =========== ===================== =========== ==================================
 
 The two clocks are asynchronous. The modes are ``func`` and ``shift``. In
-``func`` the case analysis holds ``scan_en`` and ``scan_mode`` at 0. In
-``shift`` both are 1 and both clocks run at 100 MHz. Capture is timed by the
-functional mode. The specification's uncertainty of 35 ps for setup and 8 ps
+``func`` the case analysis holds ``scan_en`` and ``scan_mode`` at 0. ``shift``
+is the test mode: both clocks run at 100 MHz, ``scan_mode`` and both resets
+are held at 1, and ``scan_en`` is free. It therefore times shift and capture
+at 100 MHz, with the scan-enable tree from its pin to every SE pin and clock
+gate test enable, for setup and hold at SS and FF. ``scan_en`` is timed
+against each clock and never from one clock to the other. The capture paths
+are also timed at the functional clocks by ``func``. ``scan_mode`` is static
+for the whole test and is timed in no mode, and the flow's own view times
+the scan controls for hold only. The specification's uncertainty of 35 ps for setup and 8 ps
 for hold applies to both clocks in both modes.
 
 Clock gates
@@ -1496,7 +1502,11 @@ Target                               Result
 ``make integration-tables RUN=NAME`` Pin map, clock trees and Vt mix of the integration
                                      notes, from a finished build
 ``make signoff``                     Everything from a clean checkout, then the sign-off
-                                     run and the project's own checks
+                                     run of ``hlu`` and the project's own checks
+``make signoff-eco2``                ECO 2 (release 2.1, not closed) on the layout that
+                                     ``make signoff`` built: its synthesis, mapping and
+                                     route, then sign-off of ``hlu_eco2`` and its own
+                                     checks
 ``make clock-report``                The clock targets at SS, TT and FF on a database
                                      (the tree stage's by default)
 ``make spares``                      Every spare cell with its group, master and place
