@@ -104,15 +104,20 @@ set_input_delay -clock reg_clk -max $reset_budget [get_ports reg_rst_n]
 
 # scan_en reaches the flops and clock gates of both clocks. ports.sdc times it
 # against clk; the tester drives it within the same budget of reg_clk as well,
-# so it is also timed against reg_clk, and a path is never timed from one
-# clock to the other.
+# so it is also timed against reg_clk. The two clocks have no fixed phase, so a
+# path from one clock's budget to the other clock's flops is bounded by one
+# scan period, as the register port's crossings are, without hold.
 set scan_enable [get_ports scan_en]
 set_input_delay {*}$register_side -min 0 -add_delay $scan_enable
 set_input_delay {*}$register_side -max $scan_budget -add_delay $scan_enable
-# scan_en launched against clk is captured on clk only
-set_false_path -from [get_clocks clk] -through $scan_enable -to [get_clocks reg_clk]
-# scan_en launched against reg_clk is captured on reg_clk only
-set_false_path -from [get_clocks reg_clk] -through $scan_enable -to [get_clocks clk]
+# scan_en against clk into the reg_clk flops and gates, within one scan period
+set_max_delay -ignore_clock_latency $register_period -from [get_clocks clk] -through $scan_enable -to [get_clocks reg_clk]
+# scan_en against clk is not checked for hold at reg_clk, whose phase is free
+set_false_path -hold -from [get_clocks clk] -through $scan_enable -to [get_clocks reg_clk]
+# scan_en against reg_clk into the clk flops and gates, within one scan period
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks reg_clk] -through $scan_enable -to [get_clocks clk]
+# scan_en against reg_clk is not checked for hold at clk, whose phase is free
+set_false_path -hold -from [get_clocks reg_clk] -through $scan_enable -to [get_clocks clk]
 
 # constraints/crossings.sdc
 # register port crossings
