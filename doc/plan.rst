@@ -501,7 +501,9 @@ is the test mode: both clocks run at 100 MHz, ``scan_mode`` and both resets
 are held at 1, and ``scan_en`` is free. It therefore times shift and capture
 at 100 MHz, with the scan-enable tree from its pin to every SE pin and clock
 gate test enable, for setup and hold at SS and FF. ``scan_en`` is timed
-against each clock and never from one clock to the other. The capture paths
+against each clock, and its paths from one clock's budget to the other
+clock's flops are bounded by one scan period without hold, as the register
+port's crossings are. The capture paths
 are also timed at the functional clocks by ``func``. ``scan_mode`` is static
 for the whole test and is timed in no mode, and the flow's own view times
 the scan controls for hold only. The specification's uncertainty of 35 ps for setup and 8 ps
