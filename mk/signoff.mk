@@ -99,6 +99,20 @@ signoff-exceptions:
 	  tail -n 1 $(SIGNOFF_DIR)/exceptions_$$mode.tsv; \
 	done
 
+# Worst setup and hold paths from scan_en at SS and FF on the final layout, with the
+# flow's extraction, for the run record. SCAN_ENABLE_SDC may name another shift-mode
+# constraint file, to compare constraints on the same layout.
+SCAN_ENABLE_SDC ?= constraints/shift.sdc
+SCAN_ENABLE_DIR ?= $(SIGNOFF_DIR)/scan_enable
+.PHONY: scan-enable-paths
+scan-enable-paths:
+	@mkdir -p $(SCAN_ENABLE_DIR)
+	@for corner in SS FF; do \
+	  CORNER=$$corner SDC=$(SCAN_ENABLE_SDC) DB=$(FINAL_DB) SPEF=$(FINAL_SPEF) OUT=$(SCAN_ENABLE_DIR)/$$corner.txt \
+	    $(OPENROAD) -log $(SCAN_ENABLE_DIR)/$$corner.log flow/scan_enable_paths.tcl >/dev/null || exit 1; \
+	  tail -n 1 $(SCAN_ENABLE_DIR)/$$corner.txt; \
+	done
+
 signoff-counter-top:
 	$(MAKE) --no-print-directory bench-counter-top
 
