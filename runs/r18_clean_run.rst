@@ -17,6 +17,12 @@ times ``scan_en`` against each scan clock within the 4.0 ns port budget, and
 bounds its paths from one clock's budget to the other clock's flops by one
 scan period without hold.
 
+.. image:: r18_route.png
+
+The picture is r18's detailed-route database (``5_route.odb``, before the
+ECO stage), drawn by ``flow/picture.tcl`` and ``flow/picture.py``, with the
+1,460 spare cells in green.
+
 What ran
 --------
 
