@@ -76,12 +76,15 @@ ECO stage           from 00:58   routed: setup -16.7 ps, hold +5.1 ps, 1 slew mi
 Up to the clock tree every figure equals r16's. From global route on they
 differ, so on this build machine ``make`` does not rebuild release 2.0's
 layout byte for byte, as r17 did on r16's machine. The cause was not
-found. The ECO stage's route stopped twice with ``DRT-1231`` (a scan flop's
-SE pin without an access point, ``u_regport.g_seed[34].row_value[7]_reg`` in
-the first attempt and ``g_subtable[3].u_subtable.g_lane[0].captured[198]_reg``
-in the second), and ``flow/eco.sh`` cleared the nets at each pin and
-started the next of its six attempts; the third was running when this
-record was written.
+found. The ECO stage's route stopped three times with ``DRT-1231``, a pin
+without an access point: the SE pins of
+``u_regport.g_seed[34].row_value[7]_reg`` (attempt 1, 00:58 to 01:18) and
+``g_subtable[3].u_subtable.g_lane[0].captured[198]_reg`` (attempt 2, to
+01:35), and the clock pin of ``u_window.g_position[7].u_position_gate.u_icg``
+(attempt 3, to 01:57). Each time ``flow/eco.sh`` cleared the four or five
+nets at the pin, its clock net among them, and started the next of its six
+attempts; the fourth was running when this record was written. r16's ECO
+stage routed in its first attempt.
 
 Scan-enable paths
 -----------------
@@ -135,7 +138,8 @@ would limit a faster shift clock; at 100 MHz it leaves 3.9 ns.
 Not reached
 -----------
 
-When this record was written r18 had not finished its ECO stage, so the
+When this record was written (02:15) r18 was in the fourth attempt of its
+ECO stage's route, so the
 final database, GDS, hand-off views, ``signoff run signoff/hlu.toml`` and
 the own checks had not run. Nothing here is a sign-off figure: the slack
 above is the flow's extraction before the ECO stage's hold buffers and
