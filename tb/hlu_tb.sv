@@ -2471,6 +2471,27 @@ module hlu_tb;
     check_counters(0, "after PARITY passed 2^29");
   endtask
 
+  // Each test runs in a process of its own, which the main process starts and
+  // waits for. Verilator copies every task into each process that calls it, and
+  // g++ takes far longer over one process that calls every test than over one
+  // process for each test.
+  event test_begins;
+  event test_ends;
+
+  initial forever begin @(test_begins); if (test_name == "workload") begin test_workload(); -> test_ends; end end
+  initial forever begin @(test_begins); if (test_name == "latency") begin test_latency(); -> test_ends; end end
+  initial forever begin @(test_begins); if (test_name == "update") begin test_update(); -> test_ends; end end
+  initial forever begin @(test_begins); if (test_name == "conflict") begin test_conflict(); -> test_ends; end end
+  initial forever begin @(test_begins); if (test_name == "regport") begin test_regport(); -> test_ends; end end
+  initial forever begin @(test_begins); if (test_name == "parity") begin test_parity(); -> test_ends; end end
+  initial forever begin @(test_begins); if (test_name == "seeds") begin test_seeds(); -> test_ends; end end
+  initial forever begin @(test_begins); if (test_name == "reset_traffic") begin test_reset_traffic(); -> test_ends; end end
+  initial forever begin @(test_begins); if (test_name == "reset_transfer") begin test_reset_transfer(); -> test_ends; end end
+  initial forever begin @(test_begins); if (test_name == "counter_top") begin test_counter_top(); -> test_ends; end end
+  initial forever begin @(test_begins); if (test_name == "occupancy") begin test_occupancy(); -> test_ends; end end
+  initial forever begin @(test_begins); if (test_name == "occupancy_clear") begin test_occupancy_clear(); -> test_ends; end end
+  initial forever begin @(test_begins); if (test_name == "window_fill") begin test_window_fill(); -> test_ends; end end
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", run_seed));
@@ -2482,22 +2503,12 @@ module hlu_tb;
 
     power_on();
 
-    case (test_name)
-      "workload": test_workload();
-      "latency": test_latency();
-      "update": test_update();
-      "conflict": test_conflict();
-      "regport": test_regport();
-      "parity": test_parity();
-      "seeds": test_seeds();
-      "reset_traffic": test_reset_traffic();
-      "reset_transfer": test_reset_transfer();
-      "counter_top": test_counter_top();
-      "occupancy": test_occupancy();
-      "occupancy_clear": test_occupancy_clear();
-      "window_fill": test_window_fill();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    if (test_name inside {"workload", "latency", "update", "conflict", "regport", "parity", "seeds", "reset_traffic", "reset_transfer", "counter_top", "occupancy", "occupancy_clear", "window_fill"}) begin
+      -> test_begins;
+      @(test_ends);
+    end
+    else
+      fail($sformatf("unknown test %s", test_name));
 
     wait_drained();
     $display("checked %0d results, %0d updates and %0d register accesses; largest latency %0d cycles; longest register access %0.1f ns",

@@ -724,35 +724,27 @@
    // PARITY rises by 32 in every cycle until it passes 2^29, which takes about
    // 17 million cycles and far more than the sign-off runs may spend, so this run
    // is started by hand with +time_limit_us=25000
-@@ -2471,40 +3053,85 @@
+@@ -2471,6 +3053,9 @@
      check_counters(0, "after PARITY passed 2^29");
    endtask
  
-+  // The OCCUPANCY_PEAK tests run in a process of their own, started by the
-+  // main one. Verilator copies every task into each process that calls it,
-+  // and a process takes longer to compile than its size alone would suggest.
-+  event peak_start;
-+  event peak_done;
-+
-+  initial begin
-+    forever begin
-+      @(peak_start);
-+      case (test_name)
-+        "peak": test_peak();
-+        "peak_cycle": test_peak_cycle();
-+        "peak_write": test_peak_write();
-+        "peak_clear": test_peak_clear();
-+        "peak_wrap": test_peak_wrap();
-+        "peak_reset": test_peak_reset();
-+        default: ;
-+      endcase
-+      -> peak_done;
-+    end
-+  end
-+
 +  // +test takes a list of tests separated by commas. Each one starts from
 +  // power-on with +seed plus its place in the list, which repeats its run
 +  // alone, and the run stops after the first test that fails.
+   // Each test runs in a process of its own, which the main process starts and
+   // waits for. Verilator copies every task into each process that calls it, and
+   // g++ takes far longer over one process that calls every test than over one
+@@ -2491,31 +3076,53 @@
+   initial forever begin @(test_begins); if (test_name == "occupancy") begin test_occupancy(); -> test_ends; end end
+   initial forever begin @(test_begins); if (test_name == "occupancy_clear") begin test_occupancy_clear(); -> test_ends; end end
+   initial forever begin @(test_begins); if (test_name == "window_fill") begin test_window_fill(); -> test_ends; end end
++  initial forever begin @(test_begins); if (test_name == "peak") begin test_peak(); -> test_ends; end end
++  initial forever begin @(test_begins); if (test_name == "peak_cycle") begin test_peak_cycle(); -> test_ends; end end
++  initial forever begin @(test_begins); if (test_name == "peak_write") begin test_peak_write(); -> test_ends; end end
++  initial forever begin @(test_begins); if (test_name == "peak_clear") begin test_peak_clear(); -> test_ends; end end
++  initial forever begin @(test_begins); if (test_name == "peak_wrap") begin test_peak_wrap(); -> test_ends; end end
++  initial forever begin @(test_begins); if (test_name == "peak_reset") begin test_peak_reset(); -> test_ends; end end
+ 
    initial begin
 -    void'($value$plusargs("test=%s", test_name));
 +    string list;
@@ -785,50 +777,25 @@
 +
 +      power_on();
 +
-+      case (test_name)
-+        "workload": test_workload();
-+        "latency": test_latency();
-+        "update": test_update();
-+        "conflict": test_conflict();
-+        "regport": test_regport();
-+        "parity": test_parity();
-+        "seeds": test_seeds();
-+        "reset_traffic": test_reset_traffic();
-+        "reset_transfer": test_reset_transfer();
-+        "counter_top": test_counter_top();
-+        "occupancy": test_occupancy();
-+        "occupancy_clear": test_occupancy_clear();
-+        "window_fill": test_window_fill();
-+        "peak", "peak_cycle", "peak_write", "peak_clear", "peak_wrap", "peak_reset": begin
-+          -> peak_start;
-+          @(peak_done);
-+        end
-+        default: fail($sformatf("unknown test %s", test_name));
-+      endcase
++      if (test_name inside {"workload", "latency", "update", "conflict", "regport", "parity", "seeds", "reset_traffic", "reset_transfer", "counter_top", "occupancy", "occupancy_clear", "window_fill", "peak", "peak_cycle", "peak_write", "peak_clear", "peak_wrap", "peak_reset"}) begin
++        -> test_begins;
++        @(test_ends);
++      end
++      else
++        fail($sformatf("unknown test %s", test_name));
  
--    case (test_name)
--      "workload": test_workload();
--      "latency": test_latency();
--      "update": test_update();
--      "conflict": test_conflict();
--      "regport": test_regport();
--      "parity": test_parity();
--      "seeds": test_seeds();
--      "reset_traffic": test_reset_traffic();
--      "reset_transfer": test_reset_transfer();
--      "counter_top": test_counter_top();
--      "occupancy": test_occupancy();
--      "occupancy_clear": test_occupancy_clear();
--      "window_fill": test_window_fill();
--      default: fail($sformatf("unknown test %s", test_name));
--    endcase
+-    if (test_name inside {"workload", "latency", "update", "conflict", "regport", "parity", "seeds", "reset_traffic", "reset_transfer", "counter_top", "occupancy", "occupancy_clear", "window_fill"}) begin
+-      -> test_begins;
+-      @(test_ends);
 +      wait_drained();
 +      $display("checked %0d results, %0d updates and %0d register accesses; largest latency %0d cycles; longest register access %0.1f ns",
 +               results_checked, updates_finished, register_accesses, max_latency, longest_transfer_ns);
 +      $display("grant model: %0d deferral cycles, %0d edges issuing two keys, %0d edges with the window short of room, %0d update keys taken, at most %0d keys in the window, %0d edges with it full (%0d of them with some key not blocked by the write)",
 +               model_deferrals, room_pair_edges, room_full_edges, room_injections, room_window_most, room_window_full,
 +               room_window_full_partial);
-+    end
+     end
+-    else
+-      fail($sformatf("unknown test %s", test_name));
  
 -    wait_drained();
 -    $display("checked %0d results, %0d updates and %0d register accesses; largest latency %0d cycles; longest register access %0.1f ns",
