@@ -1488,8 +1488,11 @@ Target                               Result
                                      global placement with its constraint, macro and supply
                                      checks and the spare cells, ``signoff run --early`` on
                                      the placed database, the floorplan check and its failing
-                                     case, and sign-off's ``rtl`` check on a small case through
-                                     the block's own synthesis script (``make flop-polarity``)
+                                     case, sign-off's ``rtl`` check on a small case through
+                                     the block's own synthesis script (``make flop-polarity``),
+                                     and for ECO 2 sign-off's ``lock``, ``design`` and ``bench``
+                                     checks on the patched copy and ``signoff run --early`` on
+                                     its synthesized netlist
 ``make platform``                    Seven-layer platform in ``build/platform``
 ``make synth``                       ``build/hlu/1_synth.v`` and its cell report
 ``make floorplan pdn``               Floorplan and power grid databases
