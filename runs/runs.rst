@@ -43,7 +43,7 @@ m1   ECO 2 on r16, sign-off    8     -271.0   -4,034     +13.0 ..       15    63
 r17  2.0 rebuilt, sign-off     8     +17.5    0          +12.3 0        0     63,180  9,359      10.56%
 r17e ECO 2 on r17, 1st round   8     -141.9   -1,461     +13.0 ..       474   63,180  9,359      10.56%
 m2r  ECO 2 mended, 1st round   8     -96.4    -721       +13.0 ..       451   63,180  9,359      10.56%
-r18  2.0 flow, ECO stage       8     +6.8     0          +14.8 0        0     63,143  ..         ..
+r18  2.0 flow, sign-off PASS   8     +12.7    0          +12.1 0        0     63,156  9,354      10.58%
 ==== ========================= ===== ======== ========== ===== ======== ===== ======= ========== =======
 
 The cells of t1i are those after the clock tree, before global route's repair.
@@ -59,9 +59,9 @@ sign-off figures are in each record (r10 at sign-off: setup +21.5 ps, hold
 ``flow/meco/final.tcl`` on its read-back database, its DRC count the
 scratch route's; r17e's likewise, on the route's first round spliced by
 hand, and m2r's (run m2, the mapping of commit 80e03be on r16's database)
-from ``make meco-final`` with one route round. r18's row gives the
-global-route slack, hold and cells and the detailed router's count; the run
-was in its ECO stage when it was recorded. r11's row gives the global-route slack, the clock-tree database's cells and
+from ``make meco-final`` with one route round. r18 at sign-off: setup
++39.0 ps, hold +11.6 ps, ``scan_en`` timed in shift mode
+(``runs/r18_clean_run.rst``). r11's row gives the global-route slack, the clock-tree database's cells and
 the router's count after its 48th iteration; the run died in detailed route
 with the working session. r12 at sign-off: setup +29.0 ps, hold +7.2 ps, one
 clock item open (port-register skew, ``runs/r12_clean_run.rst``); r12s, r12
@@ -135,9 +135,11 @@ Records
   routed, and sign-off's ``frozen`` failure on V5 and M6 that led to commit
   80e03be.
 - r18_clean_run.rst: the clean ``make signoff`` with ``scan_en`` timed in
-  shift mode, up to its ECO stage, the scan-enable paths on its routed
-  database with the new and the old constraints, and its layout's departure
-  from r16's at global route.
+  shift mode, ``SIGNOFF PASS`` at commit 1f3fbbb with its own views: its
+  stages and restarts, the ECO stage's three ``DRT-1231`` stops, the
+  scan-enable paths on sign-off's extraction and across its databases with
+  the new and the old constraints, and its layout's departure from r16's at
+  global route.
 - m2_eco2_mapping.rst: trials of ECO 2's cut, spare assignment and route on
   r16's database: why m1 missed setup, the estimated slack of each way of
   assigning spares, and the route's violations at each density, which led

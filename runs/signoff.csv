@@ -5,20 +5,20 @@ hlu,bench_window_full_edges_random,80
 hlu,bench_window_full_edges_stored,80
 hlu,bench_workload_end_ns,50677.2
 hlu,bench_workload_start_ns,44011.2
-hlu,cell_area_um2,9358.57
+hlu,cell_area_um2,9354.44
 hlu,core_area_um2,108767
 hlu,die_area_um2,110227
-hlu,excepted_endpoints,8440
-hlu,exceptions,19
-hlu,hold_slack_ns,0.011364
-hlu,max_delays_ns,5.111
+hlu,excepted_endpoints,26150
+hlu,exceptions,23
+hlu,hold_slack_ns,0.011649
+hlu,max_delays_ns,15.111
 hlu,multicycles,4
 hlu,period_ns,1.111
-hlu,power_mw,138.35
-hlu,setup_slack_ns,0.043562
+hlu,power_mw,138.338
+hlu,setup_slack_ns,0.038999
 hlu,synth_cells,52364
-hlu,timed_endpoints,42360
-hlu,wire_length_um,1.16939e+06
+hlu,timed_endpoints,51215
+hlu,wire_length_um,1.16893e+06
 hlu_eco1,bench_keys_per_cycle,1.654
 hlu_eco1,bench_latency_cycles,8
 hlu_eco1,bench_workload_end_ns,50677.2
