@@ -20,6 +20,25 @@ and routed again: the chip takes the whole GDS and every view of release
 ``OCCUPANCY`` included. The figures and tables below are r16's unless a run
 is named.
 
+Views on main (run r18)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``views/`` of main are run r18's, signed off at commit 1f3fbbb, not
+release 2.0's. r18 has release 2.0's RTL, floorplan, pins and abstract
+(``hlu.lef`` byte for byte) and the shift constraints that time ``scan_en``,
+and its layout departs from r16's at global route (run record r18). Against
+release 2.0's views (``make compare-models`` with ``OLD_VIEWS`` taken from
+b3b3973), 703, 700 and 688 of the 902 arcs moved by more than 2 ps at SS, TT
+and FF, by -43.1 to +18.9 ps at SS and -18.5 to +12.2 ps at FF, the largest
+being ``upd_ready``'s clock-to-output. The ``clk`` clock-tree arcs moved by
+-2.6 to -5.2 ps, and no ``reg_clk`` arc by more than 2 ps. Both constraint
+views, ``func`` and ``shift``, count the port budgets from
+``u_reorder.entries[312]_reg`` for ``clk`` (mean arrival 264.7, 211.6 and
+184.7 ps at SS, TT and FF) and ``u_regport.port_rdata[9]_reg`` for
+``reg_clk`` (65.5, 47.7 and 37.5 ps). A chip that takes main's views
+balances to these references; one that takes release 2.0 uses the views at
+b3b3973, which the rest of this section describes.
+
 Clock re-balance
 ~~~~~~~~~~~~~~~~
 
