@@ -526,7 +526,7 @@ and a test or run that covers it.
      - Minor
      - The clock report runs on the ECO layout against its limits, and the
        change from 2.0's figures is recorded.
-     - ``make signoff-eco2``, step ``eco-clock-report``
+     - ``make signoff``, step ``eco-clock-report``
    * - 7
      - The integration notes' ID check.
      - Minor
@@ -633,7 +633,7 @@ Findings from the review of release 2.0
        change and stays open.
      - ``flow/meco/ir_points.py`` on sign-off's drop maps of r16 and m1:
        19.5 mV on VDD at tap 3 before and after (run record m1), and
-       ``make signoff-eco2``, step ``eco-ir``
+       ``make signoff``, step ``eco-ir``
    * - 3
      - The clock spread has 1.1 ps of margin, and a metal-only change cannot
        mend the tree.

@@ -1506,12 +1506,14 @@ Target                               Result
                                      SPEF, SDC, their checks and the manifest
 ``make integration-tables RUN=NAME`` Pin map, clock trees and Vt mix of the integration
                                      notes, from a finished build
-``make signoff``                     Everything from a clean checkout, then the sign-off
-                                     run of ``hlu`` and the project's own checks
-``make signoff-eco2``                ECO 2 (release 2.1, not closed) on the layout that
-                                     ``make signoff`` built: its synthesis, mapping and
-                                     route, then sign-off of ``hlu_eco2`` and its own
-                                     checks
+``make signoff``                     Both levels from a clean checkout: release 2.0's layout
+                                     and hand-off views with the sign-off run of ``hlu``,
+                                     metal-only ECO 2 on that layout (synthesis, mapping,
+                                     route and views) with the sign-off run of ``hlu_eco2``,
+                                     and the project's own checks on each layout
+``make signoff-eco2``                ECO 2's steps of ``make signoff`` alone, on the layout
+                                     and sign-off results that an earlier ``make signoff``
+                                     left in the build
 ``make clock-report``                The clock targets at SS, TT and FF on a database
                                      (the tree stage's by default)
 ``make spares``                      Every spare cell with its group, master and place
@@ -1542,7 +1544,13 @@ Target                               Result
 ==================================== ===========================================================
 
 A full rebuild is ``make signoff RUN=NAME THREADS=7`` from a clean checkout,
-with ``build/`` empty or a link to an empty folder. Every stage runs at the
+with ``build/`` empty or a link to an empty folder. It ends with a table of its
+steps, each passed, open or failed. A step is open when it fails under a row
+of its own name in ``signoff/pending``, and a sign-off run is open when it
+ends ``SIGNOFF OPEN``. The run ends ``signoff: PASS`` only when every step
+passes, ``signoff: OPEN`` (exit 0) when every miss is listed, and
+``signoff: FAIL`` on a miss without its row or on a row over a step that
+passed. Until ECO 2 closes it ends ``OPEN`` on ECO 2's listed misses. Every stage runs at the
 pinned thread count, because the detailed router's result depends on it, and
 the signed-off runs use 7. ``RUN`` names the run in the hand-off manifest.
 For release 2.0, r16 took 93 minutes to the GDS at 7 threads, of which the

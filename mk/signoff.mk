@@ -1,19 +1,24 @@
 SIGNOFF_DIR = $(BUILD)/signoff
 # Steps of one phase run side by side; a phase starts when the one before has ended.
-# make signoff signs off release 2.0's layout (level hlu) with the own checks.
-SIGNOFF_PHASES = "flow" "handoff" \
-  "signoff scan-shift fourstate gds-layers measure clock-report abstract floorplan exceptions counter-top" \
-  "check-fails"
-SIGNOFF_STEPS = flow handoff signoff scan-shift fourstate gds-layers measure clock-report abstract floorplan \
-  exceptions counter-top check-fails
-# make signoff-eco2 runs metal-only ECO 2 (release 2.1, not closed) on the layout that
-# make signoff built and signed off: its synthesis, mapping and route, then its sign-off
-# and own checks. Its static-drop step reads make signoff's IR results.
+# make signoff builds and signs off both levels: release 2.0's layout (hlu) and metal-only
+# ECO 2 on it (hlu_eco2, release 2.1), each with the project's own checks. The ECO's
+# synthesis needs only the frozen RTL and netlist, its mapping and route the final
+# database, its sign-off its hand-off views, and its static-drop step both sign-off runs.
+SIGNOFF_PHASES = "flow eco-prepare" "handoff eco-flow" \
+  "signoff eco-handoff scan-shift fourstate gds-layers measure clock-report abstract floorplan exceptions \
+  eco-scan-shift eco-fourstate eco-gds-layers eco-clock-report eco-floorplan" \
+  "eco-signoff counter-top" \
+  "eco-ir check-fails eco-check-fails"
+SIGNOFF_STEPS = flow eco-prepare handoff eco-flow signoff eco-handoff scan-shift fourstate gds-layers measure \
+  clock-report abstract floorplan exceptions eco-scan-shift eco-fourstate eco-gds-layers eco-clock-report \
+  eco-floorplan eco-signoff counter-top eco-ir check-fails eco-check-fails
+# make signoff-eco2 runs ECO 2's steps alone, on the layout and sign-off results that an
+# earlier make signoff left in the build.
 SIGNOFF_ECO2_PHASES = "eco-prepare" "eco-flow" \
-  "eco-handoff eco-signoff eco-scan-shift eco-fourstate eco-gds-layers eco-clock-report eco-floorplan" \
-  "eco-ir eco-check-fails"
-SIGNOFF_ECO2_STEPS = eco-prepare eco-flow eco-handoff eco-signoff eco-scan-shift eco-fourstate eco-gds-layers \
-  eco-clock-report eco-floorplan eco-ir eco-check-fails
+  "eco-handoff eco-scan-shift eco-fourstate eco-gds-layers eco-clock-report eco-floorplan" \
+  "eco-signoff" "eco-ir eco-check-fails"
+SIGNOFF_ECO2_STEPS = eco-prepare eco-flow eco-handoff eco-scan-shift eco-fourstate eco-gds-layers \
+  eco-clock-report eco-floorplan eco-signoff eco-ir eco-check-fails
 FINAL_DB = $(PNR_DIR)/final.odb
 FINAL_SPEF = $(PNR_DIR)/final.spef
 SLVT_LIMIT_PCT = 32
@@ -21,6 +26,9 @@ SLVT_LIMIT_PCT = 32
 # Every step runs even when an earlier one fails. Each outcome goes to the phases'
 # steps file in build/signoff and each log to build/signoff/logs. With
 # SIGNOFF_DRY_RUN=1 every step only prints its commands.
+# A step is open when it fails under a row of its own name in signoff/pending, or when
+# its sign-off run ends SIGNOFF OPEN. The run passes only when every step passes, and
+# ends OPEN, with exit 0, when every miss is listed.
 # run_phases: phases, steps, steps file
 define run_phases
 	@mkdir -p $(SIGNOFF_DIR)/logs
@@ -31,12 +39,8 @@ define run_phases
 	  done; \
 	  wait; \
 	done
-	@echo "signoff summary"
-	@while read -r step outcome seconds; do \
-	  printf '%-18s %-4s %7s s  %s\n' $$step $$outcome $$seconds "$$(grep -v '^make\[' $(SIGNOFF_DIR)/logs/$$step.log | tail -n 1)"; \
-	done <$(SIGNOFF_DIR)/$(3)
-	@test $$(wc -l <$(SIGNOFF_DIR)/$(3)) -eq $(words $(2))
-	@! grep -q ' fail ' $(SIGNOFF_DIR)/$(3)
+	@$(PYTHON) flow/signoff_steps.py $(SIGNOFF_DIR)/$(3) --steps "$(2)" --all-steps "$(SIGNOFF_STEPS)" \
+	  --logs $(SIGNOFF_DIR)/logs --pending signoff/pending
 endef
 
 STEPS_FILE ?= steps
@@ -117,10 +121,10 @@ signoff-counter-top:
 	$(MAKE) --no-print-directory bench-counter-top
 
 signoff-check-fails:
-	$(MAKE) --no-print-directory own-check-fails
+	$(MAKE) --no-print-directory own-check-fails OWN_CHECK_FAILS="$(HLU_CHECK_FAILS)"
 
 signoff-eco-check-fails:
-	$(MAKE) --no-print-directory eco2-check-fails
+	$(MAKE) --no-print-directory own-check-fails OWN_CHECK_FAILS="$(ECO2_CHECK_FAILS)"
 
 # metal-only ECO 2 on the final layout (release 2.1)
 ECO2 = eco/2
@@ -196,18 +200,40 @@ check-slvt-fails: floorplan
 	@grep '^check_slvt: FAIL SLVT' $(BUILD)/tests/check_slvt_over_limit.log
 	@echo "check_slvt rejected the database over the SLVT limit, as it must"
 
-# failing cases of the project's own checks
-# Every case runs even when an earlier one does not fail as it must.
-OWN_CHECK_FAILS = platform-check-fails port-arcs-fails fourstate-fails check-floorplan-fails check-floorplan-spares-fails \
-  check-slvt-fails scan-shift-fails \
-  clock-report-fails check-gds-layers-fails check-abstract-fails check-abstract-supply-fails \
-  check-timing-model-fails check-manifest-fails check-handoff-sdc-fails compare-models-fails feco-src-fails
-# the cases that need ECO 2's mapping and layout
-ECO2_CHECK_FAILS = check-floorplan-eco-fails meco-trim-fails
-.PHONY: own-check-fails eco2-check-fails
-eco2-check-fails:
-	@$(MAKE) --no-print-directory own-check-fails OWN_CHECK_FAILS="$(ECO2_CHECK_FAILS)"
+# The step summary must end OPEN on a listed miss, and fail on a miss without its row, on
+# a row over a step that passed, on a row that names no step and on a step that never ended.
+SIGNOFF_STEPS_CASES = tests/cases/signoff_steps
+SIGNOFF_STEPS_CHECK = $(PYTHON) flow/signoff_steps.py --steps "route floorplan level" \
+  --all-steps "route floorplan level" --logs $(SIGNOFF_STEPS_CASES)/logs
+.PHONY: signoff-steps-fails
+signoff-steps-fails:
+	@mkdir -p $(BUILD)/tests
+	@$(SIGNOFF_STEPS_CHECK) $(SIGNOFF_STEPS_CASES)/listed.steps --pending $(SIGNOFF_STEPS_CASES)/pending \
+	  >$(BUILD)/tests/signoff_steps_listed.log 2>&1 || { cat $(BUILD)/tests/signoff_steps_listed.log; \
+	  echo "signoff_steps failed a run whose every miss is listed"; exit 1; }
+	@grep -q '^signoff: OPEN, 3 steps: 1 passed, 2 open' $(BUILD)/tests/signoff_steps_listed.log
+	@for case in unlisted:route stale:floorplan listed:floor-plan missing:level; do \
+	  steps=$${case%%:*}; pending=$(SIGNOFF_STEPS_CASES)/pending; \
+	  test $$steps:$${case#*:} = listed:floor-plan && pending=$(SIGNOFF_STEPS_CASES)/pending_unknown; \
+	  if $(SIGNOFF_STEPS_CHECK) $(SIGNOFF_STEPS_CASES)/$$steps.steps --pending $$pending \
+	    >$(BUILD)/tests/signoff_steps_$${case#*:}.log 2>&1; then \
+	    cat $(BUILD)/tests/signoff_steps_$${case#*:}.log; echo "signoff_steps passed the case $$case"; exit 1; fi; \
+	  grep -q '^signoff: FAIL' $(BUILD)/tests/signoff_steps_$${case#*:}.log || exit 1; \
+	  grep "$${case#*:}" $(BUILD)/tests/signoff_steps_$${case#*:}.log | grep -q 'fail\|names no step\|removed' || exit 1; \
+	done
+	@echo "signoff_steps failed the unlisted miss, the stale row, the unknown row and the missing step, as it must"
 
+# failing cases of the project's own checks
+# Every case runs even when an earlier one does not fail as it must. make signoff runs
+# those of level hlu in step check-fails and those that need ECO 2's mapping and layout
+# in step eco-check-fails.
+HLU_CHECK_FAILS = platform-check-fails port-arcs-fails fourstate-fails check-floorplan-fails \
+  check-floorplan-spares-fails check-slvt-fails scan-shift-fails clock-report-fails check-gds-layers-fails \
+  check-abstract-fails check-abstract-supply-fails check-timing-model-fails check-manifest-fails \
+  check-handoff-sdc-fails compare-models-fails feco-src-fails signoff-steps-fails
+ECO2_CHECK_FAILS = check-floorplan-eco-fails meco-trim-fails
+OWN_CHECK_FAILS = $(HLU_CHECK_FAILS) $(ECO2_CHECK_FAILS)
+.PHONY: own-check-fails
 own-check-fails:
 	@missed=; \
 	for case in $(OWN_CHECK_FAILS); do \
