@@ -461,7 +461,9 @@ Metal-only ECO 2
 
 The plan of ECO 2 (HLU design plan, Metal-only ECOs, and HLU interface,
 Registers) was reviewed before work on it began. Each case below has a fix
-and a test or run that covers it.
+and a test or run that covers it. ``make signoff`` runs ECO 2's lane, its
+sign-off and its own checks, and ends ``signoff: OPEN`` on the misses that
+``signoff/pending`` lists until ECO 2 closes.
 
 .. list-table::
    :header-rows: 1
@@ -579,7 +581,9 @@ it works on.
        lower local density or groups spread along the strip), and a plan
        for a change of ECO 2's size should count routing room beside the
        spares as well as their number.
-     - Run record m2, Route; the route of r17's ECO layout (run record r17)
+     - Run record m2, Route; the route of r17's ECO layout (run record
+       r17); on r18's layout, 408 router violations at sign-off (run record
+       r18e, listed in ``signoff/pending``)
    * - 4
      - Sign-off's ``rtl`` check failed 3,349 registers of m1 (307 registers
        of the RTL without a partner), while ``equiv`` against the patched

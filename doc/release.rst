@@ -12,9 +12,11 @@ Release 2.1 (not yet released)
 ------------------------------
 
 Release 2.1 is release 2.0 with metal-only ECO 2, made on the spare cells of
-2.0's final layout. It is not signed off and has no tag. Its layouts are run
-m1 on r16's database and r17's ECO layout; run m2 holds the trials between
-them.
+the final layout. It is not signed off and has no tag. ``make signoff`` runs
+its lane on the layout that it builds, r18's on the present build machine
+(run r18e), and ends ``signoff: OPEN`` on its misses, which
+``signoff/pending`` lists with their figures. Runs m1, m2 and r17 were made
+on r16's layout.
 
 What changes against release 2.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -25,42 +27,34 @@ What changes against release 2.0
   testbench changes are patches in ``eco/2``. The bench has six new tests,
   run in twelve runs with the old ones (HLU verification,
   OCCUPANCY_PEAK).
-- Layout (the lane's mapping at commit 80e03be, run m2): 310 spare cells
-  are taken, 16 flops and 283 gates for the new logic and 11 that give
-  constants, and 418 nets change pins, 3 of them removed. Of the 40 that only lose pins, 36
-  keep their wiring less what lands on those pins. No cell is added,
-  removed, moved or resized, and the clock tree, pins and outline are
-  2.0's.
-- Masks: the plan allows V1 to V3 and M2 to M4. Layout m1 also changed V4,
-  M5 (opened for the route, which left violations on M2 to M4 alone in the
-  spare strip) and M1 (the enclosures of the new V1 vias).
+- Layout (run r18e): 310 spare cells are taken, 16 flops and 283 gates for
+  the new logic and 11 that give constants, and 419 nets change pins. Of the
+  41 that only lose pins, 38 keep their wiring less what lands on those
+  pins. No cell is added, removed, moved or resized, and the clock tree,
+  pins and outline are 2.0's (sign-off's ``frozen`` and ``goals``).
+- Masks: the plan allows V1 to V3 and M2 to M4. The lane also changes V4
+  and M5, opened for the route after M2 to M4 alone left violations in the
+  spare strip (run m1), and M1, for the enclosures of the new V1 vias.
 
 Open items
 ~~~~~~~~~~
 
-- The route does not close. At the spare density that meets setup in the
-  placement estimate, 474 violations remained on r17's ECO layout after a
-  round on M2 to M5, and a trial with M6 opened as well left 179 (run
-  records m2 and r17). The spare groups beside the counters stand in a
-  window 73.5% full of cells.
-- Setup at SS misses by 141.9 ps on r17's ECO layout once routed (the
-  flow's extraction after the route's first round), against an estimate of
-  +112.6 ps before the route.
-- r17's ECO route loaded ``command_address[3]``'s output, which is wired on
-  M6, and sign-off's ``frozen`` check failed V5 and M6 on it. The lane now
-  takes a copy of that net below M5. Its new mapping, routed for one round
-  in run m2, keeps every base layer and V5 to M7 (``frozen`` 10 of 10), but
-  has 451 router violations and misses setup at SS by 96.4 ps.
-- Sign-off's ``rtl`` check, which failed on m1, passes on r17's ECO layout,
-  as does ``equiv``.
+Each is a row of ``signoff/pending`` with r18e's figure (run record r18e).
+
+- The route does not close: 408 router violations, 88 DRC markers and 57
+  shorts remain on M2 to M5 in groups g01 to g05 beside the counters, which
+  stand in a window 73.5% full of cells. A second round, and on r16's
+  layout a trial with M6 open, did no better (run records r18e and m2).
+- Setup at SS misses by 427.6 ps once routed, against an estimate of
+  +46.2 ps before the route, on a path whose first five stages are x1
+  spares in groups g19 and g28; 69 pins exceed the slew limit at SS.
+- The floorplan check's rule for used spares rejects the 11 spares that
+  give constants, so ``eco-floorplan`` and ``eco-check-fails`` fail.
+- Release 2.1's views are built and checked by ``make signoff`` but not
+  committed, so sign-off's ``rebuilt`` check has nothing to compare.
 - Static IR drop at tap 3's point is 19.5 mV on VDD before and after the
-  change on m1, and 19.3 mV on VSS after (19.2 before).
-- The hand-off views of 2.1, the release run and the clean-checkout
-  ``make signoff`` of both levels have not run to the end.
-- CI passes all 7 steps at commit 5e6ab65 from a clean clone with an empty
-  HOME, but takes 1,585 s on an otherwise idle build machine, over its 20
-  minutes; the two bench runs, of release 2.0 and of the patched copy, take
-  about 1,500 s each side by side.
+  change, and 19.3 mV on VSS after (19.2 before). Hold, scan shift, the
+  clock report, ``equiv``, ``rtl`` and gate simulation pass.
 
 Release 2.0
 -----------

@@ -44,6 +44,7 @@ r17  2.0 rebuilt, sign-off     8     +17.5    0          +12.3 0        0     63
 r17e ECO 2 on r17, 1st round   8     -141.9   -1,461     +13.0 ..       474   63,180  9,359      10.56%
 m2r  ECO 2 mended, 1st round   8     -96.4    -721       +13.0 ..       451   63,180  9,359      10.56%
 r18  2.0 flow, sign-off PASS   8     +12.7    0          +12.1 0        0     63,156  9,354      10.58%
+r18e ECO 2 on r18, sign-off    8     -377.2   -4,400     +12.6 ..       377   63,156  9,354      10.58%
 ==== ========================= ===== ======== ========== ===== ======== ===== ======= ========== =======
 
 The cells of t1i are those after the clock tree, before global route's repair.
@@ -61,7 +62,10 @@ scratch route's; r17e's likewise, on the route's first round spliced by
 hand, and m2r's (run m2, the mapping of commit 80e03be on r16's database)
 from ``make meco-final`` with one route round. r18 at sign-off: setup
 +39.0 ps, hold +11.6 ps, ``scan_en`` timed in shift mode
-(``runs/r18_clean_run.rst``). r11's row gives the global-route slack, the clock-tree database's cells and
+(``runs/r18_clean_run.rst``). r18e's slack, hold and DRC count are those of
+``flow/meco/final.tcl`` and of the route's first round, which the lane kept;
+at sign-off it has setup -427.6 ps, hold +11.6 ps and 408 router violations
+(``runs/r18e_eco2.rst``). r11's row gives the global-route slack, the clock-tree database's cells and
 the router's count after its 48th iteration; the run died in detailed route
 with the working session. r12 at sign-off: setup +29.0 ps, hold +7.2 ps, one
 clock item open (port-register skew, ``runs/r12_clean_run.rst``); r12s, r12
@@ -140,6 +144,10 @@ Records
   scan-enable paths on sign-off's extraction and across its databases with
   the new and the old constraints, and its layout's departure from r16's at
   global route.
+- r18e_eco2.rst: ECO 2's lane on r18's layout, the layout that ``make
+  signoff`` builds on the present machine: its mapping and two route rounds,
+  sign-off of ``hlu_eco2`` and ECO 2's own checks, whose misses are the
+  figures of ``signoff/pending``.
 - m2_eco2_mapping.rst: trials of ECO 2's cut, spare assignment and route on
   r16's database: why m1 missed setup, the estimated slack of each way of
   assigning spares, and the route's violations at each density, which led
