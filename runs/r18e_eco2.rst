@@ -171,9 +171,26 @@ items under ``hlu_eco2``, and ``eco-floorplan`` and ``eco-check-fails`` under
 their step names. ``runs/signoff.csv`` holds ``hlu_eco2``'s figures from this
 sign-off run.
 
+make signoff-eco2 with the rows
+--------------------------------
+
+With those rows and the goal at 419 (commit 37bc7b7), ``make signoff-eco2
+RUN=r18e THREADS=7`` ran on r18's build, every ECO step of ``make signoff``
+in its phases. Its lane stages were up to date, and it ended::
+
+   eco-floorplan      open      67 s  check_floorplan: 12422 passed, 11 failed
+   eco-signoff        open    6997 s  SIGNOFF OPEN hlu_eco2 (not signed off): 25 passed; open:
+                                      routing, drc, lvs, slack, electrical, rebuilt; not
+                                      applicable: antenna, levels, faults
+   eco-check-fails    open     150 s  own-check-fails: FAIL check-floorplan-eco-fails
+   signoff: OPEN, 11 steps: 8 passed, 3 open, each miss listed in signoff/pending
+
+``goals`` and ``record`` passed there, the second against this run's figures
+in ``runs/signoff.csv``.
+
 Not run
 -------
 
-The ECO steps were not run inside one ``make signoff``, and hlu's own steps
-were not run again for this record (r18's stand). Release 2.1's views were
+No single ``make signoff`` of both levels ran: hlu's own steps were not run
+again for this record (r18's stand). Release 2.1's views were
 built but are not committed.
