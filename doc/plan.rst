@@ -1503,7 +1503,8 @@ Target                               Result
                                      changes and of what detailed route left
 ``make final gds``                   Final database, ``build/hlu/final.gds`` and its layer check
 ``make handoff RUN=NAME``            GDS, LEF abstract, Liberty per corner, netlist,
-                                     SPEF, SDC, their checks and the manifest
+                                     SPEF, SDC, their checks and the manifest (the run
+                                     is written as ``unnamed`` without ``RUN``)
 ``make integration-tables RUN=NAME`` Pin map, clock trees and Vt mix of the integration
                                      notes, from a finished build
 ``make signoff``                     Both levels from a clean checkout: release 2.0's layout
@@ -1532,6 +1533,9 @@ Target                               Result
                                      ``build/feco/<n>/layout/hlu/final.gds``
 ``make scan-shift``                  Scan shift simulation through every chain
 ``make check-floorplan``             Floorplan and scan targets held against a database
+``make check-spacing``               ``flow/spacing.drc`` on a GDS (the final layout by
+                                     default): every M2 and M3 gap under 18 nm over the
+                                     whole die; sign-off's ``drc`` runs the same deck
 ``make own-check-fails``             Each of the project's own checks run on a bad input,
                                      which it must reject
 ``make picture``                     ``build/hlu/3_place.png``, spare cells in green
@@ -1552,7 +1556,8 @@ passes, ``signoff: OPEN`` (exit 0) when every miss is listed, and
 ``signoff: FAIL`` on a miss without its row or on a row over a step that
 passed. Until ECO 2 closes it ends ``OPEN`` on ECO 2's listed misses. Every stage runs at the
 pinned thread count, because the detailed router's result depends on it, and
-the signed-off runs use 7. ``RUN`` names the run in the hand-off manifest.
+the signed-off runs use 7. ``RUN`` names the run in the hand-off manifest,
+which writes a run given no name as ``unnamed``.
 For release 2.0, r16 took 93 minutes to the GDS at 7 threads, of which the
 flow to global route took 16 minutes, detailed route 50, the ECO stage 19 and
 the final database and GDS 6. The hand-off views then took 15 minutes and

@@ -67,8 +67,10 @@ handoff-checks:
 	done; \
 	exit $$failed
 
+# RUN names the run in the manifest; a run that is given no name is written as unnamed,
+# so that make handoff and make signoff need no RUN to end with a manifest.
 handoff-manifest:
-	$(MANIFEST) $(HANDOFF_DIR) --run "$(RUN)" --views $(HANDOFF_VIEWS)
+	$(MANIFEST) $(HANDOFF_DIR) --run "$(or $(strip $(RUN)),unnamed)" --views $(HANDOFF_VIEWS)
 	@$(MAKE) --no-print-directory check-manifest
 
 # abstract: the M7 band and the supply pins at the feed points

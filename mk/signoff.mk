@@ -230,7 +230,7 @@ signoff-steps-fails:
 HLU_CHECK_FAILS = platform-check-fails port-arcs-fails fourstate-fails check-floorplan-fails \
   check-floorplan-spares-fails check-slvt-fails scan-shift-fails clock-report-fails check-gds-layers-fails \
   check-abstract-fails check-abstract-supply-fails check-timing-model-fails check-manifest-fails \
-  check-handoff-sdc-fails compare-models-fails feco-src-fails signoff-steps-fails
+  check-handoff-sdc-fails compare-models-fails feco-src-fails signoff-steps-fails check-spacing-fails
 ECO2_CHECK_FAILS = check-floorplan-eco-fails meco-trim-fails
 OWN_CHECK_FAILS = $(HLU_CHECK_FAILS) $(ECO2_CHECK_FAILS)
 .PHONY: own-check-fails

@@ -6,6 +6,13 @@ synth = "build/hlu/1_synth.v"
 odb = "build/hlu/final.odb"
 gds = "build/hlu/final.gds"
 
+# The flow's deck, which drc runs on a sample of the die's 10 um windows, judges no M2
+# or M3 gap at an edge under 36 nm against the kit's 18 nm (flow/spacing.drc says how).
+# This own deck measures every gap of the two layers over the whole die (items
+# own/spacing/RULE).
+[decks]
+own = ["flow/spacing.drc"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
