@@ -13,8 +13,8 @@ Release 2.1 (not yet released)
 
 Release 2.1 is release 2.0 with metal-only ECO 2, made on the spare cells of
 the final layout. It is not signed off and has no tag. ``make signoff`` runs
-its lane on the layout that it builds, r18's on the present build machine
-(run r18e), and ends ``signoff: OPEN`` on its misses, which
+its lane on the layout that it builds: r18's on r18's build machine (run
+r18e), release 2.0's on r19's (run r19), and ends ``signoff: OPEN`` on its misses, which
 ``signoff/pending`` lists with their figures. Runs m1, m2 and r17 were made
 on r16's layout.
 

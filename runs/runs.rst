@@ -45,6 +45,8 @@ r17e ECO 2 on r17, 1st round   8     -141.9   -1,461     +13.0 ..       474   63
 m2r  ECO 2 mended, 1st round   8     -96.4    -721       +13.0 ..       451   63,180  9,359      10.56%
 r18  2.0 flow, sign-off PASS   8     +12.7    0          +12.1 0        0     63,156  9,354      10.58%
 r18e ECO 2 on r18, sign-off    8     -377.2   -4,400     +12.6 ..       377   63,156  9,354      10.58%
+r19  2.0 flow, new machine     8     +17.5    0          +12.3 0        0     63,180  9,359      10.56%
+r19e ECO 2 on r19, 1st round   8     -96.4    -721       +13.0 ..       451   63,180  9,359      10.56%
 ==== ========================= ===== ======== ========== ===== ======== ===== ======= ========== =======
 
 The cells of t1i are those after the clock tree, before global route's repair.
@@ -65,7 +67,11 @@ from ``make meco-final`` with one route round. r18 at sign-off: setup
 (``runs/r18_clean_run.rst``). r18e's slack, hold and DRC count are those of
 ``flow/meco/final.tcl`` and of the route's first round, which the lane kept;
 at sign-off it has setup -427.6 ps, hold +11.6 ps and 408 router violations
-(``runs/r18e_eco2.rst``). r11's row gives the global-route slack, the clock-tree database's cells and
+(``runs/r18e_eco2.rst``). r19, a clean ``make signoff`` on a newly set-up
+build machine, rebuilt r16's layout, not r18's; at sign-off: setup
++43.6 ps, hold +11.4 ps, every check passed but ``rebuilt`` (r18's committed
+views); r19e is ECO 2's lane on it, with m2r's figures
+(``runs/r19_spacing.rst``). r11's row gives the global-route slack, the clock-tree database's cells and
 the router's count after its 48th iteration; the run died in detailed route
 with the working session. r12 at sign-off: setup +29.0 ps, hold +7.2 ps, one
 clock item open (port-register skew, ``runs/r12_clean_run.rst``); r12s, r12
@@ -148,6 +154,9 @@ Records
   signoff`` builds on the present machine: its mapping and two route rounds,
   sign-off of ``hlu_eco2`` and ECO 2's own checks, whose misses are the
   figures of ``signoff/pending``.
+- r19_spacing.rst: a clean ``make signoff`` on a newly set-up build
+  machine, which rebuilt release 2.0's layout, and the own spacing deck on it
+  and on ECO 2's layout over it.
 - m2_eco2_mapping.rst: trials of ECO 2's cut, spare assignment and route on
   r16's database: why m1 missed setup, the estimated slack of each way of
   assigning spares, and the route's violations at each density, which led

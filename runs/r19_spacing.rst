@@ -1,0 +1,133 @@
+r19: clean make signoff, and M2 and M3 spacing at every edge
+============================================================
+
+r19 is a clean-checkout ``make signoff`` on a newly set-up build machine,
+run to measure the own spacing deck ``flow/spacing.drc`` on the layouts that
+``make signoff`` builds there. On this machine the flow rebuilt release
+2.0's layout (r16's), not r18's. The deck finds no M2 or M3 gap under 18 nm
+in that layout, and 30 in ECO 2's layout over it, each at a violation that
+ECO 2's route left.
+
+.. image:: r19_eco2.png
+
+The picture is ECO 2's layout of r19, used spares in red and free ones in
+green (``make meco-picture ECO=eco/2``).
+
+What ran
+--------
+
+- A clean clone of commit a7ffdbb, with ``build/`` a link to an empty
+  folder, started at 14:34 with::
+
+     make signoff RUN=r19 THREADS=7
+
+  At 14:44, during synthesis of the flow, the clone was moved to commit
+  e1f58ea, which adds the spacing deck to both sign-off configurations,
+  ``mk/spacing.mk``, a failing case and the hand-off manifest's default run
+  name; no stage of the flow, of the hand-off or of ECO 2's lane reads the
+  files it changes.
+- ``make check-spacing`` ran by hand on the final GDS of each level, with
+  ``THREADS=4`` on ``hlu`` and ``THREADS=2`` on ``hlu_eco2``.
+- ``make check-spacing-fails`` and ``make own-check-fails
+  OWN_CHECK_FAILS="check-spacing-fails check-manifest-fails"`` ran in the
+  main checkout at e1f58ea.
+- As a check of the deck on a clean-routed layout of the kit's own flow,
+  the flow scripts' ``gcd`` design for ``asap7`` was built with its stock
+  configuration (4 cores, about 8 minutes) and the deck run on its
+  ``6_final.gds``.
+
+Flow
+----
+
+From ``build/stamps/times.tsv`` and the stage logs.
+
+=================== ======== ==========================================================
+Stage               Time (s) Result
+=================== ======== ==========================================================
+Synthesis           58
+Floorplan and grid  151
+Placement           409
+Clock tree          225
+Global route        308      setup +4.6 ps, hold +15.0 ps, r16's figures (r18: +6.8 ps,
+                             +14.8 ps)
+Detailed route      3,690    0 violations after 14 iterations
+ECO stage           1,433    routed clean in the first of six attempts, as in r16
+Final and GDS       482      setup +17.5 ps, hold +12.3 ps (flow's extraction), 63,180
+                             cells, SLVT 10.56%, r16's figures
+=================== ======== ==========================================================
+
+The hand-off views that r19 built (step ``handoff``, passed) equal release
+2.0's, committed at b3b3973, byte for byte but for ``hlu_shift.sdc``, whose
+constraints changed after that release; the netlist equals r16's, and the
+GDS and SPEF have r16's sizes. They are not r18's, which ``views/`` holds.
+
+ECO 2's lane on this layout mapped the change onto 299 spares and changed
+the pins of 418 nets, as on r16's layout. The route's first round left 451
+violations and its second 1,041, so the second was dropped. Step
+``eco-flow`` failed at ``meco-frozen-goal``::
+
+   frozen_goal: FAIL signoff/hlu_eco2.toml has nets_rerouted max 419, the mapping changed 418 nets
+
+The goal was written from r18's mapping, which changes 419 nets.
+
+Spacing at every edge
+---------------------
+
+``make check-spacing`` on ``build/hlu/final.gds`` (62 s)::
+
+   spacing: M2.S.1 no marker
+   spacing: M3.S.1 no marker
+   spacing: PASS 2 rules, no marker
+
+On ECO 2's ``build/feco/2/layout/hlu/final.gds`` (66 s)::
+
+   spacing: FAIL M2.S.1 10 markers, at (175.995, 103.725); (178.623, 105.417); (179.307, 106.569); (180.243, 106.965); (180.315, 108.315); (180.783, 109.539) um and 4 more
+   spacing: FAIL M3.S.1 20 markers, at (174.233, 107.730); (174.233, 107.730); (174.418, 103.680); (174.418, 103.680); (179.001, 105.165); (179.632, 106.650) um and 14 more
+   spacing: FAIL 30 markers in 2 of 2 rules
+
+The 30 markers lie at x 174 to 189 um and y 103 to 111 um, in the spare
+window beside the counters. Each lies within 0.1 um of a violation on the
+same layer in the report of the route's first round
+(``reports/meco_route_drc_1.rpt``, 451 violations: shorts, end-of-line
+keep-outs and corner and metal spacing on M2 to M4), the round that the lane
+keeps. Where a marker is listed twice, the deck gave two edge pairs with the
+same centre.
+
+On the flow scripts' ``gcd`` (4,362 shapes on M2 and 2,979 on M3, routed
+with no violation) the deck found no marker.
+
+Hand-off manifest
+-----------------
+
+``make handoff`` wrote no manifest when ``RUN`` was not given, since
+``flow/manifest.py`` refuses an empty run name. On a copy of the project
+whose ``build/handoff/MANIFEST`` was removed, ``make signoff
+SIGNOFF_PHASES=signoff SIGNOFF_FLAGS="--only faults"`` at a7ffdbb gave::
+
+   error handoff_view_changed: the command fails without the fault: make[3]: *** [mk/handoff.mk:159: check-manifest] Error 1
+
+With e1f58ea, ``make handoff-manifest`` without ``RUN`` on the same copy
+wrote a manifest with the run ``unnamed``, and ``make check-manifest``
+passed. r19 itself gave ``RUN``.
+
+Sign-off of hlu
+---------------
+
+Step ``signoff`` (``signoff run signoff/hlu.toml``, with the own deck in
+``[decks] own``) ran from 18:08 to 19:08 beside ECO 2's hand-off and the
+own checks, and ended::
+
+   SIGNOFF FAIL hlu (not signed off): 30 passed; failed: rebuilt; not applicable: frozen, antenna, levels
+   PASS  drc          4 of 4 items passed, 984 s
+   PASS  faults       8 of 8 items passed, 429 s
+   PASS  record       22 of 22 items passed, 0 s
+
+``drc`` passed ``own/spacing`` (2 rules ran), and noted that the deck ran
+on 230 of the die's 1,148 windows and that nothing fails under the row
+``hlu*:drc:deck``. ``faults`` passed all 8, ``handoff_view_changed`` among
+them. ``rebuilt`` failed on 6 of its 7 items, the three timing models and
+the three SDC views, which are r18's in ``views/`` and r16's in the build
+(the SS model: 681 entries differ, the first a clock-to-output rise arc of
+213.95 ps committed against 217.04 ps built). Every other check passed, with setup +43.6 ps and hold +11.4 ps,
+r16's figures. ``record`` compares within 2% of ``runs/signoff.csv`` and was
+not written.
