@@ -108,7 +108,11 @@ SIGNOFF_PHASES=signoff SIGNOFF_FLAGS="--only faults"`` at a7ffdbb gave::
 
 With e1f58ea, ``make handoff-manifest`` without ``RUN`` on the same copy
 wrote a manifest with the run ``unnamed``, and ``make check-manifest``
-passed. r19 itself gave ``RUN``.
+passed. r19 itself gave ``RUN``. After its sign-off of ``hlu``, ``make
+handoff-manifest`` ran again in r19's clone without ``RUN`` (``run
+unnamed``, 10 files matching), and ``signoff run signoff/hlu.toml --only
+faults`` on that build passed 8 of 8 faults in 542 s,
+``handoff_view_changed`` among them.
 
 Sign-off of hlu
 ---------------
