@@ -135,3 +135,16 @@ the three SDC views, which are r18's in ``views/`` and r16's in the build
 213.95 ps committed against 217.04 ps built). Every other check passed, with setup +43.6 ps and hold +11.4 ps,
 r16's figures. ``record`` compares within 2% of ``runs/signoff.csv`` and was
 not written.
+
+Sign-off of hlu_eco2
+--------------------
+
+Step ``eco-signoff`` (``signoff run signoff/hlu_eco2.toml``) started at
+19:09. Its ``drc`` was open on 9 of 13 items, each under the row
+``hlu_eco2:drc``: the own deck's ``own/spacing/M2.S.1`` (10 markers) and
+``own/spacing/M3.S.1`` (19 markers; ``make check-spacing`` lists 20), and
+115 markers of the flow's deck in the sampled windows (M2.S.6 20, M3.S.6
+51, M4.AUX.3 14, M4.S.1 12, M4.S.2 14, V1.S.3 3, V4.S.1-2-3 1). By 20:06
+``rebuilt``, ``lvs``, ``electrical`` and ``slack`` were open as well, and
+every other check that had ended had passed. The run had not ended when this
+record was written, so its verdict is not given here.
