@@ -106,7 +106,7 @@ max = 0
 # and nets_removed.txt); do not edit
 [[goal]]
 figure = "nets_rerouted"
-max = 419
+max = 418
 
 # Hand-off views of release 2.1, built from the ECO layout by make signoff (step
 # eco-handoff) and committed under views/eco2 by make views.

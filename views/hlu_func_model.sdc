@@ -40,10 +40,10 @@ set_load 5 [all_outputs]
 # at_mean_arrival finds once the clock tree is built.
 # clocks of the built tree
 set_propagated_clock [all_clocks]
-# register nearest the mean clk arrival (264.7 ps at SS, 211.6 ps at TT, 184.7 ps at FF)
-set core_side {-clock clk -reference_pin {u_reorder.entries[312]_reg/CLK}}
-# register nearest the mean reg_clk arrival (65.5 ps at SS, 47.7 ps at TT, 37.5 ps at FF)
-set register_side {-clock reg_clk -reference_pin {u_regport.port_rdata[9]_reg/CLK}}
+# register nearest the mean clk arrival (269.7 ps at SS, 215.9 ps at TT, 188.6 ps at FF)
+set core_side {-clock clk -reference_pin {u_regport.g_seed[96].row_value[2]_reg/CLK}}
+# register nearest the mean reg_clk arrival (65.7 ps at SS, 47.9 ps at TT, 37.6 ps at FF)
+set register_side {-clock reg_clk -reference_pin {u_regport.port_rdata[28]_reg/CLK}}
 
 # lookup lanes
 set lookup_inputs [get_ports {lk0_valid lk0_key* lk1_valid lk1_key*}]
