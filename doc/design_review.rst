@@ -582,8 +582,9 @@ it works on.
        for a change of ECO 2's size should count routing room beside the
        spares as well as their number.
      - Run record m2, Route; the route of r17's ECO layout (run record
-       r17); on r18's layout, 408 router violations at sign-off (run record
-       r18e, listed in ``signoff/pending``)
+       r17); on release 2.0's layout as the present build machine rebuilds
+       it, 485 router violations at sign-off (run record r19, listed in
+       ``signoff/pending``)
    * - 4
      - Sign-off's ``rtl`` check failed 3,349 registers of m1 (307 registers
        of the RTL without a partner), while ``equiv`` against the patched

@@ -20,24 +20,21 @@ and routed again: the chip takes the whole GDS and every view of release
 ``OCCUPANCY`` included. The figures and tables below are r16's unless a run
 is named.
 
-Views on main (run r18)
+Views on main (run r19)
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The ``views/`` of main are run r18's, signed off at commit 1f3fbbb, not
-release 2.0's. r18 has release 2.0's RTL, floorplan, pins and abstract
-(``hlu.lef`` byte for byte) and the shift constraints that time ``scan_en``,
-and its layout departs from r16's at global route (run record r18). Against
-release 2.0's views (``make compare-models`` with ``OLD_VIEWS`` taken from
-b3b3973), 703, 700 and 688 of the 902 arcs moved by more than 2 ps at SS, TT
-and FF, by -43.1 to +18.9 ps at SS and -18.5 to +12.2 ps at FF, the largest
-being ``upd_ready``'s clock-to-output. The ``clk`` clock-tree arcs moved by
--2.6 to -5.2 ps, and no ``reg_clk`` arc by more than 2 ps. Both constraint
-views, ``func`` and ``shift``, count the port budgets from
-``u_reorder.entries[312]_reg`` for ``clk`` (mean arrival 264.7, 211.6 and
-184.7 ps at SS, TT and FF) and ``u_regport.port_rdata[9]_reg`` for
-``reg_clk`` (65.5, 47.7 and 37.5 ps). A chip that takes main's views
-balances to these references; one that takes release 2.0 uses the views at
-b3b3973, which the rest of this section describes.
+The ``views/`` of main were written by run r19 from release 2.0's layout,
+which ``make signoff`` rebuilds on the present build machine, and run r20
+signed them off there (run record r20). The timing models, ``hlu.lef``,
+``hlu_func.sdc`` and ``hlu_func_model.sdc`` are release 2.0's byte for
+byte. ``hlu_shift.sdc`` differs from release 2.0's in two ways: it carries
+the shift constraints that time ``scan_en`` (since commit e53801b), and it
+counts its port budgets from the same reference registers as the func
+views, ``u_regport.g_seed[96].row_value[2]_reg`` for ``clk`` (mean arrival
+269.7, 215.9 and 188.6 ps at SS, TT and FF) and
+``u_regport.port_rdata[28]_reg`` for ``reg_clk`` (65.7, 47.9 and 37.6 ps),
+where release 2.0's shift view used ``u_regport.counter_high[3][7]_reg`` and
+``spare_g07_sdfh_reg_2``.
 
 Clock re-balance
 ~~~~~~~~~~~~~~~~

@@ -13,10 +13,11 @@ Release 2.1 (not yet released)
 
 Release 2.1 is release 2.0 with metal-only ECO 2, made on the spare cells of
 the final layout. It is not signed off and has no tag. ``make signoff`` runs
-its lane on the layout that it builds: r18's on r18's build machine (run
-r18e), release 2.0's on r19's (run r19), and ends ``signoff: OPEN`` on its misses, which
-``signoff/pending`` lists with their figures. Runs m1, m2 and r17 were made
-on r16's layout.
+its lane on the layout that it builds, release 2.0's on the present build
+machine, and there it ends ``signoff: OPEN``: ``SIGNOFF PASS hlu``,
+``SIGNOFF OPEN hlu_eco2``, and every step that fails listed in
+``signoff/pending`` with its figure (run r20, on the lane of run r19). The
+figures below are r19's.
 
 What changes against release 2.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -27,9 +28,9 @@ What changes against release 2.0
   testbench changes are patches in ``eco/2``. The bench has six new tests,
   run in twelve runs with the old ones (HLU verification,
   OCCUPANCY_PEAK).
-- Layout (run r18e): 310 spare cells are taken, 16 flops and 283 gates for
-  the new logic and 11 that give constants, and 419 nets change pins. Of the
-  41 that only lose pins, 38 keep their wiring less what lands on those
+- Layout (run r19): 310 spare cells are taken, 16 flops and 283 gates for
+  the new logic and 11 that give constants, and 418 nets change pins. Of the
+  40 that only lose pins, 36 keep their wiring less what lands on those
   pins. No cell is added, removed, moved or resized, and the clock tree,
   pins and outline are 2.0's (sign-off's ``frozen`` and ``goals``).
 - Masks: the plan allows V1 to V3 and M2 to M4. The lane also changes V4
@@ -39,22 +40,28 @@ What changes against release 2.0
 Open items
 ~~~~~~~~~~
 
-Each is a row of ``signoff/pending`` with r18e's figure (run record r18e).
+Each is a row of ``signoff/pending`` with r19's figure (run records r19 and
+r20).
 
-- The route does not close: 408 router violations, 88 DRC markers and 57
-  shorts remain on M2 to M5 in groups g01 to g05 beside the counters, which
-  stand in a window 73.5% full of cells. A second round, and on r16's
-  layout a trial with M6 open, did no better (run records r18e and m2).
-- Setup at SS misses by 427.6 ps once routed, against an estimate of
-  +46.2 ps before the route, on a path whose first five stages are x1
-  spares in groups g19 and g28; 69 pins exceed the slew limit at SS.
+- The route does not close: 485 router violations, 430 of them in the spare
+  window beside the counters, which stands 73.5% full of cells. Sign-off
+  finds 115 DRC markers of the flow's deck, each within 0.5 um of a router
+  violation, 29 gaps under 18 nm of the own spacing deck on M2 and M3 in
+  that window, and 43 shorts. The route's second round left more
+  violations than its first (1,041), and a trial with M6 open did no better
+  on r16's layout (run records r19 and m2).
+- Setup at SS misses by 86.9 ps once routed, at 16 endpoints, the worst
+  from ``u_regport.command_address[2]_reg`` to
+  ``u_regport.counter_low_read[3]_reg`` through x1 spares on long wires; 38
+  pins exceed the slew limit at SS and 4 at TT.
 - The floorplan check's rule for used spares rejects the 11 spares that
   give constants, so ``eco-floorplan`` and ``eco-check-fails`` fail.
 - Release 2.1's views are built and checked by ``make signoff`` but not
   committed, so sign-off's ``rebuilt`` check has nothing to compare.
-- Static IR drop at tap 3's point is 19.5 mV on VDD before and after the
-  change, and 19.3 mV on VSS after (19.2 before). Hold, scan shift, the
-  clock report, ``equiv``, ``rtl`` and gate simulation pass.
+- Static IR drop is 19.6 mV on VDD and 19.3 mV on VSS after the change,
+  against 19.5 and 19.2 before (``make signoff``'s ``eco-ir`` step). Hold,
+  scan shift, the clock report, ``equiv``, ``rtl`` and gate simulation
+  pass.
 
 Release 2.0
 -----------

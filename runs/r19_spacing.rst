@@ -146,5 +146,35 @@ Step ``eco-signoff`` (``signoff run signoff/hlu_eco2.toml``) started at
 115 markers of the flow's deck in the sampled windows (M2.S.6 20, M3.S.6
 51, M4.AUX.3 14, M4.S.1 12, M4.S.2 14, V1.S.3 3, V4.S.1-2-3 1). By 20:06
 ``rebuilt``, ``lvs``, ``electrical`` and ``slack`` were open as well, and
-every other check that had ended had passed. The run had not ended when this
-record was written, so its verdict is not given here.
+every other check that had ended had passed. It ended at 20:16 (4,189 s),
+after this record was first written::
+
+   SIGNOFF FAIL hlu_eco2 (not signed off): 24 passed; failed: record; open: routing, drc, lvs, slack, electrical, rebuilt; not applicable: antenna, levels, faults
+   OPEN  routing      5 of 27 items passed, 4175 s
+   OPEN  lvs          6 of 7 items passed, 1510 s
+   OPEN  electrical   9 of 13 items passed, 2703 s
+   OPEN  slack        38 of 39 items passed, 2707 s
+   FAIL  record       21 of 22 items passed, 0 s
+           fail setup_slack_ns: -0.086875, recorded as -0.42756 (within 0.0222)
+
+- ``routing``: 485 router violations in its count, 430 of them at x 165 to
+  192 um and y 100 to 115 um, the rest from x 121 to 225 um and y 89 to
+  170 um; 200 of them of the rule ``Short`` (M2 143, M3 15, M4 41, M5 1).
+- ``lvs``: 43 shorts.
+- ``slack``: setup at SS in ``func`` -86.9 ps, 16 of 21,111 endpoints
+  missing by 0.553 ns in all, the worst from
+  ``u_regport.command_address[2]_reg`` to
+  ``u_regport.counter_low_read[3]_reg`` through ``spare_g01_buf_1``,
+  ``spare_g01_inv_5``, ``spare_g06_nand2_5`` (an x1 NAND driving 38.8 fF,
+  with 521 ps of slew), ``spare_g27_nor2_4``, ``spare_g19_nor2_1`` and
+  ``spare_g06_inv_7``. Hold passed.
+- ``electrical``: 38 pins over the 320 ps slew limit at SS and 4 at TT in
+  each mode, the worst ``spare_g27_nor2_4/B`` at 544.2 ps.
+- ``record``: the recorded slack was r18e's; r18e's ECO layout and r19's
+  differ.
+
+Every other check passed, ``ir`` with 19.6 mV on VDD and 19.3 mV on VSS.
+In the last phase of ``make signoff``, ``eco-ir`` passed and
+``eco-check-fails`` failed at its floorplan case, as listed; ``check-fails``
+had not ended when the build machine stopped, so r19's ``make signoff`` has
+no end table.

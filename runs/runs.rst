@@ -47,6 +47,7 @@ r18  2.0 flow, sign-off PASS   8     +12.7    0          +12.1 0        0     63
 r18e ECO 2 on r18, sign-off    8     -377.2   -4,400     +12.6 ..       377   63,156  9,354      10.58%
 r19  2.0 flow, new machine     8     +17.5    0          +12.3 0        0     63,180  9,359      10.56%
 r19e ECO 2 on r19, 1st round   8     -96.4    -721       +13.0 ..       451   63,180  9,359      10.56%
+r20  r19's build, sign-off     8     +17.5    0          +12.3 0        0     63,180  9,359      10.56%
 ==== ========================= ===== ======== ========== ===== ======== ===== ======= ========== =======
 
 The cells of t1i are those after the clock tree, before global route's repair.
@@ -71,7 +72,11 @@ at sign-off it has setup -427.6 ps, hold +11.6 ps and 408 router violations
 build machine, rebuilt r16's layout, not r18's; at sign-off: setup
 +43.6 ps, hold +11.4 ps, every check passed but ``rebuilt`` (r18's committed
 views); r19e is ECO 2's lane on it, with m2r's figures
-(``runs/r19_spacing.rst``). r11's row gives the global-route slack, the clock-tree database's cells and
+(``runs/r19_spacing.rst``); at sign-off r19e has setup -86.9 ps and 485
+router violations. r20 is ``make signoff`` at commit 3e40e3f, whose views
+are r19's, on a copy of r19's build with every stage up to date: ``SIGNOFF
+PASS hlu`` with setup +43.6 ps and hold +11.4 ps, ``SIGNOFF OPEN
+hlu_eco2``, and ``signoff: OPEN`` (``runs/r20_present_machine.rst``). r11's row gives the global-route slack, the clock-tree database's cells and
 the router's count after its 48th iteration; the run died in detailed route
 with the working session. r12 at sign-off: setup +29.0 ps, hold +7.2 ps, one
 clock item open (port-register skew, ``runs/r12_clean_run.rst``); r12s, r12
@@ -157,6 +162,10 @@ Records
 - r19_spacing.rst: a clean ``make signoff`` on a newly set-up build
   machine, which rebuilt release 2.0's layout, and the own spacing deck on it
   and on ECO 2's layout over it.
+- r20_present_machine.rst: ``make signoff`` with the hand-off views and
+  ECO 2's goal of the layout that the present machine builds, on r19's
+  build, ending ``signoff: OPEN``, and global route on this machine run again
+  with the math library's CPU paths masked and with fewer CPUs.
 - m2_eco2_mapping.rst: trials of ECO 2's cut, spare assignment and route on
   r16's database: why m1 missed setup, the estimated slack of each way of
   assigning spares, and the route's violations at each density, which led
